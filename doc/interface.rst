@@ -38,7 +38,31 @@ Port            Dir   Width  Clock       Function
 ``scan_out``    out   9      clk_test    as ``scan_in`` (east)
 =============== ===== ====== =========== ==========================================================
 
-The supply pins ``avdd`` and ``avss`` (south edge) feed only the PLL.
+The supply pins ``avdd`` and ``avss`` (south edge) feed only the PLL. Chain 8
+of ``scan_in`` and ``scan_out`` shifts on ``clk_ref`` (port ``ref_clk``), not
+on ``clk_test``.
+
+``fe_clk`` and ``ctl_clk`` carry ``clk_main`` from the block's clock tree, with
+their edges at the pins balanced to the mean arrival at the block's
+main-domain registers. The front end launches ``tone_*`` on ``fe_clk`` and the
+controller launches ``rpt_ready`` and takes ``rpt_valid`` and ``rpt_data`` on
+``ctl_clk``. Both clocks stop low while the PLL is disabled, and both carry
+``test_clk`` in shift mode.
+
+The port timing at the pins is given below in ns, counted from the rising
+edge of the reference. For ``reg_*`` the reference is ``clk_ref`` at the
+block's registers. An input must be valid from the stated time until the next
+edge, and an output is valid from the stated time until the next edge.
+
+================================================================= =========== ======== =========
+Ports                                                             Reference   Inputs   Outputs
+================================================================= =========== ======== =========
+``tone_valid``, ``tone_first``, ``tone_window``, ``tone_data``    ``fe_clk``  3.3
+``rpt_valid``, ``rpt_data``                                       ``ctl_clk``          3.738
+``rpt_ready``                                                     ``ctl_clk`` 4.4
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``              ``clk_ref`` 16.0
+``reg_ack``, ``reg_rdata``                                        ``clk_ref``          16.552
+================================================================= =========== ======== =========
 
 2 Tone input
 ============
@@ -46,6 +70,36 @@ The supply pins ``avdd`` and ``avss`` (south edge) feed only the PLL.
 A tone is taken at a ``clk_main`` edge where ``tone_valid`` is 1. There is no
 back-pressure. ``tone_first`` and ``tone_window`` are read only with
 ``tone_valid``. The input ignores every tone while the main domain is in reset.
+
+A repetition is 384 tones in the order of the Ingalls-NPD preamble detector
+specification, Section 3.1. Its first tone carries ``tone_first``, and
+``tone_window`` is 1 on that tone when the repetition is the first of an
+occasion. ``tone_window`` is ignored on a tone without ``tone_first``. Tones
+may arrive on consecutive edges or with gaps of any length. The 384th tone
+fills the bank, and the next repetition's first tone may follow on the very
+next edge.
+
+The repetition index ``t`` is 0 for a repetition marked with ``tone_window``
+and one higher for every other ``tone_first``, whether its repetition is
+stored, dropped or cut short. The cases that depart from a clean repetition
+are handled as below.
+
+======================================================= ==================================================================
+Case                                                    Outcome
+======================================================= ==================================================================
+tone before the first ``tone_first`` after a reset      ignored, not counted
+tone without ``tone_first`` after the 384th             ignored and not counted while a bank is free, dropped and
+                                                        counted while both are full, until the next ``tone_first``
+``tone_first`` before the 384th tone                    partial repetition discarded, ``FRAMING_ERRORS`` + 1, the tone
+                                                        starts the next repetition at the start of the bank
+repetition starting while both banks are full           every tone dropped and counted in ``DROP_TONES`` until a
+                                                        ``tone_first`` finds a free bank
+======================================================= ==================================================================
+
+A repetition that starts at least 5,000 ``clk_main`` cycles after the previous
+one is never dropped. Windows are formed from the stored banks as given in the
+specification, Section 4.2. A window that loses a repetition gives no reports,
+and ``LOST_WINDOWS`` counts it when the next bank reaches the sequencer.
 
 3 Report output
 ===============
@@ -57,6 +111,16 @@ A report is transferred at a ``clk_main`` edge where ``rpt_valid`` and
 none is delivered twice. ``rpt_valid`` is 0 while the main domain is in reset.
 The queue holds 16 reports. A report that finds it full is dropped and counted
 in ``DROP_REPORTS``.
+
+The report format and the order of reports are given in the specification,
+Section 3.7. Once
+``rpt_valid`` is 1 it stays 1 until the report is transferred. The only
+exception is a reset (Section 6). ``rpt_ready`` may be high or low while
+``rpt_valid`` is 0, and it then has no effect.
+
+The 16 reports include the one presented on ``rpt_data``, so with
+``rpt_ready`` held low the 17th report is dropped. Every detection is either transferred once or counted once in
+``DROP_REPORTS`` (until the counter saturates).
 
 4 Register port
 ===============
@@ -74,6 +138,18 @@ An access is one four-phase handshake on ``clk_ref``:
 The inputs are registered at their pins, so ``reg_ack`` rises on the second
 ``clk_ref`` edge after the one that samples ``reg_req`` high at the earliest.
 While ``rst_n`` is low, ``reg_ack`` is 0 and ``reg_req`` is ignored.
+
+``reg_ack`` rises on the fourth edge after the one that samples ``reg_req``
+high at the latest, and falls on the fourth edge after the one that samples
+``reg_req`` low at the latest. The timing does not depend on the main
+domain, which may be running, in reset or without a clock. The host holds
+``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and ``reg_req`` high until
+``reg_ack`` rises, and reads ``reg_rdata`` only while ``reg_ack`` is high.
+Every address is acknowledged, including those that are not listed.
+
+A write takes effect in the register file by the edge on which ``reg_ack``
+rises. Its effects in the main domain follow through the synchronizers of
+both domains, so the host polls ``STATUS`` to see them.
 
 5 Registers
 ===========
@@ -96,7 +172,7 @@ Address Name            Bits    Access  Reset       Function
 0x05    SHIFTS          1:0     RW      3           DSHIFT, staged
 0x05    SHIFTS          11:8    RW      0           PSHIFT, staged
 0x06    CELL_ID         8:0     RW      0           cell identity for the hop, staged
-0x07    THRESHOLD       15:0    RW      0x0080      detection threshold, 4 fraction bits, staged
+0x07    THRESHOLD       15:0    RW      0x0030      detection threshold, 4 fraction bits, staged
 0x08    COMMIT          0       WO      --          write 1: staged set to committed set
 0x10    DROP_TONES      15:0    RO      0           tones dropped with both banks full, shadow
 0x11    FRAMING_ERRORS  15:0    RO      0           partial repetitions discarded, shadow
@@ -104,3 +180,169 @@ Address Name            Bits    Access  Reset       Function
 0x13    DROP_REPORTS    15:0    RO      0           reports dropped with the queue full, shadow
 0x14    WINDOWS_DONE    15:0    RO      0           windows completed, shadow
 ======= =============== ======= ======= =========== =============================================
+
+Bits outside the listed fields read 0 and ignore writes. The fields behave as
+follows.
+
+* A staged field reads back the staged value. The committed set cannot be
+  read. Both sets reset to the values in the table, so the block runs with
+  them without a ``COMMIT``.
+* ``COMMIT`` reads 0, and writing 0 to it has no effect.
+* ``MAIN_RESET`` is the main-domain reset synchronized into ``clk_ref``. It
+  reads 0 only once the main domain has left reset, and it reads 1 after a
+  chip reset until the main domain leaves reset.
+* ``RESET_SEEN`` is set by every main-domain reset, including the one that
+  follows a chip reset, and writing 1 clears it while ``MAIN_RESET`` is 0. It
+  shows a reset that was too short for ``MAIN_RESET`` to be read.
+* ``WINDOW_OPEN`` is 1 while the sequencer has an open window.
+* ``WINDOWS_DONE`` counts windows that reached their last fold, with or
+  without detections.
+* The counters saturate at 65,535 and clear on every main-domain reset.
+
+The shadows (``WINDOW_OPEN`` and the counters at 0x10 to 0x14) follow the main
+domain within 32 ``clk_ref`` cycles while it runs, and keep their last values
+while it is in reset. A shadow changes in one ``clk_ref`` cycle, so a read
+returns either its old or its new value, never a mix of the two.
+
+6 Resets at the ports
+=====================
+
+6.1 Chip reset
+--------------
+
+While ``rst_n`` is low no port accepts anything. ``tone_*`` and ``rpt_ready``
+are ignored, ``reg_req`` is ignored, and ``rpt_valid`` and ``reg_ack`` are 0.
+Both fall asynchronously when ``rst_n`` falls, so a report or an access in
+progress is abandoned. The PLL control returns to ``ENABLE`` = 1 and
+``TRIM`` = 8, and ``fe_clk`` and ``ctl_clk`` keep running while the PLL runs.
+
+The register port takes requests again from the third or fourth ``clk_ref``
+edge after ``rst_n`` rises. A request that is already high then, or that rises
+at any later edge, is served. The main domain leaves reset once ``rst_n`` is
+high and PLL LOCK is high, as in the specification, Section 6.2, and
+``STATUS.MAIN_RESET`` then reads 0.
+
+6.2 Main-domain reset alone
+---------------------------
+
+A soft reset (``CONTROL.SOFT_RESET``) or a low PLL LOCK resets the main domain
+alone, in the sequence of the specification, Section 6.2. The ports then
+behave as below.
+
+=========================== ======================================================================
+Port                        During a main-domain reset
+=========================== ======================================================================
+``tone_*``                  ignored from one cycle after the synchronized request rises until
+                            the reset has ended, and until the next ``tone_first`` after it
+``rpt_valid``               cleared one cycle after the synchronized request rises, then held 0
+``rpt_data``                not defined while ``rpt_valid`` is 0
+``rpt_ready``               ignored
+``fe_clk``, ``ctl_clk``     running as long as the PLL output runs
+``reg_*``                   working, with the register file kept and ``STATUS.MAIN_RESET`` at 1
+=========================== ======================================================================
+
+The reports in the queue and on ``rpt_data`` that have not been transferred
+when ``rpt_valid`` is cleared are discarded and not counted. A repetition that
+is being received is discarded and not counted.
+
+From the first ``clk_main`` edge after the reset has released, tones are taken
+by the rules of Section 2, so a ``tone_first`` on that edge opens a
+repetition. Every tone that arrives after ``STATUS.MAIN_RESET`` has been read
+as 0 is taken by these rules.
+
+7 Requests that meet
+====================
+
+The outcomes where two requests meet on one register or resource are given
+below. Where the outcome is free, a testbench must accept either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A write and a read of one register
+     - The handshake serializes them, because each access completes before the
+       next starts. A read after a write returns the written value, and a
+       staged field returns its staged value.
+   * - A read of ``STATUS`` or a shadow while the main domain changes it
+     - The old or the new value, never a mix. Which one is free.
+   * - Writing 1 to ``RESET_SEEN`` while ``MAIN_RESET`` is 1
+     - ``RESET_SEEN`` stays 1.
+   * - The 384th tone and a ``tone_first`` on the next edge
+     - The banks swap at the 384th tone. If the other bank was free the new
+       tone is stored as the first tone of the next repetition. If it was
+       not, the new repetition is dropped and counted.
+   * - A ``tone_first`` in place of the 384th tone
+     - A framing error. The 383 tones are discarded and the new tone starts
+       the next repetition.
+   * - A repetition marked with ``tone_window`` while a window is open
+     - When the marked bank reaches the sequencer, the open window is closed
+       without reports and counted in ``LOST_WINDOWS``, unless it has already
+       received all its banks. The marked bank then opens a new window.
+   * - A report when the queue is full and ``rpt_ready`` is low
+     - The new report is dropped and ``DROP_REPORTS`` counts it. The queued
+       reports are kept.
+   * - A report at the edge where a transfer frees a place in a full queue
+     - The new report is either queued or dropped and counted. Which one is
+       free.
+   * - ``rst_n`` falls during a register access
+     - ``reg_ack`` falls at once and the access is abandoned. Whether a write
+       took effect makes no difference to the registers, which all return to
+       their reset values. A write to ``PLL_CONTROL`` that took effect may
+       have reached the PLL, so LOCK can be low after the reset and the main
+       domain then stays in reset until it rises.
+   * - A main-domain reset during a register access
+     - The access completes normally, including the write that sets
+       ``SOFT_RESET``.
+   * - A configuration write during a window
+     - The staged set changes. The window keeps its committed set.
+   * - ``COMMIT`` during a window
+     - Takes effect at the next window start, or after the next main-domain
+       reset if that comes first.
+   * - ``COMMIT`` while the main domain copies the committed set
+     - The copy takes one whole set, the old or the new one. Which one is
+       free. The next copy takes the new set. A ``COMMIT`` acknowledged
+       before the first tone of a window's opening repetition is always used
+       by that window.
+   * - A soft reset while a report is on ``rpt_data`` with ``rpt_ready`` high
+     - The report is transferred whole at an edge where ``rpt_valid`` and
+       ``rpt_ready`` are both 1, at the latest on the edge where ``rpt_valid``
+       is cleared, or it is not transferred at all. ``rpt_valid`` falls only
+       at a ``clk_main`` edge, and ``rpt_data`` holds until then.
+   * - ``SOFT_RESET`` set while LOCK is low, or LOCK lost during a soft reset
+     - One main-domain reset, which ends when ``SOFT_RESET`` is 0 and LOCK is
+       high.
+   * - ``PLL_CONTROL.ENABLE`` cleared while the main domain runs
+     - Not allowed. The host first sets ``SOFT_RESET`` and waits for
+       ``STATUS.MAIN_RESET``. Otherwise the main domain stops in whatever
+       state it had, ``rpt_valid`` and ``rpt_data`` hold, and the main domain
+       is reset once the PLL runs again.
+
+8 Partition ports
+=================
+
+The ports of ``npd_corr`` are listed below. All are on the edge that faces the
+central channel.
+
+=============== ===== ====== ======================================================
+Port            Dir   Width  Function
+=============== ===== ====== ======================================================
+``clk``         in    1      ``clk_main`` from the H of the top's tree
+``rst_n``       in    1      main-domain reset from the top's register stage
+``bc_valid``    in    1      a broadcast word for this partition
+``bc_data``     in    49     broadcast word (specification, Section 5)
+``res_valid``   out   1      high for the four beats of a result
+``res_data``    out   21     result beat, bits 83:63 of the result first
+``scan_en``     in    1      shift enable
+``scan_in``     in    4      chain inputs
+``scan_out``    out   4      chain outputs
+=============== ===== ====== ======================================================
+
+``bc_valid`` is high for one cycle per word. Partition ``p`` receives the word
+of lane 0 on cycle ``p`` and the word of lane 1 on cycle ``p + 4`` of each
+slot. A result leaves in four consecutive beats with ``res_valid`` high, and
+the partition sends at most two results in 80 cycles. ``bc_*`` and ``res_*``
+are registered at the partition's pins. In RTL ``scan_out`` is tied to 0 and
+``scan_in`` is unread, because the flow stitches the chains.

@@ -2,9 +2,9 @@
 .. specification.rst : Ingalls-NPD preamble detector specification
 .. ============================================================================
 
-==========================================
+===========================================
 Ingalls-NPD preamble detector specification
-==========================================
+===========================================
 
 1 Design
 ========
@@ -51,6 +51,19 @@ SRAMs, clock gates and synchronizers sit behind wrappers: ``npd_sram_2p``
 ``npd_sync`` (two flip-flops) and ``npd_rst_sync`` (asynchronous assertion,
 two-stage synchronous release).
 
+The 18 SRAMs are listed below. Port A of each two-port SRAM writes and port B
+reads. A_DLY and B_DLY are tied to 1, A_BM and B_BM to all ones, and the BIST
+inputs are tied inactive. Every SRAM pin is on Metal2 along the bottom edge of
+the macro.
+
+=============================== ====== ================= ============================
+Macro                           Count  Size (um)         Use
+=============================== ====== ================= ============================
+RM_IHPSG13_2P_512x32_c2_bm_bist 8      685.49 x 219.77   coherent grid, one per lane
+RM_IHPSG13_2P_512x32_c2_bm_bist 8      685.49 x 219.77   non-coherent grid, one per lane
+RM_IHPSG13_1P_512x32_c2_bm_bist 2      416.64 x 191.34   tone banks ``u_tbuf0``, ``u_tbuf1``
+=============================== ====== ================= ============================
+
 3 Signal processing
 ===================
 
@@ -72,7 +85,7 @@ start index ``k`` (0 to 11) within a set and symbol group ``i`` of repetition
 
 ::
 
-    n(k, 4t + i) = (k + off(t) + d(i)) mod 12, adjusted as below
+    n(k, 4t) = (k + off(t)) mod 12
 
 where the in-repetition pattern, starting from ``n0 = n(k, 4t)``, is
 
@@ -86,7 +99,7 @@ Group ``i`` Index within the set
 =========== ===================================================
 
 and the repetition offset is ``off(0) = 0`` and
-``off(t) = (off(t-1) + 6 + f(t)) mod 12`` for ``t >= 1``, with
+``off(t) = f(t)`` for ``t >= 1``, with
 ``f(-1) = 0`` and
 
 ::
@@ -156,6 +169,12 @@ is at grid address ``80*k + h``, holding I in bits 31:16 and Q in bits 15:0. In
 symbol group 0 of each antenna the sample is written without reading the word.
 In groups 1 to 3 the new word is ``sat16(C.I + sI), sat16(C.Q + sQ)``.
 
+The default ``DSHIFT`` of 3 follows from the largest sample. A full-scale tone
+at 45 degrees (I = Q = 32767) derotated to zero phase gives
+``32767 * 2047 * sqrt(2) >> 11``, about 46,300, and four groups add to about
+185,300. A shift of 3 brings this to about 23,200, below 32,767, so
+saturation is a guard only.
+
 3.6 Fold and peak
 -----------------
 
@@ -173,6 +192,11 @@ repetitions has ``2R`` folds, antenna 0 then antenna 1 of each repetition.
 During the last fold, for each start, the peak is the largest new ``N`` over
 ``h`` = 0 to 79 (the lowest ``h`` wins a tie), and the noise sum is the sum of
 all 80 new ``N`` values (39 bits).
+
+One fold adds at most ``2 * 32768^2 = 2^31``, and a window of ``R``
+repetitions adds ``2R`` folds. With ``PSHIFT`` at least ``log2(2R)`` (8 at 128
+repetitions) ``N`` stays below ``2^32``, and its saturation is a guard only. The noise sum of 80 such values needs
+``32 + 7 = 39`` bits.
 
 3.7 Detection and report
 ------------------------
@@ -220,6 +244,9 @@ the 384th tone discards the partial repetition, counts a framing error and
 starts the repetition afresh. Tones before the first ``tone_first`` after a
 reset are ignored and not counted.
 
+A bank holds the 384 tones of one repetition at addresses 0 to 383, which
+leaves 128 of the SRAM's 512 words unused.
+
 4.2 Windows
 -----------
 
@@ -258,28 +285,40 @@ A lane retires one hypothesis per cycle: a tone word starts 80 updates, a fold
 word starts 480 fold steps. The lane's slot starts when its word arrives, never
 on a count of its own.
 
+A lane grid holds 6 starts x 80 hypotheses = 480 words, at addresses 0 to 479
+of its 512-word SRAMs. One antenna takes 24 slots of 80 cycles (1,920) and one
+fold of 480, so a repetition of both antennas takes ``2 x (1,920 + 480) =
+4,800`` cycles.
+
 4.4 Latency
 -----------
 
 The path from a buffer read to the first grid write is given below, in
 ``clk_main`` edges.
 
-====== ============================================================ ============================
-Edge   Event                                                        Requirement
-====== ============================================================ ============================
+====== ================================================================= ============================
+Edge   Event                                                             Requirement
+====== ================================================================= ============================
 0      buffer address latched by the SRAM
 1      tone data registered beside the buffer
 2      broadcast register (channel mouth for SW, SE; cross for NW, NE)
-3      partition input register ``bc_*``                            within 4 edges of the read
+3      partition input register ``bc_*``                                 within 4 edges of the read
 4..7   phase, sine table, products, derotated sample, grid read
-<= 11  first hypothesis written into the coherent grid              within 8 edges of edge 3
-====== ============================================================ ============================
+<= 11  first hypothesis written into the coherent grid                   within 8 edges of edge 3
+====== ================================================================= ============================
 
 The coherent read-modify-write reads the word on port B, registers the read
 data with no logic between the pin and the register, adds the sample with
 saturation and writes the sum on port A in the next cycle. A word is touched
-once in each 80-cycle pass, so no forwarding is built. An assertion in the RTL
-checks that no word is read while its write is pending.
+once in each 480-cycle pass over the grid (six slots of 80 cycles), so no
+forwarding is built. An assertion in the RTL checks that no word is read while
+its write is pending.
+
+The partition input register at edge 3 is one edge inside the limit of 4. With
+the grid read latched at edge 7 at the latest, the read data is registered at
+edge 8 and the sum is written at edge 9. Where the products are split over two
+stages the write moves to edge 10, which still leaves one edge of the limit of
+11.
 
 4.5 Results
 -----------
@@ -300,6 +339,36 @@ a run's windows, from the last tone of a window's final repetition on
 ``tone_*`` to that window's last report accepted on ``rpt_*``, with
 ``rpt_ready`` high and a preamble on the last start subcarrier processed. The
 limit is 5,000.
+
+The 200 cycles above 4,800 hold the fill and drain of the pipeline. Their plan
+is given below, counted from the edge that takes the last tone. The RTL may
+use fewer cycles in any step.
+
+================================================================== =======
+Step                                                               Cycles
+================================================================== =======
+pin register, bank write, swap and first broadcast read            4
+configuration copy at the window start, only when ``R`` = 1        24
+broadcast words of one repetition                                  4,800
+offset of the last lane in the slot                                7
+broadcast read to the partition input register (edges 0 to 3)      3
+fold and peak pipeline after the last fold step                    8
+result beats of both lanes and the two ``res_*`` registers         10
+collector and threshold                                            6
+queue, output register and the last eight reports                  10
+total                                                              4,872
+left against the limit of 5,000                                    128
+================================================================== =======
+
+The configuration copy crosses two ``clk_ref`` synchronizer stages and a
+capture (about 12 ``clk_main`` cycles) and returns through two ``clk_main``
+stages. It takes about 16 cycles, and 24 are planned because the two clocks
+are asynchronous.
+
+Processing a bank takes less than 5,000 cycles, so a repetition that starts
+at least 5,000 cycles after the previous one always finds a free bank. An
+NPRACH repetition lasts 5.6 ms, or 688,128 ``clk_main`` cycles, so the
+detector is busy for less than 1% of the time.
 
 5 Broadcast and result formats
 ==============================
@@ -364,8 +433,8 @@ A main-domain reset alone does the following.
 * ``rpt_valid`` is low and ``tone_*`` is ignored until the reset has ended.
 * The tone buffer, sequencer, partitions, collector and report queue return to
   their reset state. An open window is abandoned and not counted.
-* The counters ``DROP_TONES``, ``FRAMING_ERRORS``, ``LOST_WINDOWS`` and
-  ``DROP_REPORTS`` and the window number clear.
+* The counters ``DROP_TONES``, ``FRAMING_ERRORS``, ``LOST_WINDOWS``,
+  ``DROP_REPORTS`` and ``WINDOWS_DONE`` and the window number clear.
 * The register port and register file keep working. ``STATUS.MAIN_RESET`` reads
   1, the status shadows keep their last values, and ``STATUS.RESET_SEEN`` is
   set and stays set until the host writes 1 to it.
@@ -393,14 +462,14 @@ shifts on ``ref_clk``, which the tester drives at 25 to 30.72 MHz in this mode.
 
 The register port is a four-phase handshake on ``clk_ref``: ``reg_req`` rises
 with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, ``reg_ack`` rises with
-``reg_rdata`` valid, ``reg_req`` falls, ``reg_ack`` falls. Details are in the
-interface description.
+``reg_rdata`` valid, ``reg_req`` falls, ``reg_ack`` falls. Its timing is
+given in the Ingalls-NPD interface, Section 4.
 
 7.2 Map
 -------
 
-The registers are listed in the interface description. The whole register file
-is in the ref domain, so every access is served there.
+The registers are listed in the Ingalls-NPD interface, Section 5. The whole
+register file is in the ref domain, so every access is served there.
 
 7.3 Configuration
 -----------------
@@ -442,6 +511,15 @@ AVDD, AVSS   supply 1.2 V analog supply, 3 mA, south edge
 With EN high, CLK_OUT runs at four times REF_CLK and LOCK rises after the lock
 time. With EN low, CLK_OUT stops low and LOCK is low.
 
+The behavioral model locks 16 REF_CLK cycles after EN rises or after the last
+TRIM change, and a TRIM change drops LOCK for those 16 cycles while CLK_OUT
+keeps running. The Liberty views give an arc from BYP_CLK to CLK_OUT for the
+bypass and no arc from REF_CLK to CLK_OUT. BYPASS is driven by ``test_mode``
+alone.
+
+The PLL is 240 x 180 um and is placed in R0 with its signal pins facing north.
+A keep-out of 30 um surrounds it, so it occupies 300 x 240 um of the floorplan.
+
 9 Floorplan
 ===========
 
@@ -456,6 +534,37 @@ edge within the band. Partition utilization is the standard-cell area of the
 routed partition (fill, decap and tap cells aside) over the core area less the
 macros and their halos. Its target is 52%.
 
+Each SRAM has a halo of 10 um on its pin edge and of 20 um on the side that
+faces the other SRAM of its row. Its outer side lies on the core edge. No cell
+is placed in a halo. Accumulation logic lies under the pins of the coherent
+SRAMs and fold and peak logic above the pins of the non-coherent SRAMs. Each
+SRAM's output registers are placed within 20 um of its pins.
+
+The width follows from the SRAMs. Two of them side by side with the 40 um
+channel between them take ``2 x 685.49 + 40 = 1,410.98`` um of core, and a
+margin of about 5 um on each side for the pins gives the 1,420 um. The height
+follows from the cell area. The two SRAM rows take ``2 x 219.77 = 439.54`` um
+and their pin-edge halos 20 um, and the logic band is sized for 52%
+utilization. At the planned core of about 1,411 x 952 um the area left for
+cells is given below.
+
+=================================================== ============
+Item                                                Area (um2)
+=================================================== ============
+core, 1,411 x 952                                   1,343,270
+four SRAMs, 4 x 685.49 x 219.77                     -602,600
+four pin-edge halos, 4 x 685.49 x 10                -27,420
+four side halos, 4 x 229.77 x 20                    -18,380
+left for cells                                      694,870
+52% of it                                           361,330
+=================================================== ============
+
+At the estimate of 17,000 cells this is about 21 um2 per cell, and the logic
+band is about 490 um tall. If the trial netlist's cell area differs, the band
+height changes to keep 52% and the width stays. Counted with the macros, as
+``signoff`` counts it, the same partition is about 72% full (963,930 of
+1,343,270 um2).
+
 9.2 Top
 -------
 
@@ -464,8 +573,92 @@ in a 2x2 array, NW R0, NE MY, SW MX and SE R180, so every pin edge faces the
 central vertical channel, 100 um wide. The horizontal channel is at most
 100 um wide. A south band of about 300 um holds the tone buffer west of the
 channel mouth and the PLL east of it, with a 30 um keep-out around the PLL
-that holds no cells and no wires. A north band of about 100 um holds the report
+that holds no cells. No wire or strap crosses the PLL or its keep-out except
+those that end on the PLL's pins. A north band of about 100 um holds the report
 queue and the register port.
+
+The height binds the outline. The south band (300 um), two partitions
+(``2 x 960``), the horizontal channel (100 um) and the north band (100 um) add
+to 2,420 um, and about 20 um at the north and south edges give 2,460 um. At
+1.3:1 the width is 3,198 um, taken as 3,200 um. Two partitions and the central
+channel need ``2 x 1,420 + 100 = 2,940`` um, which leaves about 130 um at the
+west and east edges. The south band is set by the PLL with its keep-out
+(240 um) and holds the tone buffer's SRAMs (191.34 um tall, 833.28 um for the
+two side by side) with room for their pin-side logic.
+
+The instances are placed as below.
+
+============ =============== ============
+Instance     Position        Orientation
+============ =============== ============
+``u_corr0``  SW              MX
+``u_corr1``  SE              R180
+``u_corr2``  NW              R0
+``u_corr3``  NE              MY
+``u_tbuf0``  south band, W   MX
+``u_tbuf1``  south band, W   MX
+``u_pll``    south band, E   R0
+============ =============== ============
+
+Partitions 0 and 1 lie at the channel mouth next to the sequencer, which
+issues each slot's words to partitions 0 to 3 in turn. The PLL's keep-out
+reaches the south edge, where ``avdd`` and ``avss`` lie.
+
+The top's units are placed by the traffic between them, in the manner of
+"Profile-Guided Microarchitectural Floorplanning for Deep Submicron Processor
+Design" (Ekpanyapong, Minz, Watewai, Lee and Lim, section "Profile-Guided
+Floorplanning"). The traffic of each pair of units is given below.
+
+======================= ====================== ================================= =============================================
+From                    To                     Traffic                           Placement
+======================= ====================== ================================= =============================================
+PLL                     every register         every cycle                       clock root at the channel mouth
+tone buffer             8 partition lanes      8 words of 49 bits per 80 cycles  buffer and sequencer at the channel mouth
+tone input              tone buffer            384 words per repetition          input pins at the south end of the west edge
+partitions              collector              48 results per window             collector along the horizontal channel
+report queue            north pins             up to 48 reports per window       north band
+register file           sequencer, collector   static                            north band
+======================= ====================== ================================= =============================================
+
+The sequencer and the broadcast source lie at the channel mouth between the
+tone buffer and the PLL, with the broadcast registers of the SW and SE
+partitions. The broadcast registers of the NW and NE partitions lie at the
+channel cross, so both pairs are reached in one cycle from edge 2. The tone
+input registers lie beside their pins. The counters lie in the north band
+beside their shadows, and only their increment strobes cross the channel.
+
+9.3 Channels
+------------
+
+The lower half of the central channel carries the most wires. Its planned
+wires are listed below.
+
+=============================================================== =======
+Wires                                                           Count
+=============================================================== =======
+broadcast to the cross registers, data and two valids           51
+broadcast from the mouth registers to the SW and SE pins        51
+results of SW and SE (``res_data`` and ``res_valid``)           44
+configuration of the sequencer and its handshake                24
+counter strobes, window status, PLL control and LOCK            11
+scan chains, ``scan_en``, ``test_mode`` of SW and SE            18
+soft-reset request, partition resets and the clock trunk        6
+total                                                           205
+=============================================================== =======
+
+Metal2 and Metal4 give ``2 x 100 / 0.48``, about 416 vertical tracks in the
+100 um channel, and about two thirds of them (280) are usable beside the
+power straps and vias. The channel is then about 73% full. The horizontal
+channel holds the collector and the threshold and carries little other
+traffic.
+
+9.4 Routing layers
+------------------
+
+The partitions route signals on Metal1 to Metal5, and their grid uses Metal5
+and TopMetal1. The top routes signals on Metal1 to TopMetal1 outside the
+partitions and uses TopMetal2 for power only. Over a partition the top places
+only its TopMetal2 straps.
 
 10 Power
 ========
@@ -473,8 +666,245 @@ queue and the register port.
 The partition grid has Metal1 rails, horizontal Metal5 straps across the SRAMs'
 Metal4 supply pins and vertical TopMetal1 straps, which are its supply pins. The
 top grid has Metal1 rails, vertical TopMetal1 straps in its own areas and
-horizontal TopMetal2 straps over the whole die. The 3% static drop per rail is
-shared as 2.0% for the partition and 1.0% for the top. AVDD and AVSS run as
-dedicated straps from ``avdd`` and ``avss`` to the PLL's south pins, sized for
-the technology LEF's DC current density and at most 12 mV of drop on the pair
-at 3 mA.
+horizontal TopMetal2 straps over the whole die except the PLL and its
+keep-out. The 3% static drop per rail is shared as 2.0% for the partition and
+1.0% for the top. AVDD and AVSS run as dedicated straps from ``avdd`` and
+``avss`` to the PLL's south pins, sized for the technology LEF's DC current
+density and at most 12 mV of drop on the pair at 3 mA.
+
+10.1 Core supply
+----------------
+
+The top is fed at the ends of its TopMetal2 straps on the east and west edges,
+where the chip's ring joins it, and these are its sources at sign-off. The
+partition's drop is measured from its TopMetal1 pins and the top's from the
+strap ends to those pins, so a cell in a partition sees the sum. The shares are
+given below for the 1.2 V supply.
+
+==================== ======= ========
+Level                Share   Drop
+==================== ======= ========
+``npd_corr``         2.0%    24 mV
+``npd_top``          1.0%    12 mV
+sum, per rail        3.0%    36 mV
+==================== ======= ========
+
+10.2 Analog supply
+------------------
+
+The pair ``avdd`` and ``avss`` carries 3 mA, and 12 mV of drop on the pair
+together allows ``12 mV / 3 mA = 4`` ohm, or 2 ohm for each strap. The straps
+are on TopMetal1, and the pins at both ends are on TopMetal1 as well, so no
+via lies in the path. The kit's technology LEF
+(``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef``) gives
+TopMetal1 a sheet resistance of 0.021 ohm per square and an average DC limit
+of 15 mA per um of width.
+
+A strap runs from the south edge across the core margin and the 30 um
+keep-out to the PLL's south pins, and is planned at most 150 um long. Its
+resistance is ``0.021 x L / W``, so 2 ohm needs ``W >= 1.6`` um, and the DC
+limit needs ``W >= 3 / 15 = 0.2`` um. The straps are 10 um wide, which gives
+the figures below.
+
+============================== ======================
+Item                           Value
+============================== ======================
+one strap, 150 x 10 um         15 squares, 0.315 ohm
+pair                           0.63 ohm
+drop at 3 mA                   1.9 mV, limit 12 mV
+DC limit of one strap          150 mA, load 3 mA
+============================== ======================
+
+Where a pin of the pair has to be on another layer, each TopVia1 cut adds
+4.0 ohm, so an array of at least 40 cuts keeps that level below 0.1 ohm. The
+straps are kept off the core grid, and the top's TopMetal1 straps leave a gap
+around them.
+
+11 Timing
+=========
+
+11.1 Corners and margins
+------------------------
+
+Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and
+fast (1.32 V) corners, with 5% OCV derate. The setup uncertainty is 3%
+of the period (0.245 ns on ``clk_main``, 0.977 ns on ``clk_ref`` in ``func``)
+and the hold uncertainty is 50 ps. Every stage other than the SRAM read path
+is planned to 75% of the period (6.10 ns) before clock-tree synthesis, so that
+scan, the tree, OCV and uncertainty fit. The multipliers and squarers are
+split over two stages where the trial netlist shows it is needed.
+
+11.2 SRAM read path
+-------------------
+
+The SRAM read path binds the period, because the SRAM's clock-to-output delay
+takes most of it. Its budget at the slow corner is given below in ns. The
+clock-to-output figures are read at 0.15 ns clock slew and 6 fF load from the
+kit's slow Liberty views and derated by 5%.
+
+========================================================= ========= =============
+Item                                                      Two-port  Single-port
+========================================================= ========= =============
+period                                                    8.138     8.138
+setup uncertainty, 3%                                     -0.245    -0.245
+clock to output, 6.62 x 1.05 and 6.44 x 1.05              -6.951    -6.762
+output register setup (``sdfrbpq_1``)                     -0.31     -0.31
+OCV on the unshared 0.3 ns of the tree, 2 x 5% x 0.3      -0.03     -0.03
+left for the output wire and the real skew                0.60      0.79
+========================================================= ========= =============
+
+The 0.60 ns holds only at the stated slew and load. At the largest entry of the
+two-port table (6.86 ns) only 0.35 ns would remain, so the tree holds the SRAM
+clock slew to 0.15 ns and the output register lies within 20 um of the pins.
+An SRAM clocked early by up to 0.15 ns adds that amount to the margin.
+
+The SRAM inputs need long holds at the slow corner (1.03 ns on data and 0.85 ns
+on address, against 0.40 ns and 0.34 ns at the fast corner). They exceed a
+flip-flop's clock-to-output delay, so hold buffers are expected on every SRAM
+input.
+
+11.3 Port budgets
+-----------------
+
+The port budgets count from the mean clock arrival at the block's registers,
+which is also the edge of ``fe_clk`` and ``ctl_clk`` at their pins. The time
+left inside the block at the slow corner is given below in ns.
+
+============================ ========== ======== ==========================================
+Ports                        Clock      Outside  Left inside the block
+============================ ========== ======== ==========================================
+``tone_*``                   clk_main   3.3      ``8.138 - 3.3 - 0.245 - 0.31 = 4.28``
+``rpt_valid``, ``rpt_data``  clk_main   4.4      ``8.138 - 4.4 - 0.245 = 3.49``
+``rpt_ready``                clk_main   4.4      ``8.138 - 4.4 - 0.245 - 0.31 = 3.18``
+``reg_req`` to ``reg_wdata`` clk_ref    16       ``32.552 - 16 - 0.977 - 0.31 = 15.27``
+``reg_ack``, ``reg_rdata``   clk_ref    16       ``32.552 - 16 - 0.977 = 15.58``
+============================ ========== ======== ==========================================
+
+Every port is registered beside its pin except ``rpt_ready``, whose 3.2 ns
+cover the wire from the pin, the load enable of the report output register and
+the queue pop. A difference between a port register's clock and the mean
+arrival comes out of these figures. The minimum external delay is 0 on every
+port.
+
+11.4 Partition budgets
+----------------------
+
+``bc_*`` and ``res_*`` are registered on both sides of the partition boundary.
+The period is shared as 60% for the top (4.883 ns) and 40% for the partition
+(3.255 ns). The partition's constraints therefore set 4.883 ns of input delay
+on ``bc_*`` and 4.883 ns of output delay on ``res_*``, and the partition's
+Liberty views carry its share into the top.
+
+12 Clock tree
+=============
+
+12.1 Structure
+--------------
+
+The main clock leaves ``u_pll/CLK_OUT`` on the PLL's north edge, crosses the
+keep-out to the channel mouth and runs up the central channel to the cross as
+one trunk. At the cross an H of equal arms reaches the four partition ``clk``
+pins. The orientations of Section 9.2 place these pins symmetrically about the
+cross, so the arms are equal by construction. The trunk and the H are placed
+by script. Inside each partition the tree is built from its ``clk`` pin.
+
+The top's own sinks branch from the trunk as far up as their place allows. The
+south band branches at the mouth, the collector at the cross and the north
+band from a branch that continues up the channel. They are delayed to the
+partitions' internal latency. SRAM clock pins are balanced with the
+registers. An SRAM may be clocked up to 0.15 ns early only where its read path
+needs it, and it then stays inside its partition's share of the skew. Each
+lane has a clock gate (``npd_clkgate``) that stops the lane while it is idle,
+with its test enable on ``scan_en``.
+
+``fe_clk`` and ``ctl_clk`` leave the tree on their own buffered branches. Each
+is balanced so that its edge at the pin falls at the mean arrival at the
+main-domain registers, from which the ``tone_*`` and ``rpt_*`` budgets count.
+The branches are built for the 20 fF pin load of the block's constraints.
+
+12.2 Insertion and skew
+-----------------------
+
+Insertion is the latest arrival at any register or SRAM clock pin of the
+routed flat design at the slow corner, measured from ``u_pll/CLK_OUT`` with
+the 5% late derate. Skew is the spread of the nominal arrivals over the same
+pins at the slow corner. Both figures come from the project's own script on
+the flat design. The insertion budget is given below.
+
+========================================================== ========
+Segment                                                    Budget
+========================================================== ========
+``u_pll/CLK_OUT`` to the channel cross, about 1.3 mm       1.2 ns
+cross to a partition ``clk`` pin, about 0.6 mm             0.6 ns
+partition ``clk`` pin to its registers and SRAMs           2.4 ns
+total                                                      4.2 ns
+left against the limit of 5.1 ns                           0.9 ns
+========================================================== ========
+
+The skew of 0.6 ns is shared as below.
+
+========================================================== ========
+Spread                                                     Budget
+========================================================== ========
+registers and SRAMs inside one partition                   0.30 ns
+the four partition ``clk`` pins                            0.15 ns
+the top's own sinks against the partitions' sinks          0.15 ns
+flat, over every register and SRAM clock pin               0.60 ns
+========================================================== ========
+
+The H arms and the partition trees (3.0 ns) are not shared between
+partitions, so OCV adds up to ``2 x 5% x 3.0 = 0.3`` ns on paths between a
+partition and the top. These are the ``bc_*`` and ``res_*`` paths, which are
+registered on both sides and keep several ns of margin.
+
+12.3 Reference clock
+--------------------
+
+``ref_clk`` enters on the south edge. One branch of ``clk_ref`` beside the PLL
+drives REF_CLK and the PLL control registers, so that their 1.5 ns setup and
+0.8 ns hold are met against a small, known skew. The hold exceeds a
+flip-flop's clock-to-output delay, so the five paths to EN and TRIM get delay
+cells. A second branch drives the register port and register file in the
+north band. In ``shift`` the same tree shifts the ref-domain chain at 40 ns.
+
+13 Test
+=======
+
+Every scanned flip-flop is an ``sdfrbpq``. Each partition has four chains,
+stitched by the flow on ``scan_in[3:0]`` and ``scan_out[3:0]``. The top has
+nine chains on ``scan_in[8:0]`` and ``scan_out[8:0]``. Chains 0 to 7 are in
+the main domain, and each joins two partition chains and some top registers,
+so every partition chain is used once. Chain 8 holds the ref-domain registers.
+No chain crosses a domain.
+
+No chain is longer than about 1,000 flip-flops. With ``F_p`` flip-flops in a partition
+and ``F_t`` in the top's main domain, a main-domain chain holds about
+``F_p / 2 + F_t / 8``, for example 800 + 200 = 1,000 at 1,600 each. One load
+of 1,000 bits at 40 ns takes 40 us.
+
+In ``shift``, ``rst_n`` must be held high, because ``test_mode`` drives every
+main-domain and partition reset pin from it.
+
+14 Sizes
+========
+
+The planned sizes are given below. Cell counts are taken after ABC's buffers
+are removed and compared with the estimates. The synthesis ceilings in the
+sign-off limits are twice the estimates, because synthesis settings alone move
+the count by half.
+
+=================== ================== =============== ====================
+Level               Cells (estimate)   Ceiling         Macros
+=================== ================== =============== ====================
+``npd_corr``        17,000             34,000          4 SRAMs
+``npd_top``, own    10,000             20,000          2 SRAMs and the PLL
+unique logic        27,000
+all                 78,000                             18 SRAMs
+=================== ================== =============== ====================
+
+The total is ``4 x 17,000 + 10,000 = 78,000`` cells and ``4 x 4 + 2 = 18``
+SRAMs. ``LANES`` is 2 as planned. Trial synthesis may set it to 1, in which
+case the same four SRAMs serve one lane of 12 starts (960 words in two SRAMs
+of each grid) and a repetition takes ``2 x (48 x 80 + 960) = 9,600`` cycles
+plus fill. The limit of 5,000 cycles holds at ``LANES`` = 2 and would be
+restated at 10,000 before RTL freeze if trial synthesis set ``LANES`` = 1.
