@@ -700,19 +700,19 @@ via lies in the path. The kit's technology LEF
 TopMetal1 a sheet resistance of 0.021 ohm per square and an average DC limit
 of 15 mA per um of width.
 
-A strap runs from the south edge across the core margin and the 30 um
-keep-out to the PLL's south pins, and is planned at most 150 um long. Its
-resistance is ``0.021 x L / W``, so 2 ohm needs ``W >= 1.6`` um, and the DC
-limit needs ``W >= 3 / 15 = 0.2`` um. The straps are 10 um wide, which gives
-the figures below.
+A strap has the width of the PLL's pin (6 um) and runs straight down from the
+pin across the 30 um keep-out to the south edge, about 34 um in all. Its
+resistance is ``0.021 x L / W``, so 2 ohm would allow a 6 um strap up to
+571 um, and the DC limit needs only ``W >= 3 / 15 = 0.2`` um. The figures of
+the planned straps are given below.
 
 ============================== ======================
 Item                           Value
 ============================== ======================
-one strap, 150 x 10 um         15 squares, 0.315 ohm
-pair                           0.63 ohm
-drop at 3 mA                   1.9 mV, limit 12 mV
-DC limit of one strap          150 mA, load 3 mA
+one strap, 34 x 6 um           5.7 squares, 0.12 ohm
+pair                           0.24 ohm
+drop at 3 mA                   0.7 mV, limit 12 mV
+DC limit of one strap          90 mA, load 3 mA
 ============================== ======================
 
 Where a pin of the pair has to be on another layer, each TopVia1 cut adds

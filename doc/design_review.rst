@@ -1,0 +1,201 @@
+.. ============================================================================
+.. design_review.rst : Ingalls-NPD plan review findings and fixes
+.. ============================================================================
+
+==========================
+Ingalls-NPD design review
+==========================
+
+The plan of Ingalls-NPD was reviewed before design work by reviewers who had
+no part in it and who read only the requirements and the plan. They worked
+concrete cases through it, recomputed its budgets and kept only the faults
+they could show with a failing case. The plan was corrected, and the
+Ingalls-NPD preamble detector specification and the Ingalls-NPD interface hold
+the corrected rules.
+
+The last column names the test or run that is planned to cover each case. The
+bench runs and flow runs are being written, and none of them has passed yet.
+Their results will be recorded with the runs.
+
+1 First review
+==============
+
+The first review found the eleven cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by (planned)
+   * - R1
+     - high
+     - The hop depends on the repetition index ``t`` within an occasion. With
+       only a repetition marker on the input, one repetition lost to a framing
+       error, a full buffer or a main-domain reset leaves the sequencer's count
+       one short. At 16 repetitions only 3 of 16 then read the preamble's
+       subcarrier, and every later window stays misaligned.
+     - ``tone_window`` marks the first repetition of an occasion. Each bank
+       stores its ``t`` and the hop uses it. A window that loses a repetition
+       is closed without reports and counted.
+     - Bench runs with a framing error, a tone overflow and a main-domain
+       reset in mid-window, each followed by a window that must detect its
+       preamble.
+   * - R2
+     - high
+     - One fold adds up to ``2 x 32767^2``, so the 256 folds of a
+       128-repetition window need 39 bits. A preamble of 8,000 per group
+       saturates the 32-bit word on the fifth fold, hypotheses tie, and the
+       wrong hypothesis or none is reported.
+     - ``I^2 + Q^2`` is shifted right by ``PSHIFT`` (8 at 128 repetitions)
+       before the fold. The noise sum is 39 bits.
+     - Bench run at 128 repetitions with a full-scale preamble, compared with
+       the model.
+   * - R3
+     - medium
+     - Four 16-bit derotated samples clip I and Q separately. A preamble of
+       20,000 clips the true hypothesis at 32,767 while a Doppler neighbour
+       reaches twice its power, so the Doppler estimate is wrong.
+     - The derotated sample is shifted right by ``DSHIFT`` (0 to 3, default
+       3) before the add. Saturation remains as a guard.
+     - Bench run with full-scale tones, compared with the model.
+   * - R4
+     - medium
+     - Writing without reading in the first slot cleared start 0 alone.
+       Start 1 of antenna 1 read antenna 0's total, which counted antenna 0
+       twice with a cross term, and the first repetition after a reset read
+       uninitialized SRAM.
+     - The six slots of symbol group 0 in each antenna write every coherent
+       word without reading it.
+     - Bench run with a preamble on antenna 0 only. The four-state reset
+       simulation shows no unknown at the grids' outputs.
+   * - R5
+     - high
+     - With ``rpt_ready`` registered at its pin and held high, the queue
+       learns of each transfer one cycle late and every report is delivered
+       twice.
+     - ``rpt_ready`` drives the output register's load enable and the queue
+       pop directly, in about 3.2 ns at the slow corner. It is the one input
+       not registered at its pin.
+     - Bench runs with ``rpt_ready`` held high and toggling at random, each
+       report counted once. Top timing in ``func``.
+   * - R6
+     - high
+     - With main-domain registers behind the register port, a read during a
+       soft reset or before lock held ``reg_ack`` low until the reset ended,
+       and only the hung port could end the reset. A LOCK dip also left the
+       main domain on its default configuration while read-back showed the
+       programmed one.
+     - The whole register file is in the ref domain. Status is shadowed there
+       with a bit that shows the main domain in reset. The main domain copies
+       the configuration after every reset and at each window start.
+     - Bench runs ``soft_reset`` and ``lock_loss`` with register reads during
+       and in the first cycle after the reset, then a window that must use the
+       programmed configuration.
+   * - R7
+     - medium
+     - In shift mode the partitions' reset came from a top register stage
+       that was in a chain or clocked late, and the soft-reset bit and LOCK
+       could reset the main domain during a shift. Partition segments then
+       read back as zeros or slipped a bit.
+     - ``test_mode`` drives every main-domain and partition reset pin from
+       ``rst_n`` through a multiplexer after the partition reset stage. The
+       reset stages, the soft-reset bit and the LOCK synchronizers are kept
+       out of the chains.
+     - Scan shift simulation through every chain on the final netlists.
+   * - R8
+     - high
+     - Clocking the SRAMs 0.25 ns early used up the 0.6 ns skew and left
+       about 0.1 ns of spread for the registers inside a partition, before
+       OCV on the unshared part of the tree was counted.
+     - SRAM clock pins are balanced with the registers, and an advance of up
+       to 0.15 ns is allowed only where a read path needs it. The read path
+       was recomputed with the ``sdfrbpq`` setup of 0.31 ns and leaves
+       0.60 ns. Skew is the nominal spread at the slow corner, and insertion
+       the late-derated latest arrival.
+     - The project's insertion and skew script on the routed flat design.
+       ``signoff`` timing at both levels.
+   * - R9
+     - medium
+     - Synthesis ceilings of twice the estimates (34,000 and 20,000 cells)
+       would pass a 26,000-cell partition, which the 52% outline cannot hold.
+       ``signoff`` counts the macros in its utilization (about 70% here).
+     - No change to the ceilings, because synthesis settings alone move the
+       count by half. The count is reported against the estimate after ABC's
+       buffers are removed, ``LANES`` is set from the trial count, and
+       utilization is measured by the project's own script as the
+       specification defines it.
+     - First synthesis report. Utilization script in CI on the placed
+       partition.
+   * - R10
+     - medium
+     - The lower central channel carried about 325 wires (the broadcast up
+       and back down, 79-bit results from SW and SE, configuration, scan and
+       clock) against about 280 usable tracks.
+     - The SW and SE broadcast registers sit at the channel mouth and the NW
+       and NE ones at the cross, with equal latency. Results travel in four
+       beats on 21 bits. The collector lies along the horizontal channel.
+     - Top global route with no overflow in the channels, with its congestion
+       map in the run record.
+   * - R11
+     - low
+     - At ``LANES`` = 1 a repetition takes about 9,600 cycles and fails the
+       fixed 5,000-cycle limit by construction.
+     - The limit holds at ``LANES`` = 2. If trial synthesis sets ``LANES`` =
+       1, the limit is restated at 10,000 before RTL freeze.
+     - The workload run's ``FIGURE repetition_cycles``.
+
+2 Second review
+===============
+
+A second review of the corrected plan found the five cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by (planned)
+   * - S1
+     - high
+     - The front end and the controller had no way to receive ``clk_main``,
+       which exists only inside the block, so the ``tone_*`` and ``rpt_*``
+       budgets had no clock to count from.
+     - The clock outputs ``fe_clk`` and ``ctl_clk`` leave the tree on their
+       own buffered branches, balanced to the mean register arrival.
+     - Top timing in ``func``. The flat insertion and skew script.
+   * - S2
+     - high
+     - Silent input was reported on all 48 starts, because a zero peak meets
+       ``1280 x 0 >= THRESHOLD x 0``.
+     - A start is detected only when its peak is not zero.
+     - Bench run ``silent``.
+   * - S3
+     - high
+     - A soft reset could clear ``rpt_valid`` at any point of a cycle and
+       hand the controller a torn report.
+     - The request is synchronized to ``clk_main`` and clears ``rpt_valid``
+       through its D input before the main-domain reset asserts.
+     - Bench run ``soft_reset``.
+   * - S4
+     - medium
+     - A window could start while the host was halfway through writing the
+       configuration and take a mix of old and new values.
+     - The configuration is a staged set that ``COMMIT`` copies whole into
+       the committed set, and the main domain takes the committed set at each
+       window start.
+     - Bench run ``commit``.
+   * - S5
+     - low
+     - A window cut by a reset was to be counted in ``LOST_WINDOWS`` while the
+       same reset clears the counter.
+     - A main-domain reset clears the counters and does not count the cut
+       window. ``STATUS.RESET_SEEN`` is set by the reset and stays set until
+       the host clears it.
+     - Bench runs ``soft_reset`` and ``lock_loss``.
