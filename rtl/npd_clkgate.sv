@@ -1,0 +1,19 @@
+// ============================================================================
+// npd_clkgate.sv : latch-based clock gate with scan test enable
+// ============================================================================
+
+module npd_clkgate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (en),
+    .SCE  (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
