@@ -1,0 +1,192 @@
+# ============================================================================
+# Makefile : stage-by-stage build of the partition and the top
+# ============================================================================
+
+LEVEL       ?= npd_corr
+NUM_THREADS ?= 4
+PDK_ROOT    ?= /opt/pdk
+FLOW_HOME   ?= /opt/orfs/flow
+
+COMMON    := flow/common
+LEVEL_DIR := flow/$(LEVEL)
+BUILD_DIR := build/$(LEVEL)
+STAMPS    := $(BUILD_DIR)/stamps
+STAMP     := sh $(COMMON)/stamp.sh
+
+.DEFAULT_GOAL := place
+
+-include $(LEVEL_DIR)/config.mk
+
+# RTL as the level's design file lists it, and the flow SDC of the level,
+# else its functional one. Settings from the level's file or the command line
+# win. The environment is ignored, so that a level that calls make for
+# another passes none of its own on.
+ifeq ($(filter file command line,$(origin RTL_FILES)),)
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json 2>/dev/null)
+endif
+ifeq ($(filter file command line,$(origin SDC_FILE)),)
+SDC_FILE := $(firstword $(wildcard constraints/$(LEVEL).flow.sdc constraints/$(LEVEL).func.sdc))
+endif
+
+# Placed database that the views are written from
+VIEW_SOURCE ?= 5_place.odb
+
+export LEVEL DESIGN LEVEL_DIR BUILD_DIR NUM_THREADS PDK_ROOT FLOW_HOME
+export RTL_FILES TOP_PARAMETERS SDC_FILE MACROS EXTRA_LEFS
+export EXTRA_LIBS_SLOW EXTRA_LIBS_TYP EXTRA_LIBS_FAST DONT_USE_EXTRA
+export ABC_SCRIPT SYNTH_OPTIONS TARGET_UTILIZATION AREA_GROWTH
+export SRAM_HALO_PINS SRAM_HALO_SIDES SCAN_CHAINS SCAN_STITCH SIGNAL_LAYERS
+export PLACE_DENSITY PLACE_TIMING_DRIVEN VIEW_SOURCE IMAGE_GROUPS
+
+# ----------------------------------------------------------------------------
+# Kit views, for the stamps
+# ----------------------------------------------------------------------------
+
+KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_LEFS  := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+             $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+             $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) \
+             $(EXTRA_LEFS)
+LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+             $(EXTRA_LIBS_SLOW)
+LIBS_typ  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib) \
+             $(EXTRA_LIBS_TYP)
+LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib) \
+             $(EXTRA_LIBS_FAST)
+RC_FILE   := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+YOSYS_VERSION    = $(shell yosys -V)
+OPENROAD_VERSION = $(shell openroad -version)
+
+# Scripts and settings that every OpenROAD stage reads
+SESSION := $(COMMON)/open.tcl $(COMMON)/kit.tcl $(COMMON)/reports.tcl $(RC_FILE) \
+           "OPENROAD=$(OPENROAD_VERSION)" "DESIGN=$(DESIGN)" "DONT_USE_EXTRA=$(DONT_USE_EXTRA)"
+
+OPENROAD = openroad -no_init -exit -threads $(NUM_THREADS)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan scan pdn place congestion views image check clean settings ci ci-corr FORCE
+
+synth:      $(BUILD_DIR)/1_synth.v
+floorplan:  $(BUILD_DIR)/2_floorplan.odb
+scan:       $(BUILD_DIR)/3_scan.odb
+pdn:        $(BUILD_DIR)/4_pdn.odb
+place:      $(BUILD_DIR)/5_place.odb
+check:      $(BUILD_DIR)/5_place.check
+congestion: $(BUILD_DIR)/5_place_congestion.log
+views:      $(BUILD_DIR)/$(DESIGN).lef $(foreach corner,slow typ fast,$(BUILD_DIR)/$(DESIGN)_$(corner).lib)
+image:      $(BUILD_DIR)/$(DESIGN)_place.png
+
+settings:
+	@test -f $(LEVEL_DIR)/config.mk || { echo "no settings in $(LEVEL_DIR)/config.mk"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "no RTL for $(LEVEL): designs/$(LEVEL).json lists none"; exit 1; }
+	@test -n "$(SDC_FILE)" || { echo "no SDC for $(LEVEL): constraints/$(LEVEL).flow.sdc or .func.sdc, or SDC_FILE="; exit 1; }
+
+# Synthesis
+$(STAMPS)/1_synth: $(RTL_FILES) FORCE | settings
+	@$(STAMP) $@ $(RTL_FILES) $(LIBS_slow) $(COMMON)/synth.tcl $(COMMON)/kit.tcl \
+	  $(COMMON)/$(ABC_SCRIPT) $(COMMON)/unbuffer.v "YOSYS=$(YOSYS_VERSION)" \
+	  "DESIGN=$(DESIGN)" "TOP_PARAMETERS=$(TOP_PARAMETERS)" "SYNTH_OPTIONS=$(SYNTH_OPTIONS)" \
+	  "DONT_USE_EXTRA=$(DONT_USE_EXTRA)"
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/1_synth
+	TMPDIR=/tmp yosys -q -l $(BUILD_DIR)/1_synth.log -c $(COMMON)/synth.tcl
+	mv $@.partial $@
+	@sed -n '/Chip area/p;/cells$$/p' $(BUILD_DIR)/synth_stat.txt | head -3
+
+# Floorplan, macros and pins
+$(STAMPS)/2_floorplan: $(BUILD_DIR)/1_synth.v FORCE | settings
+	@$(STAMP) $@ $(BUILD_DIR)/1_synth.v $(SDC_FILE) $(KIT_LEFS) $(LIBS_slow) $(SESSION) \
+	  $(COMMON)/floorplan.tcl $(wildcard $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/macros.tcl $(LEVEL_DIR)/pins.tcl) \
+	  "TARGET_UTILIZATION=$(TARGET_UTILIZATION)" "AREA_GROWTH=$(AREA_GROWTH)" \
+	  "SRAM_HALO_PINS=$(SRAM_HALO_PINS)" "SRAM_HALO_SIDES=$(SRAM_HALO_SIDES)"
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/2_floorplan
+	$(OPENROAD) -log $(BUILD_DIR)/2_floorplan.log $(COMMON)/floorplan.tcl
+
+# Scan flops, before the grid
+$(STAMPS)/3_scan: $(BUILD_DIR)/2_floorplan.odb FORCE | settings
+	@$(STAMP) $@ $(BUILD_DIR)/2_floorplan.odb $(SDC_FILE) $(LIBS_slow) $(SESSION) \
+	  $(COMMON)/scan.tcl "SCAN_CHAINS=$(SCAN_CHAINS)"
+
+$(BUILD_DIR)/3_scan.odb: $(STAMPS)/3_scan
+	$(OPENROAD) -log $(BUILD_DIR)/3_scan.log $(COMMON)/scan.tcl
+
+# Power grid
+$(STAMPS)/4_pdn: $(BUILD_DIR)/3_scan.odb FORCE | settings
+	@$(STAMP) $@ $(BUILD_DIR)/3_scan.odb $(SDC_FILE) $(LIBS_slow) $(SESSION) \
+	  $(COMMON)/pdn.tcl $(LEVEL_DIR)/pdn.tcl
+
+$(BUILD_DIR)/4_pdn.odb: $(STAMPS)/4_pdn
+	$(OPENROAD) -log $(BUILD_DIR)/4_pdn.log $(COMMON)/pdn.tcl
+
+# Global and detailed placement
+$(STAMPS)/5_place: $(BUILD_DIR)/4_pdn.odb FORCE | settings
+	@$(STAMP) $@ $(BUILD_DIR)/4_pdn.odb $(SDC_FILE) $(LIBS_slow) $(SESSION) \
+	  $(COMMON)/place.tcl "PLACE_DENSITY=$(PLACE_DENSITY)" "PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)" \
+	  "SCAN_CHAINS=$(SCAN_CHAINS)" "SCAN_STITCH=$(SCAN_STITCH)" "SIGNAL_LAYERS=$(SIGNAL_LAYERS)"
+
+$(BUILD_DIR)/5_place.odb: $(STAMPS)/5_place
+	$(OPENROAD) -log $(BUILD_DIR)/5_place.log $(COMMON)/place.tcl
+
+# Gate checks on the placed database
+$(STAMPS)/5_place.check: $(BUILD_DIR)/5_place.odb FORCE | settings
+	@$(STAMP) $@ $(BUILD_DIR)/5_place.odb $(SDC_FILE) $(LIBS_slow) $(SESSION) $(COMMON)/check.tcl
+
+$(BUILD_DIR)/5_place.check: $(STAMPS)/5_place.check
+	$(OPENROAD) -log $@.log $(COMMON)/check.tcl
+	mv $@.log $@
+
+# Trial global route of the placed database, saved nowhere
+$(STAMPS)/5_place_congestion: $(BUILD_DIR)/5_place.odb FORCE | settings
+	@$(STAMP) $@ $(BUILD_DIR)/5_place.odb $(SDC_FILE) $(LIBS_slow) $(SESSION) $(COMMON)/congestion.tcl \
+	  "SIGNAL_LAYERS=$(SIGNAL_LAYERS)"
+
+$(BUILD_DIR)/5_place_congestion.log: $(STAMPS)/5_place_congestion
+	$(OPENROAD) -log $@.partial $(COMMON)/congestion.tcl
+	mv $@.partial $@
+
+# Views for the level above, one session for each corner
+$(STAMPS)/view_%: $(BUILD_DIR)/$(VIEW_SOURCE) FORCE | settings
+	@$(STAMP) $@ $(BUILD_DIR)/$(VIEW_SOURCE) $(SDC_FILE) $(LIBS_$*) $(SESSION) $(COMMON)/views.tcl
+
+$(BUILD_DIR)/$(DESIGN)_%.lib: $(STAMPS)/view_%
+	CORNER=$* $(OPENROAD) -log $(BUILD_DIR)/view_$*.log $(COMMON)/views.tcl
+
+$(BUILD_DIR)/$(DESIGN).lef: $(STAMPS)/view_slow
+	CORNER=slow VIEW=lef $(OPENROAD) -log $(BUILD_DIR)/view_lef.log $(COMMON)/views.tcl
+
+# Layout picture
+$(STAMPS)/image: $(BUILD_DIR)/5_place.odb FORCE | settings
+	@$(STAMP) $@ $(BUILD_DIR)/5_place.odb $(SESSION) $(COMMON)/image.tcl "IMAGE_GROUPS=$(IMAGE_GROUPS)"
+
+$(BUILD_DIR)/$(DESIGN)_place.png: $(STAMPS)/image
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit -log $(BUILD_DIR)/image.log $(COMMON)/image.tcl
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
+
+.PRECIOUS: $(STAMPS)/view_%
+
+# ----------------------------------------------------------------------------
+# Level shortcuts and the CI gate
+# ----------------------------------------------------------------------------
+
+npd_corr-%:
+	$(MAKE) LEVEL=npd_corr $*
+
+ci-corr:
+	$(MAKE) LEVEL=npd_corr check
+
+ci:
+	bash scripts/ci.sh
+
+-include flow/npd_top/rules.mk

@@ -1,0 +1,302 @@
+# ============================================================================
+# reports.tcl : stage reports and the flow's gate checks
+# ============================================================================
+
+# Every failed gate check is collected here. finish_stage then writes the
+# checkpoint under a .failed name, for inspection, and exits non-zero, so that
+# make never takes a faulty database for a finished stage.
+set ::flow_faults {}
+
+proc flow_fault {message} {
+  puts "FLOW FAULT: $message"
+  lappend ::flow_faults $message
+}
+
+proc finish_stage {{checkpoint ""}} {
+  if {[llength $::flow_faults] > 0} {
+    puts "FLOW FAULTS: [llength $::flow_faults]"
+    if {$checkpoint ne ""} {
+      write_db [file rootname $checkpoint].failed.odb
+    }
+    exit 1
+  }
+  puts "FLOW CHECKS CLEAN"
+  if {$checkpoint ne ""} {
+    write_db $checkpoint.partial
+    file rename -force $checkpoint.partial $checkpoint
+  }
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The SDC is read with its messages captured, so that a name that matches
+# nothing fails the stage instead of leaving a silent gap.
+proc read_constraints {sdc} {
+  tee -quiet -variable messages [list read_sdc $sdc]
+  puts $messages
+  foreach line [split $messages "\n"] {
+    if {[regexp {STA-[0-9]+\].*(not found|no valid objects)} $line]} {
+      flow_fault "constraint matches nothing: $line"
+    }
+  }
+}
+
+proc check_constraints {} {
+  tee -quiet -variable messages {check_setup -verbose}
+  puts $messages
+  if {[string trim $messages] ne ""} {
+    flow_fault "check_setup is not clean"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macros and supplies
+# ----------------------------------------------------------------------------
+
+proc block_instances {} {
+  set blocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks $inst
+    }
+  }
+  return $blocks
+}
+
+# A macro's supply pin counts as reached when a grid via lands on one of its
+# shapes.
+proc supply_pin_reached {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set shapes {}
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    lappend shapes [$layer getName] $rect
+  }
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      set bottom [[$via getBottomLayer] getName]
+      foreach {layer rect} $shapes {
+        if {$layer eq $bottom && [$box xMin] < [$rect xMax] && [$rect xMin] < [$box xMax]
+            && [$box yMin] < [$rect yMax] && [$rect yMin] < [$box yMax]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros [block_instances]
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      flow_fault "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      flow_fault "macro $name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      flow_fault "macro $name is off the manufacturing grid"
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set a [[lindex $macros $i] getBBox]
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]
+          && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        flow_fault "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+      }
+    }
+  }
+  puts "Macros checked: [llength $macros]"
+}
+
+# Before placement only the grid and the macros are judged, since cells off
+# the rows have no rail yet.
+proc check_supplies {{placed 1}} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $type} {
+        incr open
+        if {$open <= 20} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    flow_fault "$open supply pins are not on a supply net"
+  }
+  foreach inst [block_instances] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && ![supply_pin_reached $iterm]} {
+        flow_fault "supply pin [$inst getName]/[[$iterm getMTerm] getName] has no via from the grid"
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+      continue
+    }
+    set options [expr {$placed ? {} : {-floorplanning}}]
+    if {[catch {check_power_grid -net [$net getName] {*}$options} message]} {
+      flow_fault "power grid of [$net getName]: $message"
+    }
+  }
+}
+
+proc check_legal_placement {} {
+  set failed [catch {tee -quiet -variable messages {check_placement -verbose}}]
+  puts $messages
+  if {$failed} {
+    flow_fault "placement is not legal"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Area
+# ----------------------------------------------------------------------------
+
+# Standard-cell area without fill, decap and taps, in um2
+proc logic_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master isEndCap]} {
+      continue
+    }
+    if {[string match *decap* [$master getName]] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# Rows cover the core less the macros and their halos, since the halos are
+# cut out of the rows.
+proc row_area {} {
+  set area 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set area [expr {$area + [microns [$box dx]] * [microns [$box dy]]}]
+  }
+  return $area
+}
+
+proc report_utilization {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      incr cells
+    }
+  }
+  set logic [logic_area]
+  set rows [row_area]
+  puts [format "%-34s %12d" "standard cells" $cells]
+  puts [format "%-34s %12.0f um2" "standard-cell area" $logic]
+  puts [format "%-34s %12.0f um2" "core area" [expr {[microns [$core dx]] * [microns [$core dy]]}]]
+  puts [format "%-34s %12.0f um2" "core less macros and halos" $rows]
+  puts [format "%-34s %12.1f %%" "partition utilization" [expr {100.0 * $logic / $rows}]]
+}
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+proc report_timing_summary {{paths 10}} {
+  report_worst_slack -max -digits 3
+  report_wns -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -group_path_count $paths -endpoint_path_count 1 \
+    -sort_by_slack -fields {slew cap fanout input_pins} -digits 3
+}
+
+# Distance from each macro output pin to the cells it drives
+proc report_macro_output_wires {} {
+  puts [format "%-56s %6s %10s %10s" macro loads "mean (um)" "worst (um)"]
+  foreach inst [block_instances] {
+    set count 0
+    set total 0.0
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        lassign [$load getAvgXY] found load_x load_y
+        set distance [microns [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]]
+        set total [expr {$total + $distance}]
+        set worst [expr {max($worst, $distance)}]
+        incr count
+      }
+    }
+    puts [format "%-56s %6d %10.1f %10.1f" [$inst getName] $count [expr {$total / max($count, 1)}] $worst]
+  }
+}
+
+# Where each unit's cells lie, by the first levels of their instance path
+proc report_unit_centroids {{depth 2}} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set path [split [$inst getName] .]
+    if {[llength $path] <= 1} {
+      continue
+    }
+    set unit [join [lrange $path 0 [expr {min($depth, [llength $path] - 1) - 1}]] .]
+    lassign [$inst getLocation] x y
+    if {![info exists count($unit)]} {
+      set count($unit) 0
+      set sum_x($unit) 0.0
+      set sum_y($unit) 0.0
+    }
+    incr count($unit)
+    set sum_x($unit) [expr {$sum_x($unit) + [microns $x]}]
+    set sum_y($unit) [expr {$sum_y($unit) + [microns $y]}]
+  }
+  puts [format "%-40s %8s %10s %10s" unit cells "x (um)" "y (um)"]
+  foreach unit [lsort [array names count]] {
+    puts [format "%-40s %8d %10.1f %10.1f" $unit $count($unit) \
+      [expr {$sum_x($unit) / $count($unit)}] [expr {$sum_y($unit) / $count($unit)}]]
+  }
+}
