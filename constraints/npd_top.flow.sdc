@@ -1,0 +1,14 @@
+# ============================================================================
+# npd_top.flow.sdc : detector top level constraints for the flow
+# ============================================================================
+
+source [file join [file dirname [info script]] npd_top.func.sdc]
+
+# Scan enable and test mode left free, so that placement and repair also
+# serve the shift paths and the reset bypass. Both are timed as scan ports,
+# which also gets their nets a buffer tree. Sign-off holds them in each mode
+# by case analysis instead.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_input_delay {*}$main -max $main_scan_share [get_ports {scan_en test_mode}]
+set_input_delay {*}$main -min 0.0              [get_ports {scan_en test_mode}]

@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : continuous integration checks behind make ci
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff-ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Runs one step, logs it and counts the result
+step() {
+  local name=$1
+  shift
+  local log=$out/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s): $(tail -n 1 "$log")"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Partition flow through placement, in the background
+# ----------------------------------------------------------------------------
+# It takes longest, so it starts first and the sign-off runs share the machine
+# with it. Each tool keeps to four threads.
+echo "== flow: make ci-corr (background)"
+flow_start=$SECONDS
+make ci-corr >"$out/flow-corr.log" 2>&1 &
+flow_pid=$!
+
+# ----------------------------------------------------------------------------
+# Sources, bench and mutants at both levels
+# ----------------------------------------------------------------------------
+for level in npd_corr npd_top; do
+  step "$level-function" signoff run "signoff/$level.toml" --only lock,design,bench --out "$out/$level-function"
+done
+for level in npd_corr npd_top; do
+  step "$level-mutants" signoff run "signoff/$level.toml" --only mutants --out "$out/$level-mutants"
+done
+
+# ----------------------------------------------------------------------------
+# Constraints on the placed partition and the synthesized top
+# ----------------------------------------------------------------------------
+if wait "$flow_pid"; then
+  passed=$((passed + 1))
+  echo "   flow pass ($((SECONDS - flow_start)) s)"
+else
+  failed=$((failed + 1))
+  failures+=("flow-corr")
+  echo "   flow FAIL, last lines of $out/flow-corr.log:"
+  tail -n 15 "$out/flow-corr.log" | sed 's/^/   | /'
+fi
+
+step npd_corr-early signoff run signoff/npd_corr.toml --early build/npd_corr/5_place.odb --out "$out/npd_corr-early"
+step npd_top-synth make LEVEL=npd_top synth
+step npd_top-early signoff run signoff/npd_top.toml --early build/npd_top/1_synth.v --out "$out/npd_top-early"
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan plan
+# ----------------------------------------------------------------------------
+step npd_corr-floorplan env LEVEL=npd_corr openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The check must also fail on a partition whose coherent SRAM is flipped
+step floorplan-bad-input env LEVEL=npd_corr CHECK_INPUT=tests/cases/floorplan_misoriented.def \
+  CHECK_ONLY=macros CHECK_EXPECT_FAIL=macros openroad -no_init -exit scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+if ((failed > 0)); then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
