@@ -152,6 +152,39 @@ $(BUILD_DIR)/5_place_congestion.log: $(STAMPS)/5_place_congestion
 	$(OPENROAD) -log $@.partial $(COMMON)/congestion.tcl
 	mv $@.partial $@
 
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+.PHONY: cts route final gds netlist
+
+cts:     $(BUILD_DIR)/6_cts.odb
+route:   $(BUILD_DIR)/7_route.odb
+final:   $(BUILD_DIR)/8_final.odb
+netlist: $(BUILD_DIR)/$(DESIGN).v
+gds:     $(BUILD_DIR)/$(DESIGN).gds
+
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_ROOT_BUFFER CTS_BUFFERS
+export CLOCKS_REPORTED CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT SETUP_MARGIN HOLD_MARGIN
+export ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS FILL_CELLS
+
+# Settings and scripts that the repair stages read, with both corners loaded
+REPAIR_SESSION := $(SESSION) $(LIBS_slow) $(LIBS_fast) \
+  "CLOCKS_REPORTED=$(CLOCKS_REPORTED)" "SETUP_MARGIN=$(SETUP_MARGIN)" "HOLD_MARGIN=$(HOLD_MARGIN)" \
+  "CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT)" "CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)" \
+  "SIGNAL_LAYERS=$(SIGNAL_LAYERS)" $(wildcard $(LEVEL_DIR)/flow_constraints.tcl)
+
+# Clock tree with setup and hold repair
+$(STAMPS)/6_cts: $(BUILD_DIR)/5_place.odb FORCE | settings
+	@$(STAMP) $@ $(BUILD_DIR)/5_place.odb $(SDC_FILE) $(REPAIR_SESSION) $(COMMON)/cts.tcl \
+	  $(wildcard $(LEVEL_DIR)/clock_tree.tcl) \
+	  "CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE)" "CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER)" \
+	  "CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE)" "CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER)" \
+	  "CTS_BUFFERS=$(CTS_BUFFERS)"
+
+$(BUILD_DIR)/6_cts.odb: $(STAMPS)/6_cts
+	CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/6_cts.log $(COMMON)/cts.tcl
+
 # Views for the level above, one session for each corner
 $(STAMPS)/view_%: $(BUILD_DIR)/$(VIEW_SOURCE) FORCE | settings
 	@$(STAMP) $@ $(BUILD_DIR)/$(VIEW_SOURCE) $(SDC_FILE) $(LIBS_$*) $(SESSION) $(COMMON)/views.tcl
@@ -190,3 +223,4 @@ ci:
 	bash scripts/ci.sh
 
 -include flow/npd_top/rules.mk
+-include scripts/checks.mk

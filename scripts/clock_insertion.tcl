@@ -1,0 +1,188 @@
+# ============================================================================
+# clock_insertion.tcl : main clock insertion and skew, flat, slow corner
+# ============================================================================
+
+set ::env(FLAT_MODE) func
+set ::env(FLAT_CORNER) slow
+source [file join [file dirname [info script]] flat_timing_load.tcl]
+
+set insertion_limit [setting INSERTION_LIMIT_NS 5.1]
+set skew_limit      [setting SKEW_LIMIT_NS 0.6]
+set clock           [sta::find_clock clk_main]
+if {$clock eq "NULL"} {
+  cannot_run "no clock clk_main in $sdc"
+}
+
+# Derates of the definition, 5% late, whatever the SDC holds
+proc set_derates {late} {
+  set_timing_derate -early 1.0   -cell_delay
+  set_timing_derate -late  $late -cell_delay
+  set_timing_derate -early 1.0   -net_delay
+  set_timing_derate -late  $late -net_delay
+}
+
+# Arrivals are read from the timer's graph, which a slack query brings up to date
+proc update_arrivals {} {
+  sta::worst_slack_cmd max
+}
+
+# Latest arrival at a pin of the edge that leaves u_pll/CLK_OUT rising, in
+# ns, whichever edge it becomes at the pin; empty if none. At fe_clk and
+# ctl_clk the edge belongs to the generated clock of the port, whose
+# propagated source latency is the arrival from u_pll/CLK_OUT.
+proc arrival {pin {clock_name clk_main}} {
+  set latest ""
+  set rise_time [[sta::find_clock $clock_name] time rise]
+  set vertex [lindex [$pin vertices] 0]
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock} [$path tag] -> name mark]} {
+        continue
+      }
+      if {$name ne $clock_name || $mark ne "^"} {
+        continue
+      }
+      set time [expr {([$path arrival] - $rise_time) * 1e9}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+set_derates 1.05
+update_arrivals
+
+# Arrivals count from u_pll/CLK_OUT, so a source latency in the SDC is taken off
+set source_pin [sta::find_pin u_pll/CLK_OUT]
+if {$source_pin eq "NULL"} {
+  cannot_run "no pin u_pll/CLK_OUT"
+}
+set source [arrival $source_pin]
+if {$source eq ""} {
+  cannot_run "clk_main does not start at u_pll/CLK_OUT"
+}
+
+# ----------------------------------------------------------------------------
+# Sinks: flop and SRAM clock pins on clk_main
+# ----------------------------------------------------------------------------
+set sinks {}
+set flops 0
+set sram_pins 0
+array set srams {}
+set unreached {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_name [get_lib_cells -of_objects [$pin instance]]]
+  set time [arrival $pin]
+  if {$time eq ""} {
+    if {[string match RM_IHPSG13_* $cell]} {
+      lappend unreached [get_full_name $pin]
+    }
+    continue
+  }
+  lappend sinks $pin
+  if {[string match RM_IHPSG13_* $cell]} {
+    incr sram_pins
+    set srams([get_full_name [$pin instance]]) 1
+  } else {
+    incr flops
+  }
+}
+set sram_count [array size srams]
+puts "INSERTION sinks: $flops flop clock pins, $sram_pins clock pins of $sram_count SRAMs"
+if {[llength $sinks] == 0} {
+  cannot_run "clk_main reaches no register"
+}
+
+# Late arrivals, derated
+set latest ""
+set latest_pin ""
+foreach pin $sinks {
+  set time [expr {[arrival $pin] - $source}]
+  if {$latest eq "" || $time > $latest} {
+    set latest $time
+    set latest_pin [get_full_name $pin]
+  }
+}
+
+# Nominal arrivals
+set_derates 1.0
+update_arrivals
+set source [arrival $source_pin]
+
+set earliest ""
+set nominal_latest ""
+set sum 0.0
+foreach pin $sinks {
+  set time [expr {[arrival $pin] - $source}]
+  set sum [expr {$sum + $time}]
+  if {$earliest eq "" || $time < $earliest} {
+    set earliest $time
+    set earliest_pin [get_full_name $pin]
+  }
+  if {$nominal_latest eq "" || $time > $nominal_latest} {
+    set nominal_latest $time
+    set nominal_latest_pin [get_full_name $pin]
+  }
+}
+set mean [expr {$sum / [llength $sinks]}]
+set skew [expr {$nominal_latest - $earliest}]
+
+# ----------------------------------------------------------------------------
+# Clock outputs against the mean register arrival
+# ----------------------------------------------------------------------------
+set outputs_fail {}
+foreach port {fe_clk ctl_clk} {
+  set pin [sta::find_pin $port]
+  if {$pin eq "NULL" || [sta::find_clock $port] eq "NULL"} {
+    cannot_run "no port $port with its generated clock"
+  }
+  set time [arrival $pin $port]
+  if {$time eq ""} {
+    lappend outputs_fail "$port not reached by clk_main"
+    continue
+  }
+  set time [expr {$time - $source}]
+  set offset($port) [expr {$time - $mean}]
+  puts [format "INSERTION port %-8s %.3f ns, %+.3f ns from the mean" $port $time $offset($port)]
+  if {$time < $earliest || $time > $nominal_latest} {
+    lappend outputs_fail [format "%s at %.3f ns outside the registers' %.3f to %.3f ns" $port $time $earliest $nominal_latest]
+  }
+}
+
+puts [format "INSERTION latest  %.3f ns (derated) at %s" $latest $latest_pin]
+puts [format "INSERTION nominal %.3f to %.3f ns, mean %.3f ns, earliest at %s, latest at %s" \
+        $earliest $nominal_latest $mean $earliest_pin $nominal_latest_pin]
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+set faults {}
+set srams_expected [setting SRAM_COUNT 18]
+if {$sram_count != $srams_expected} {
+  lappend faults "clk_main reaches $sram_count of $srams_expected SRAMs"
+}
+if {$unreached ne ""} {
+  lappend faults "[llength $unreached] SRAM clock pins not reached ([lindex $unreached 0])"
+}
+if {$latest > $insertion_limit} {
+  lappend faults [format "insertion %.3f ns over %.1f" $latest $insertion_limit]
+}
+if {$skew > $skew_limit} {
+  lappend faults [format "skew %.3f ns over %.1f" $skew $skew_limit]
+}
+set faults [concat $faults $outputs_fail]
+
+set figure [format "insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f), fe_clk %+.3f, ctl_clk %+.3f ns from the mean %.3f ns, %d sinks" \
+              $latest $insertion_limit $skew $skew_limit \
+              [expr {[info exists offset(fe_clk)] ? $offset(fe_clk) : 0}] \
+              [expr {[info exists offset(ctl_clk)] ? $offset(ctl_clk) : 0}] $mean [llength $sinks]]
+if {$faults ne ""} {
+  puts "CLOCK INSERTION FAIL: [join $faults {; }] ($figure)"
+} else {
+  puts "CLOCK INSERTION PASS: $figure"
+}
