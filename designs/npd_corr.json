@@ -68,7 +68,8 @@
       "+test=antenna0",
       "+test=ready_random",
       "+test=silent",
-      "+test=commit"
+      "+test=commit",
+      "+test=scale128"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,1486 @@
+// ============================================================================
+// npd_tb.sv : self-checking top-level testbench of npd_top
+// ============================================================================
+
+module npd_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int STIM_WORDS   = 1 << 20;
+  localparam int EXPECT_WORDS = 1 << 16;
+  localparam int RX_WORDS     = 1 << 16;
+  localparam int REG_CHECKS   = 64;
+  localparam int FINAL_CHECK  = 256;
+
+  localparam logic [51:0] NO_WORD = {4'hE, 48'h0};
+
+  localparam logic [3:0] OP_TONE       = 4'd0;
+  localparam logic [3:0] OP_IDLE       = 4'd1;
+  localparam logic [3:0] OP_REG_WRITE  = 4'd2;
+  localparam logic [3:0] OP_SOFT_RESET = 4'd3;
+  localparam logic [3:0] OP_LOCK_LOSS  = 4'd4;
+  localparam logic [3:0] OP_DRAIN      = 4'd5;
+  localparam logic [3:0] OP_CHECK      = 4'd6;
+  localparam logic [3:0] OP_END        = 4'd15;
+
+  localparam logic [3:0] KIND_REPORT     = 4'd0;
+  localparam logic [3:0] KIND_CHECKPOINT = 4'd1;
+  localparam logic [3:0] KIND_REGISTER   = 4'd2;
+  localparam logic [3:0] KIND_END        = 4'd15;
+
+  // A CHECK of this checkpoint is followed by a chip reset, for which the
+  // case leaves an IDLE.
+  localparam int CHIP_RESET_CHECKPOINT = 200;
+
+  localparam logic [7:0] ADDR_ID             = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL        = 8'h01;
+  localparam logic [7:0] ADDR_STATUS         = 8'h02;
+  localparam logic [7:0] ADDR_PLL_CONTROL    = 8'h03;
+  localparam logic [7:0] ADDR_REPETITIONS    = 8'h04;
+  localparam logic [7:0] ADDR_SHIFTS         = 8'h05;
+  localparam logic [7:0] ADDR_CELL_ID        = 8'h06;
+  localparam logic [7:0] ADDR_THRESHOLD      = 8'h07;
+  localparam logic [7:0] ADDR_COMMIT         = 8'h08;
+  localparam logic [7:0] ADDR_DROP_TONES     = 8'h10;
+  localparam logic [7:0] ADDR_FRAMING_ERRORS = 8'h11;
+  localparam logic [7:0] ADDR_LOST_WINDOWS   = 8'h12;
+  localparam logic [7:0] ADDR_DROP_REPORTS   = 8'h13;
+  localparam logic [7:0] ADDR_WINDOWS_DONE   = 8'h14;
+
+  localparam logic [15:0] ID_VALUE = 16'h4E50;
+
+  localparam int STATUS_MAIN_RESET  = 0;
+  localparam int STATUS_PLL_LOCK    = 1;
+  localparam int STATUS_RESET_SEEN  = 2;
+  localparam int STATUS_WINDOW_OPEN = 3;
+
+  localparam int TONES_PER_REPETITION = 384;
+  localparam int QUEUE_REPORTS        = 16;
+
+  // Register port timing in clk_ref edges, counted from the edge after the
+  // host drives. reg_ack rises 2 to 4 edges after the edge that samples
+  // reg_req, and after a chip reset that edge is the third or fourth one.
+  localparam int ACK_MIN       = 3;
+  localparam int ACK_MAX       = 5;
+  localparam int FIRST_ACK_MIN = 4;
+  localparam int FIRST_ACK_MAX = 7;
+
+  // Shadows follow the main domain within 32 clk_ref cycles, plus one read
+  localparam int SHADOW_CYCLES = 32 + 2 * ACK_MAX;
+
+  // Time-outs in clk_ref cycles, except where noted
+  localparam int POLL_LIMIT      = 200;
+  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int QUIET_MAIN      = 20000;   // clk_main cycles with no new report
+  localparam int SETTLE_MAIN     = 2000;    // clk_main cycles before the last read-back
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic        ref_clk     = 1'b0;
+  logic        test_clk    = 1'b0;
+  logic        rst_n       = 1'b1;
+  logic        test_mode   = 1'b0;
+  logic        scan_en     = 1'b0;
+  logic [8:0]  scan_in     = 9'd0;
+  wire  [8:0]  scan_out;
+  logic        tone_valid  = 1'b0;
+  logic        tone_first  = 1'b0;
+  logic        tone_window = 1'b0;
+  logic [31:0] tone_data   = 32'd0;
+  wire         fe_clk;
+  wire         rpt_valid;
+  wire  [47:0] rpt_data;
+  logic        rpt_ready   = 1'b1;
+  wire         ctl_clk;
+  logic        reg_req     = 1'b0;
+  logic        reg_we      = 1'b0;
+  logic [7:0]  reg_addr    = 8'd0;
+  logic [15:0] reg_wdata   = 16'd0;
+  wire         reg_ack;
+  wire  [15:0] reg_rdata;
+
+  npd_top dut (
+    .ref_clk     (ref_clk),
+    .test_clk    (test_clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .tone_valid  (tone_valid),
+    .tone_first  (tone_first),
+    .tone_window (tone_window),
+    .tone_data   (tone_data),
+    .fe_clk      (fe_clk),
+    .rpt_valid   (rpt_valid),
+    .rpt_data    (rpt_data),
+    .rpt_ready   (rpt_ready),
+    .ctl_clk     (ctl_clk),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata)
+  );
+
+  // ==========================================================================
+  // Clocks and cycle counts
+  // ==========================================================================
+
+  real ref_period_ns = 32.552;
+  real given_period_ns;
+
+  // The partition's configuration passes the main clock's period, and the
+  // top's passes the reference's. The PLL makes the main clock at a quarter
+  // of the reference period, so a period under 16 ns is taken as the main one.
+  initial begin
+    if ($value$plusargs("period_ns=%f", given_period_ns)) begin
+      if (given_period_ns < 16.0)
+        ref_period_ns = 4.0 * given_period_ns;
+      else
+        ref_period_ns = given_period_ns;
+    end
+    forever begin
+      #(ref_period_ns / 2.0);
+      ref_clk = ~ref_clk;
+    end
+  end
+
+  always #20.0 test_clk = ~test_clk;
+
+  int ref_cycle  = 0;
+  int main_cycle = 0;
+
+  always @(posedge ref_clk)
+    ref_cycle <= ref_cycle + 1;
+
+  always @(posedge fe_clk)
+    main_cycle <= main_cycle + 1;
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string       test_name    = "";
+  bit          ready_random = 1'b0;
+  int          ready_seed   = 1;
+  logic [31:0] ready_state  = 32'd1;
+
+  logic [51:0] stim_mem   [0:STIM_WORDS-1];
+  logic [51:0] expect_mem [0:EXPECT_WORDS-1];
+
+  int          stim_count = 0;
+  int          exp_count  = 0;
+  logic [47:0] exp_report [0:EXPECT_WORDS-1];
+  int          exp_check  [0:EXPECT_WORDS-1];
+  int          group_count = 0;
+  int          group_first [0:EXPECT_WORDS-1];
+  int          group_last  [0:EXPECT_WORDS-1];
+  int          check_end     [0:FINAL_CHECK];
+  bit          check_defined [0:FINAL_CHECK];
+  int          reg_count = 0;
+  logic [7:0]  reg_check_addr  [0:REG_CHECKS-1];
+  logic [15:0] reg_check_value [0:REG_CHECKS-1];
+  int          candidate_first = 0;
+
+  int          rx_count = 0;
+  logic [47:0] rx_report [0:RX_WORDS-1];
+  int          rx_cycle  [0:RX_WORDS-1];
+  int          rx_last_cycle   = 0;
+  int          groups_verified = 0;
+
+  int op_index         = 0;
+  int progress_ref     = 0;
+  bit checks_armed     = 1'b0;
+  bit reset_op_active  = 1'b1;
+  bit main_reset_known = 1'b0;
+  int ack_ref          = 0;
+  bit main_run_seen    = 1'b0;
+
+  // ==========================================================================
+  // Failure and progress
+  // ==========================================================================
+
+  // BENCH FAIL is printed before $error because Verilator stops at the first
+  // $error.
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s (op %0d, clk_main cycle %0d, %0.1f ns)", reason, op_index, main_cycle, $realtime);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  task automatic progress();
+    progress_ref = ref_cycle;
+  endtask
+
+  always @(posedge ref_clk)
+    if (ref_cycle - progress_ref > WATCHDOG_CYCLES)
+      fail($sformatf("watchdog: no progress for %0d clk_ref cycles", WATCHDOG_CYCLES));
+
+  function automatic string report_text(input logic [47:0] report);
+    return $sformatf("%012h (seq %0d start %0d hyp %0d peak %07h)",
+                     report, report[47:40], report[39:34], report[33:27], report[26:0]);
+  endfunction
+
+  // ==========================================================================
+  // Report monitor
+  // ==========================================================================
+
+  // rpt_valid and rpt_data are valid 3.738 ns after the edge of ctl_clk and
+  // rpt_ready must be valid 4.4 ns after it, so both happen on the falling
+  // edge. A report seen there with the new rpt_ready high is taken on the
+  // next rising edge.
+  bit          held_pending  = 1'b0;
+  logic [47:0] held_data     = 48'd0;
+  int          ready_hold    = 0;
+  logic        ready_level   = 1'b1;
+  bit          ready_low     = 1'b0;
+  int          ready_release = 0;
+  int          release_delay = -1;
+
+  // Random runs of rpt_ready from an xorshift32: high for 1 to 64 cycles,
+  // low for 1 to 64 or, one time in eight, for up to 512, long enough to fill
+  // the queue while results arrive.
+  function automatic logic next_ready();
+    logic [31:0] x;
+    if (ready_hold == 0) begin
+      x = ready_state;
+      x = x ^ (x << 13);
+      x = x ^ (x >> 17);
+      x = x ^ (x << 5);
+      ready_state = x;
+      ready_level = x[31];
+      if (!ready_level && x[30:29] == 2'b00)
+        ready_hold = 1 + int'(x[8:0]);
+      else
+        ready_hold = 1 + int'(x[5:0]);
+    end
+    ready_hold = ready_hold - 1;
+    return ready_level;
+  endfunction
+
+  always @(negedge ctl_clk) begin
+    if (checks_armed) begin
+      if ($isunknown(rpt_valid))
+        fail("rpt_valid is unknown after reset");
+      if (rpt_valid === 1'b1 && $isunknown(rpt_data))
+        fail("rpt_data is unknown while rpt_valid is high");
+      if (rpt_valid === 1'b1 && (rst_n === 1'b0 || main_reset_known))
+        fail("rpt_valid is high while the main domain is in reset");
+      if (held_pending && !reset_op_active && (rpt_valid !== 1'b1 || rpt_data !== held_data))
+        fail($sformatf("report %012h withdrawn or changed before its transfer", held_data));
+    end
+
+    if (ready_low && ready_release != 0 && main_cycle >= ready_release) begin
+      ready_low     = 1'b0;
+      ready_release = 0;
+    end
+    if (ready_low)
+      rpt_ready = 1'b0;
+    else if (ready_random)
+      rpt_ready = next_ready();
+    else
+      rpt_ready = 1'b1;
+
+    if (rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
+      if (rx_count >= RX_WORDS)
+        fail("more reports than the bench can hold");
+      rx_report[rx_count] = rpt_data;
+      rx_cycle[rx_count]  = main_cycle + 1;
+      rx_count            = rx_count + 1;
+      rx_last_cycle       = main_cycle + 1;
+      figure_report(rpt_data[47:40], main_cycle + 1);
+      progress();
+    end
+
+    held_pending = (rpt_valid === 1'b1) && (rpt_ready !== 1'b1);
+    held_data    = rpt_data;
+  end
+
+  // ==========================================================================
+  // Throughput figure
+  // ==========================================================================
+
+  // The bench numbers windows as the block does (0 after every main-domain
+  // reset) and keeps, per window, the sampling edge of the last tone of its
+  // final repetition and the edge of its last accepted report.
+  int committed_repetitions = 1;
+  int staged_repetitions    = 1;
+  int window_seq            = 0;
+  int window_next           = 0;
+  int window_repetitions    = 1;
+  int window_t              = 0;
+  bit window_open           = 1'b0;
+  int repetition_tones      = 0;
+  int last_window_op        = -1;
+  int last_window_reps      = 0;
+
+  int figure_tone_cycle   [0:255];
+  bit figure_tone_valid   [0:255];
+  int figure_report_cycle [0:255];
+  bit figure_report_valid [0:255];
+  int figure_max      = -1;
+  bit figure_unmapped = 1'b0;
+
+  function automatic void figure_report(input logic [7:0] seq, input int cycle);
+    figure_report_cycle[seq] = cycle;
+    figure_report_valid[seq] = 1'b1;
+  endfunction
+
+  function automatic void figure_fold();
+    for (int s = 0; s < 256; s++) begin
+      if (figure_report_valid[s]) begin
+        if (figure_tone_valid[s] && figure_report_cycle[s] > figure_tone_cycle[s]) begin
+          if (figure_report_cycle[s] - figure_tone_cycle[s] > figure_max)
+            figure_max = figure_report_cycle[s] - figure_tone_cycle[s];
+        end else begin
+          figure_unmapped = 1'b1;
+        end
+      end
+      figure_report_valid[s] = 1'b0;
+      figure_tone_valid[s]   = 1'b0;
+    end
+  endfunction
+
+  function automatic void figure_main_reset();
+    figure_fold();
+    window_next      = 0;
+    window_open      = 1'b0;
+    repetition_tones = 0;
+  endfunction
+
+  function automatic void figure_tone(input logic first, input logic window, input int cycle);
+    if (first) begin
+      if (window && op_index < stim_count) begin
+        last_window_op   = op_index;
+        last_window_reps = committed_repetitions;
+      end
+      if (window) begin
+        window_seq         = window_next;
+        window_next        = (window_next + 1) % 256;
+        window_repetitions = committed_repetitions;
+        window_t           = 0;
+        window_open        = 1'b1;
+      end else begin
+        window_t = window_t + 1;
+      end
+      repetition_tones = 0;
+    end
+    repetition_tones = repetition_tones + 1;
+    if (window_open && repetition_tones == TONES_PER_REPETITION && window_t == window_repetitions - 1) begin
+      figure_tone_cycle[window_seq] = cycle;
+      figure_tone_valid[window_seq] = 1'b1;
+    end
+  endfunction
+
+  function automatic void figure_register(input logic [7:0] addr, input logic [15:0] data);
+    if (addr == ADDR_REPETITIONS)
+      staged_repetitions = int'(data[6:0]) + 1;
+    if (addr == ADDR_COMMIT && data[0])
+      committed_repetitions = staged_repetitions;
+  endfunction
+
+  // ==========================================================================
+  // Register host
+  // ==========================================================================
+
+  // reg_* inputs must be valid 16.0 ns after the edge of clk_ref and reg_ack
+  // and reg_rdata are valid 16.552 ns after it, so the host drives 1 ns after
+  // a rising edge and samples three quarters of a period after it.
+  task automatic host_drive_point();
+    @(posedge ref_clk);
+    #1.0;
+  endtask
+
+  task automatic host_sample_point();
+    @(posedge ref_clk);
+    #(0.75 * ref_period_ns);
+  endtask
+
+  task automatic reg_raise(input logic we, input logic [7:0] addr, input logic [15:0] wdata);
+    if (reg_ack !== 1'b0 && checks_armed)
+      fail($sformatf("reg_ack is %b before a new request", reg_ack));
+    reg_we    = we;
+    reg_addr  = addr;
+    reg_wdata = wdata;
+    reg_req   = 1'b1;
+    if (release_delay >= 0) begin
+      ready_release = main_cycle + release_delay;
+      release_delay = -1;
+    end
+  endtask
+
+  task automatic reg_finish(output logic [15:0] rdata, input int ack_min, input int ack_max);
+    int waited;
+    waited = 0;
+    do begin
+      host_sample_point();
+      waited = waited + 1;
+      if (waited > ack_max)
+        fail($sformatf("no reg_ack within %0d clk_ref edges for a %s of address %02h",
+                       ack_max, reg_we ? "write" : "read", reg_addr));
+    end while (reg_ack !== 1'b1);
+    if (waited < ack_min)
+      fail($sformatf("reg_ack after %0d clk_ref edges for address %02h, earlier than the port allows",
+                     waited, reg_addr));
+
+    rdata   = reg_rdata;
+    ack_ref = ref_cycle;
+    if (!reg_we && reg_addr == ADDR_STATUS && rdata[STATUS_MAIN_RESET] === 1'b0)
+      main_run_seen = 1'b1;
+    if ($isunknown(rdata))
+      fail($sformatf("reg_rdata unknown at address %02h", reg_addr));
+    if (reg_we && rdata !== 16'd0)
+      fail($sformatf("reg_rdata is %04h for a write, not 0", rdata));
+
+    host_drive_point();
+    reg_req = 1'b0;
+    waited  = 0;
+    do begin
+      host_sample_point();
+      waited = waited + 1;
+      if (waited > ACK_MAX)
+        fail($sformatf("reg_ack stays high %0d clk_ref edges after reg_req fell at address %02h",
+                       ACK_MAX, reg_addr));
+    end while (reg_ack !== 1'b0);
+    progress();
+  endtask
+
+  task automatic reg_write(input logic [7:0] addr, input logic [15:0] data);
+    logic [15:0] rdata;
+    host_drive_point();
+    reg_raise(1'b1, addr, data);
+    reg_finish(rdata, ACK_MIN, ACK_MAX);
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [15:0] data);
+    host_drive_point();
+    reg_raise(1'b0, addr, 16'd0);
+    reg_finish(data, ACK_MIN, ACK_MAX);
+  endtask
+
+  task automatic expect_read(input logic [7:0] addr, input logic [15:0] mask,
+                             input logic [15:0] value, input string what);
+    logic [15:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: address %02h reads %04h, expected %04h under mask %04h",
+                     what, addr, data, value, mask));
+  endtask
+
+  task automatic poll_main_reset(input logic level, input string what);
+    logic [15:0] data;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, data);
+      polls = polls + 1;
+      if (polls > POLL_LIMIT)
+        fail($sformatf("%s: STATUS.MAIN_RESET never read %0d", what, level));
+    end while (data[STATUS_MAIN_RESET] !== level);
+    if (level == 1'b0 && data[STATUS_RESET_SEEN] !== 1'b1)
+      fail($sformatf("%s: STATUS.RESET_SEEN is 0 after a main-domain reset (STATUS %04h)", what, data));
+  endtask
+
+  // Polls a register until it reads value under mask, within cycles clk_ref
+  // cycles of the call
+  task automatic poll_register(input logic [7:0] addr, input logic [15:0] mask,
+                               input logic [15:0] value, input int cycles, input string what);
+    logic [15:0] data;
+    int          start;
+    start = ref_cycle;
+    do begin
+      reg_read(addr, data);
+      if (ref_cycle - start > cycles)
+        fail($sformatf("%s: address %02h reads %04h, not %04h under mask %04h, after %0d clk_ref cycles",
+                       what, addr, data, value, mask, cycles));
+    end while ((data & mask) !== (value & mask));
+  endtask
+
+  // ==========================================================================
+  // Tone driver
+  // ==========================================================================
+
+  // tone_* must be valid 3.3 ns after the edge of fe_clk, so tones change
+  // 1 ns after a rising edge and the block takes them on the next one.
+  task automatic tone_point();
+    @(posedge fe_clk);
+    #1.0;
+  endtask
+
+  task automatic tone_cycle(input logic valid, input logic first, input logic window,
+                            input logic [31:0] data);
+    tone_point();
+    tone_valid  = valid;
+    tone_first  = valid & first;
+    tone_window = valid & window;
+    tone_data   = valid ? data : 32'd0;
+    if (valid)
+      figure_tone(first, window, main_cycle + 1);
+  endtask
+
+  task automatic tone_quiet();
+    if (tone_valid)
+      tone_cycle(1'b0, 1'b0, 1'b0, 32'd0);
+  endtask
+
+  // A partial repetition with large tones. The block must ignore it, or the
+  // next repetition would count a framing error.
+  task automatic junk_tone(input int index);
+    tone_valid  = 1'b1;
+    tone_first  = (index == 0);
+    tone_window = 1'b0;
+    tone_data   = 32'h7FF0_8010 ^ (index << 4);
+  endtask
+
+  task automatic tone_off();
+    tone_valid  = 1'b0;
+    tone_first  = 1'b0;
+    tone_window = 1'b0;
+    tone_data   = 32'd0;
+  endtask
+
+  // ==========================================================================
+  // Background tone bursts
+  // ==========================================================================
+
+  // Bursts that run beside a register poll. Verilator fails on fork in the
+  // sign-off build, so a separate process serves them.
+  bit junk_armed    = 1'b0;
+  int junk_from     = 0;
+  int junk_until    = 0;
+  int junk_index    = 0;
+  int junk_sent     = 0;
+  bit partial_armed = 1'b0;
+  int partial_count = 0;
+  int partial_index = 0;
+
+  always @(posedge fe_clk) begin
+    #1.0;
+    if (junk_armed) begin
+      if (ref_cycle >= junk_until) begin
+        tone_off();
+        main_reset_known = 1'b0;
+        junk_armed       = 1'b0;
+        junk_sent        = junk_index;
+        junk_index       = 0;
+      end else if (ref_cycle >= junk_from) begin
+        main_reset_known = 1'b1;
+        junk_tone(junk_index);
+        junk_index = junk_index + 1;
+      end
+    end
+
+    // A repetition starts on the first fe_clk edge after a read shows
+    // MAIN_RESET low. Each one is cut short by the next tone_first, so the
+    // framing errors count exactly the repetitions that the block took.
+    if (partial_armed && main_run_seen) begin
+      if (partial_index < 8 * (partial_count + 1)) begin
+        tone_valid    = 1'b1;
+        tone_first    = (partial_index % 8 == 0);
+        tone_window   = (partial_index == 0);
+        tone_data     = 32'h0100_0300 + 32'(partial_index);
+        partial_index = partial_index + 1;
+      end else begin
+        tone_off();
+        partial_armed = 1'b0;
+        partial_index = 0;
+      end
+    end
+  end
+
+  task automatic partial_repetitions(input int count);
+    main_run_seen = 1'b0;
+    partial_count = count;
+    partial_armed = 1'b1;
+  endtask
+
+  task automatic wait_partial();
+    while (partial_armed)
+      tone_point();
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // A chip reset in mid-run first abandons an access whose reg_ack is high.
+  // During the reset a write request and tones must be ignored. Then a read of
+  // ID is raised on the first clk_ref edge after rst_n rises.
+  task automatic chip_reset(input int cycles);
+    logic [15:0] data;
+    int          waited;
+    int          running_from;
+    bit          midrun;
+
+    midrun = checks_armed;
+    tone_quiet();
+    reset_op_active = 1'b1;
+    figure_main_reset();
+    committed_repetitions = 1;
+    staged_repetitions    = 1;
+
+    if (midrun) begin
+      host_drive_point();
+      reg_raise(1'b0, ADDR_ID, 16'd0);
+      waited = 0;
+      do begin
+        host_sample_point();
+        waited = waited + 1;
+        if (waited > ACK_MAX)
+          fail("no reg_ack for the access before the chip reset");
+      end while (reg_ack !== 1'b1);
+    end
+
+    host_drive_point();
+    rst_n        = 1'b0;
+    running_from = main_cycle;
+    #0.5;
+    if (midrun && (reg_ack !== 1'b0 || rpt_valid !== 1'b0))
+      fail($sformatf("reg_ack %b and rpt_valid %b do not fall with rst_n", reg_ack, rpt_valid));
+
+    host_drive_point();
+    reg_req = 1'b0;
+    host_drive_point();
+    reg_raise(1'b1, ADDR_THRESHOLD, 16'h1234);
+    tone_valid  = 1'b1;
+    tone_first  = 1'b1;
+    tone_window = 1'b1;
+    tone_data   = 32'h7FFF_7FFF;
+    repeat (2) host_drive_point();
+    reg_req = 1'b0;
+    tone_off();
+    repeat (cycles) host_drive_point();
+    if (midrun && main_cycle - running_from < 4 * cycles)
+      fail($sformatf("fe_clk ran %0d cycles during the chip reset", main_cycle - running_from));
+
+    host_drive_point();
+    rst_n = 1'b1;
+    host_drive_point();
+    reg_raise(1'b0, ADDR_ID, 16'd0);
+    reg_finish(data, FIRST_ACK_MIN, FIRST_ACK_MAX);
+    if (data !== ID_VALUE)
+      fail($sformatf("first access after chip reset: ID reads %04h, expected %04h", data, ID_VALUE));
+    checks_armed = 1'b1;
+
+    expect_read(ADDR_CONTROL,        16'hFFFF, 16'h0000, "CONTROL after chip reset");
+    expect_read(ADDR_STATUS,         16'hFFFC, 16'h0004, "STATUS after chip reset");
+    expect_read(ADDR_PLL_CONTROL,    16'hFFFF, 16'h0081, "PLL_CONTROL after chip reset");
+    expect_read(ADDR_REPETITIONS,    16'hFFFF, 16'h0000, "REPETITIONS after chip reset");
+    expect_read(ADDR_SHIFTS,         16'hFFFF, 16'h0003, "SHIFTS after chip reset");
+    expect_read(ADDR_CELL_ID,        16'hFFFF, 16'h0000, "CELL_ID after chip reset");
+    expect_read(ADDR_THRESHOLD,      16'hFFFF, 16'h0030, "THRESHOLD after chip reset (write during reset)");
+    expect_read(ADDR_COMMIT,         16'hFFFF, 16'h0000, "COMMIT after chip reset");
+    expect_read(ADDR_DROP_TONES,     16'hFFFF, 16'h0000, "DROP_TONES after chip reset");
+    expect_read(ADDR_FRAMING_ERRORS, 16'hFFFF, 16'h0000, "FRAMING_ERRORS after chip reset");
+    expect_read(ADDR_LOST_WINDOWS,   16'hFFFF, 16'h0000, "LOST_WINDOWS after chip reset");
+    expect_read(ADDR_DROP_REPORTS,   16'hFFFF, 16'h0000, "DROP_REPORTS after chip reset");
+    expect_read(ADDR_WINDOWS_DONE,   16'hFFFF, 16'h0000, "WINDOWS_DONE after chip reset");
+
+    wait_main_ready("chip reset");
+    reset_op_active = 1'b0;
+  endtask
+
+  task automatic wait_main_ready(input string what);
+    logic [15:0] data;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, data);
+      polls = polls + 1;
+      if (polls > POLL_LIMIT)
+        fail($sformatf("%s: main domain not ready, STATUS %04h", what, data));
+    end while (data[STATUS_MAIN_RESET] !== 1'b0 || data[STATUS_PLL_LOCK] !== 1'b1);
+  endtask
+
+  task automatic soft_reset();
+    tone_quiet();
+    reset_op_active = 1'b1;
+    reg_write(ADDR_CONTROL, 16'h0001);
+    poll_main_reset(1'b1, "soft reset");
+    main_reset_known = 1'b1;
+    figure_main_reset();
+
+    for (int i = 0; i < 48; i++) begin
+      tone_point();
+      junk_tone(i);
+    end
+    tone_cycle(1'b0, 1'b0, 1'b0, 32'd0);
+    main_reset_known = 1'b0;
+
+    reg_write(ADDR_CONTROL, 16'h0000);
+    poll_main_reset(1'b0, "soft reset");
+    reset_op_active = 1'b0;
+    $display("soft reset at clk_main cycle %0d, 48 tones sent in reset", main_cycle);
+  endtask
+
+  // The trim write drops LOCK no later than its acknowledge, and LOCK stays
+  // low for 16 clk_ref cycles, so junk tones from 3 to 10 cycles after the
+  // acknowledge fall inside the main-domain reset. The status poll runs
+  // meanwhile, because it must see the short reset.
+  task automatic lock_loss();
+    logic [15:0] data;
+    tone_quiet();
+    reset_op_active = 1'b1;
+    reg_read(ADDR_PLL_CONTROL, data);
+    reg_write(ADDR_PLL_CONTROL, data ^ 16'h0010);
+    junk_from  = ack_ref + 3;
+    junk_until = ack_ref + 10;
+    junk_armed = 1'b1;
+    poll_main_reset(1'b1, "lock loss");
+    while (junk_armed)
+      tone_point();
+    figure_main_reset();
+    poll_main_reset(1'b0, "lock loss");
+    reset_op_active = 1'b0;
+    $display("lock loss at clk_main cycle %0d, %0d tones sent in reset", main_cycle, junk_sent);
+  endtask
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  task automatic load_case();
+    int          fd;
+    logic [3:0]  kind;
+    logic [47:0] value;
+    int          pending;
+    int          checkpoint;
+    bit          named;
+
+    for (int i = 0; i < STIM_WORDS; i++)
+      stim_mem[i] = NO_WORD;
+    for (int i = 0; i < EXPECT_WORDS; i++)
+      expect_mem[i] = NO_WORD;
+    for (int k = 0; k <= FINAL_CHECK; k++) begin
+      check_end[k]     = 0;
+      check_defined[k] = 1'b0;
+    end
+
+    fd = $fopen({"tests/cases/", test_name, ".stim"}, "r");
+    if (fd == 0)
+      fail({"missing tests/cases/", test_name, ".stim"});
+    $fclose(fd);
+    fd = $fopen({"tests/cases/", test_name, ".expect"}, "r");
+    if (fd == 0)
+      fail({"missing tests/cases/", test_name, ".expect"});
+    $fclose(fd);
+
+    $readmemh({"tests/cases/", test_name, ".stim"}, stim_mem);
+    $readmemh({"tests/cases/", test_name, ".expect"}, expect_mem);
+
+    stim_count = 0;
+    while (stim_count < STIM_WORDS && stim_mem[stim_count][51:48] != OP_END) begin
+      if (stim_mem[stim_count] === NO_WORD || $isunknown(stim_mem[stim_count]))
+        fail($sformatf("stimulus word %0d is missing or not hexadecimal (no END?)", stim_count));
+      stim_count = stim_count + 1;
+    end
+    if (stim_count == STIM_WORDS)
+      fail("stimulus has no END");
+
+    exp_count = 0;
+    reg_count = 0;
+    pending   = 0;
+    for (int i = 0; i < EXPECT_WORDS; i++) begin
+      if (expect_mem[i] === NO_WORD || $isunknown(expect_mem[i]))
+        fail($sformatf("expect word %0d is missing or not hexadecimal (no END?)", i));
+      kind  = expect_mem[i][51:48];
+      value = expect_mem[i][47:0];
+      if (kind == KIND_END)
+        break;
+      case (kind)
+        KIND_REPORT: begin
+          exp_report[exp_count] = value;
+          exp_check[exp_count]  = FINAL_CHECK;
+          exp_count             = exp_count + 1;
+        end
+        KIND_CHECKPOINT: begin
+          checkpoint = int'(value[7:0]);
+          if (check_defined[checkpoint])
+            fail($sformatf("checkpoint %0d defined twice", checkpoint));
+          for (int j = pending; j < exp_count; j++)
+            exp_check[j] = checkpoint;
+          pending                   = exp_count;
+          check_end[checkpoint]     = exp_count;
+          check_defined[checkpoint] = 1'b1;
+        end
+        KIND_REGISTER: begin
+          if (reg_count == REG_CHECKS)
+            fail("too many REGISTER entries");
+          reg_check_addr[reg_count]  = value[39:32];
+          reg_check_value[reg_count] = value[15:0];
+          reg_count                  = reg_count + 1;
+        end
+        default:
+          fail($sformatf("expect word %0d has unknown kind %0d", i, kind));
+      endcase
+      if (i == EXPECT_WORDS - 1)
+        fail("expect file has no END");
+    end
+    check_end[FINAL_CHECK]     = exp_count;
+    check_defined[FINAL_CHECK] = 1'b1;
+
+    // Windows: runs of equal checkpoint and seq
+    group_count = 0;
+    for (int i = 0; i < exp_count; i++) begin
+      if (i == 0 || exp_check[i] != exp_check[i-1] || exp_report[i][47:40] != exp_report[i-1][47:40]) begin
+        group_first[group_count] = i;
+        group_count              = group_count + 1;
+      end
+      group_last[group_count-1] = i;
+    end
+
+    // Checkpoints that no CHECK names hold candidates when rpt_ready is random
+    candidate_first = exp_count;
+    if (ready_random) begin
+      for (int i = exp_count - 1; i >= 0; i--) begin
+        named = 1'b0;
+        for (int j = 0; j < stim_count && !named; j++)
+          if (stim_mem[j][51:48] == OP_CHECK && int'(stim_mem[j][7:0]) == exp_check[i])
+            named = 1'b1;
+        if (named)
+          break;
+        candidate_first = i;
+      end
+    end
+
+    $display("case %s: %0d stimulus words, %0d expected reports in %0d windows, %0d registers",
+             test_name, stim_count, exp_count, group_count, reg_count);
+  endtask
+
+  // ==========================================================================
+  // Report comparison
+  // ==========================================================================
+
+  // Compares received reports against every expected window that ends before
+  // expected report number upto. Windows are taken in order, and the reports
+  // inside one window as a multiset.
+  function automatic int compare_windows(input int upto, input string where);
+    int errors;
+    int first;
+    int last;
+    bit used [];
+    bit found;
+    errors = 0;
+    while (groups_verified < group_count && group_last[groups_verified] < upto && errors == 0) begin
+      first = group_first[groups_verified];
+      last  = group_last[groups_verified];
+      if (rx_count <= last) begin
+        errors = errors + 1;
+        $display("MISMATCH %s: window seq %0d of checkpoint %0d has %0d of %0d reports",
+                 where, exp_report[first][47:40], exp_check[first],
+                 (rx_count > first) ? rx_count - first : 0, last - first + 1);
+        for (int j = first; j <= last && j < first + 8; j++)
+          $display("  expected %s", report_text(exp_report[j]));
+        break;
+      end
+      used = new[last - first + 1];
+      for (int r = first; r <= last; r++) begin
+        found = 1'b0;
+        for (int j = first; j <= last && !found; j++) begin
+          if (!used[j - first] && exp_report[j] === rx_report[r]) begin
+            used[j - first] = 1'b1;
+            found           = 1'b1;
+          end
+        end
+        if (!found) begin
+          errors = errors + 1;
+          if (errors <= 4)
+            $display("MISMATCH %s: report %0d at clk_main cycle %0d, %s, is not expected in window seq %0d of checkpoint %0d",
+                     where, r, rx_cycle[r], report_text(rx_report[r]),
+                     exp_report[first][47:40], exp_check[first]);
+        end
+      end
+      if (errors != 0) begin
+        for (int j = first; j <= last; j++)
+          if (!used[j - first])
+            $display("  missing %s", report_text(exp_report[j]));
+      end
+      groups_verified = groups_verified + 1;
+    end
+    return errors;
+  endfunction
+
+  task automatic check_reports(input int upto, input bit exact, input string where);
+    int errors;
+    errors = compare_windows(upto, where);
+    if (errors == 0 && rx_count < upto) begin
+      errors = 1;
+      $display("MISMATCH %s: %0d reports received, %0d expected", where, rx_count, upto);
+    end
+    if (errors == 0 && exact && rx_count > upto) begin
+      errors = 1;
+      $display("MISMATCH %s: %0d reports received, %0d expected, first extra:", where, rx_count, upto);
+      $display("  received %s at clk_main cycle %0d", report_text(rx_report[upto]), rx_cycle[upto]);
+    end
+    if (errors != 0)
+      fail({"reports differ at ", where});
+  endtask
+
+  task automatic wait_reports(input int target, input string where);
+    int start;
+    start = main_cycle;
+    while (rx_count < target) begin
+      @(negedge ctl_clk);
+      if (main_cycle - ((rx_last_cycle > start) ? rx_last_cycle : start) > QUIET_MAIN) begin
+        $display("%s: %0d of %0d reports after %0d quiet clk_main cycles", where, rx_count, target, QUIET_MAIN);
+        check_reports(target, 1'b0, where);
+      end
+      if (main_cycle % 1024 == 0)
+        progress();
+    end
+  endtask
+
+  function automatic int next_check_target(input int from);
+    for (int i = from; i < stim_count; i++)
+      if (stim_mem[i][51:48] == OP_CHECK)
+        return check_end[int'(stim_mem[i][7:0])];
+    return exp_count;
+  endfunction
+
+  // ==========================================================================
+  // End of the case
+  // ==========================================================================
+
+  logic [15:0] reg_read_value [0:REG_CHECKS-1];
+
+  task automatic read_checked_registers(output int errors);
+    logic [15:0] data;
+    errors = 0;
+    for (int i = 0; i < reg_count; i++) begin
+      reg_read(reg_check_addr[i], data);
+      reg_read_value[i] = data;
+      if (data !== reg_check_value[i])
+        errors = errors + 1;
+    end
+  endtask
+
+  // The counters settle only when the last window has been processed, which
+  // for a case without reports is the only sign that it is over.
+  task automatic end_of_case();
+    int start;
+    int errors;
+
+    tone_quiet();
+    wait_reports(candidate_first, "END");
+
+    start = main_cycle;
+    do
+      read_checked_registers(errors);
+    while (errors != 0 && main_cycle - start < QUIET_MAIN);
+
+    repeat (SETTLE_MAIN) @(negedge ctl_clk);
+    read_checked_registers(errors);
+    for (int i = 0; i < reg_count; i++)
+      if (reg_read_value[i] !== reg_check_value[i])
+        $display("MISMATCH END: register %02h reads %04h, expected %04h",
+                 reg_check_addr[i], reg_read_value[i], reg_check_value[i]);
+    if (errors != 0)
+      fail("registers differ at END");
+
+    if (candidate_first == exp_count)
+      check_reports(exp_count, 1'b1, "END");
+    else
+      check_candidates();
+  endtask
+
+  // With rpt_ready at random the queue may drop reports. Reports of the
+  // checkpoints that no CHECK names are candidates: each may arrive once, and
+  // those received plus DROP_REPORTS must equal their number.
+  task automatic check_candidates();
+    logic [15:0] dropped;
+    bit          used [];
+    bit          found;
+    int          errors;
+    check_reports(candidate_first, 1'b0, "END");
+    reg_read(ADDR_DROP_REPORTS, dropped);
+    used   = new[exp_count - candidate_first];
+    errors = 0;
+    for (int r = candidate_first; r < rx_count; r++) begin
+      found = 1'b0;
+      for (int j = candidate_first; j < exp_count && !found; j++) begin
+        if (!used[j - candidate_first] && exp_report[j] === rx_report[r]) begin
+          used[j - candidate_first] = 1'b1;
+          found                     = 1'b1;
+        end
+      end
+      if (!found) begin
+        errors = errors + 1;
+        $display("MISMATCH END: report %0d at clk_main cycle %0d, %s, is no candidate or came twice",
+                 r, rx_cycle[r], report_text(rx_report[r]));
+      end
+    end
+    if (rx_count - candidate_first + int'(dropped) != exp_count - candidate_first) begin
+      errors = errors + 1;
+      $display("MISMATCH END: %0d candidate reports received and DROP_REPORTS %0d, expected %0d in all",
+               rx_count - candidate_first, dropped, exp_count - candidate_first);
+    end
+    if (errors != 0)
+      fail("candidate reports differ at END");
+    $display("candidates: %0d received, %0d dropped, of %0d", rx_count - candidate_first, dropped,
+             exp_count - candidate_first);
+  endtask
+
+  // ==========================================================================
+  // Replays of the last window
+  // ==========================================================================
+
+  // The last window of the case is sent again after a soft reset, which
+  // brings its seq back to 0, with the committed set that the case left.
+  task automatic replay_last_window();
+    int tones;
+    int op;
+    tones = 0;
+    op    = last_window_op;
+    while (tones < last_window_reps * TONES_PER_REPETITION) begin
+      if (stim_mem[op][51:48] == OP_TONE) begin
+        tone_cycle(1'b1, stim_mem[op][32], stim_mem[op][33], stim_mem[op][31:0]);
+        tones = tones + 1;
+        if (tones % TONES_PER_REPETITION == 0)
+          repeat (5400) tone_cycle(1'b0, 1'b0, 1'b0, 32'd0);
+      end
+      op = op + 1;
+    end
+  endtask
+
+  task automatic check_replay();
+    for (int i = stim_count - 1; i > last_window_op; i--)
+      if (stim_mem[i][51:48] == OP_REG_WRITE && stim_mem[i][39:32] == ADDR_COMMIT)
+        fail("the last window cannot be sent again, a commit follows it");
+    if (last_window_op < 0 || last_window_reps > 4)
+      fail("the case has no short last window to send again");
+  endtask
+
+  task automatic wait_window_done(input logic [15:0] done_before, input string what);
+    logic [15:0] data;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_WINDOWS_DONE, data);
+      polls = polls + 1;
+      if (polls > POLL_LIMIT)
+        fail($sformatf("%s: WINDOWS_DONE stays %04h", what, data));
+    end while (data === done_before);
+    repeat (400) @(negedge ctl_clk);
+  endtask
+
+  task automatic soft_reset_quiet();
+    reset_op_active = 1'b1;
+    reg_write(ADDR_CONTROL, 16'h0001);
+    poll_main_reset(1'b1, "soft reset before a replay");
+    reg_write(ADDR_CONTROL, 16'h0000);
+    poll_main_reset(1'b0, "soft reset before a replay");
+    reset_op_active = 1'b0;
+  endtask
+
+  // In the reset cases the window is sent twice. The first pass gives its
+  // reports. In the second they wait in the queue with rpt_ready low, and the
+  // reset of the run's kind comes as rpt_ready rises. Every report taken then
+  // must be one of the first pass, taken once, and none may follow the reset.
+  // rpt_ready rises a set number of clk_main cycles after the request of the
+  // write that asks for the reset, so that the queue empties just as the
+  // request reaches clk_main.
+  int release_cycles = 14;
+
+  task automatic reset_with_reports(input bit lock);
+    logic [47:0] reference [0:63];
+    bit          taken     [0:63];
+    logic [15:0] done_before;
+    logic [15:0] data;
+    int          count;
+    int          first;
+    int          quiet_from;
+    bit          found;
+
+    check_replay();
+
+    // Reference pass
+    soft_reset_quiet();
+    reg_read(ADDR_WINDOWS_DONE, done_before);
+    first = rx_count;
+    replay_last_window();
+    wait_window_done(done_before, "reference pass");
+    count = rx_count - first;
+    if (count == 0 || count > 64)
+      fail($sformatf("reference pass gave %0d reports", count));
+    for (int i = 0; i < count; i++) begin
+      reference[i] = rx_report[first + i];
+      taken[i]     = 1'b0;
+    end
+
+    // Queued pass
+    soft_reset_quiet();
+    reg_read(ADDR_WINDOWS_DONE, done_before);
+    ready_low = 1'b1;
+    first     = rx_count;
+    replay_last_window();
+    wait_window_done(done_before, "queued pass");
+    @(negedge ctl_clk);
+    if (rpt_valid !== 1'b1)
+      fail("no report waits in the queue with rpt_ready low");
+
+    // Reset while reports leave
+    reset_op_active = 1'b1;
+    if (lock) begin
+      reg_read(ADDR_PLL_CONTROL, data);
+      release_delay = release_cycles;
+      reg_write(ADDR_PLL_CONTROL, data ^ 16'h0010);
+    end else begin
+      release_delay = release_cycles;
+      reg_write(ADDR_CONTROL, 16'h0001);
+    end
+    poll_main_reset(1'b1, "reset with reports queued");
+    quiet_from = rx_count;
+    if (!lock)
+      reg_write(ADDR_CONTROL, 16'h0000);
+    poll_main_reset(1'b0, "reset with reports queued");
+    repeat (1000) @(negedge ctl_clk);
+    reset_op_active = 1'b0;
+    if (ready_low)
+      fail("rpt_ready was never released");
+
+    for (int r = first; r < rx_count; r++) begin
+      found = 1'b0;
+      for (int j = 0; j < count && !found; j++) begin
+        if (!taken[j] && reference[j] === rx_report[r]) begin
+          taken[j] = 1'b1;
+          found    = 1'b1;
+        end
+      end
+      if (!found)
+        fail($sformatf("report %s taken around a reset is not one of the window's or came twice",
+                       report_text(rx_report[r])));
+    end
+    if (rx_count != quiet_from)
+      fail($sformatf("%0d reports taken after STATUS.MAIN_RESET read 1", rx_count - quiet_from));
+    if (lock)
+      $display("lock loss with reports queued: %0d of %0d taken", rx_count - first, count);
+    else
+      $display("soft reset with reports queued: %0d of %0d taken", rx_count - first, count);
+  endtask
+
+  // With rpt_ready held low a window of more than 16 detections leaves 16
+  // reports in the queue, counting the one on rpt_data, and drops the rest.
+  task automatic queue_capacity();
+    logic [7:0]  seq;
+    logic [47:0] window [0:63];
+    bit          taken  [0:63];
+    logic [15:0] done_before;
+    int          count;
+    int          first;
+    bit          found;
+
+    check_replay();
+    seq   = exp_report[exp_count - 1][47:40];
+    count = 0;
+    for (int i = 0; i < exp_count; i++) begin
+      if (exp_report[i][47:40] == seq && count < 64) begin
+        window[count] = exp_report[i];
+        taken[count]  = 1'b0;
+        count         = count + 1;
+      end
+    end
+    if (count <= QUEUE_REPORTS)
+      fail($sformatf("the last window has %0d detections, too few to fill the queue", count));
+
+    soft_reset_quiet();
+    reg_read(ADDR_WINDOWS_DONE, done_before);
+    ready_low = 1'b1;
+    first     = rx_count;
+    replay_last_window();
+    wait_window_done(done_before, "full queue");
+    poll_register(ADDR_DROP_REPORTS, 16'hFFFF, 16'(count - QUEUE_REPORTS), SHADOW_CYCLES,
+                  "DROP_REPORTS with the queue full");
+    if (rx_count != first)
+      fail("a report was taken with rpt_ready low");
+    ready_low = 1'b0;
+    repeat (400) @(negedge ctl_clk);
+
+    if (rx_count - first != QUEUE_REPORTS)
+      fail($sformatf("%0d reports left the full queue, expected %0d", rx_count - first, QUEUE_REPORTS));
+    for (int r = first; r < rx_count; r++) begin
+      found = 1'b0;
+      for (int j = 0; j < count && !found; j++) begin
+        if (!taken[j] && window[j][39:0] === rx_report[r][39:0] && rx_report[r][47:40] === 8'd0) begin
+          taken[j] = 1'b1;
+          found    = 1'b1;
+        end
+      end
+      if (!found)
+        fail($sformatf("report %s from the full queue is not one of the window's or came twice",
+                       report_text(rx_report[r])));
+    end
+    expect_read(ADDR_DROP_REPORTS, 16'hFFFF, 16'(count - QUEUE_REPORTS), "DROP_REPORTS after the queue emptied");
+    $display("full queue: %0d of %0d reports kept, %0d dropped", QUEUE_REPORTS, count, count - QUEUE_REPORTS);
+  endtask
+
+  // ==========================================================================
+  // Register port rules
+  // ==========================================================================
+
+  always @(negedge ref_clk)
+    if (rst_n === 1'b0 && $realtime > 2.0 && reg_ack !== 1'b0)
+      fail($sformatf("reg_ack is %b while rst_n is low", reg_ack));
+
+  // Counters clear in a main-domain reset, and only the framing errors of the
+  // partial repetitions follow.
+  task automatic expect_counters(input logic [15:0] framing, input string what);
+    logic [15:0] values [0:4];
+    logic [15:0] data;
+    int          start;
+    start = ref_cycle;
+    do begin
+      for (int i = 0; i < 5; i++) begin
+        reg_read(ADDR_DROP_TONES + 8'(i), data);
+        values[i] = data;
+      end
+      if (ref_cycle - start > SHADOW_CYCLES + 5 * 2 * ACK_MAX)
+        fail($sformatf("%s: counters %04h %04h %04h %04h %04h, expected 0 %04h 0 0 0",
+                       what, values[0], values[1], values[2], values[3], values[4], framing));
+    end while (values[0] !== 16'd0 || values[1] !== framing || values[2] !== 16'd0 ||
+               values[3] !== 16'd0 || values[4] !== 16'd0);
+  endtask
+
+  // Checks run after the case so that they cannot change its results.
+  task automatic register_rules();
+    logic [15:0] data;
+    logic [15:0] pll;
+    logic [15:0] counters [0:4];
+
+    // Unlisted addresses and read-only registers
+    for (int i = 0; i < 5; i++) begin
+      reg_read(ADDR_DROP_TONES + 8'(i), data);
+      counters[i] = data;
+    end
+    expect_read(8'h09, 16'hFFFF, 16'h0000, "unlisted address");
+    expect_read(8'h0F, 16'hFFFF, 16'h0000, "unlisted address");
+    expect_read(8'h15, 16'hFFFF, 16'h0000, "unlisted address");
+    expect_read(8'h80, 16'hFFFF, 16'h0000, "unlisted address");
+    reg_write(8'h09, 16'hFFFF);
+    reg_write(8'hFF, 16'hFFFF);
+    expect_read(8'h09, 16'hFFFF, 16'h0000, "unlisted address after a write");
+    expect_read(8'hFF, 16'hFFFF, 16'h0000, "unlisted address after a write");
+    reg_write(ADDR_ID, 16'h0000);
+    expect_read(ADDR_ID, 16'hFFFF, ID_VALUE, "ID after a write");
+    reg_write(ADDR_WINDOWS_DONE, ~counters[4]);
+    reg_write(ADDR_DROP_TONES, ~counters[0]);
+    expect_read(ADDR_WINDOWS_DONE, 16'hFFFF, counters[4], "WINDOWS_DONE after a write");
+    expect_read(ADDR_DROP_TONES, 16'hFFFF, counters[0], "DROP_TONES after a write");
+    reg_write(ADDR_COMMIT, 16'h0000);
+    expect_read(ADDR_COMMIT, 16'hFFFF, 16'h0000, "COMMIT read");
+
+    // Field widths of the staged set
+    reg_write(ADDR_REPETITIONS, 16'hFFFF);
+    reg_write(ADDR_SHIFTS,      16'hFFFF);
+    reg_write(ADDR_CELL_ID,     16'hFFFF);
+    reg_write(ADDR_THRESHOLD,   16'hFFFF);
+    reg_write(ADDR_CONTROL,     16'hFFFE);
+    expect_read(ADDR_REPETITIONS, 16'hFFFF, 16'h007F, "REPETITIONS field");
+    expect_read(ADDR_SHIFTS,      16'hFFFF, 16'h0F03, "SHIFTS fields");
+    expect_read(ADDR_CELL_ID,     16'hFFFF, 16'h01FF, "CELL_ID field");
+    expect_read(ADDR_THRESHOLD,   16'hFFFF, 16'hFFFF, "THRESHOLD field");
+    expect_read(ADDR_CONTROL,     16'hFFFF, 16'h0000, "CONTROL field");
+    reg_write(ADDR_REPETITIONS, 16'h0A55);
+    reg_write(ADDR_CELL_ID,     16'h0EAA);
+    reg_write(ADDR_THRESHOLD,   16'h5AA5);
+    expect_read(ADDR_REPETITIONS, 16'hFFFF, 16'h0055, "REPETITIONS field");
+    expect_read(ADDR_CELL_ID,     16'hFFFF, 16'h00AA, "CELL_ID field");
+    expect_read(ADDR_THRESHOLD,   16'hFFFF, 16'h5AA5, "THRESHOLD field");
+    reg_read(ADDR_PLL_CONTROL, pll);
+    reg_write(ADDR_PLL_CONTROL, (pll & 16'h00F1) | 16'hFF0E);
+    expect_read(ADDR_PLL_CONTROL, 16'hFFFF, pll & 16'h00F1, "PLL_CONTROL fields");
+
+    // A window of two repetitions that is left open
+    reg_write(ADDR_REPETITIONS, 16'h0001);
+    reg_write(ADDR_COMMIT, 16'h0001);
+    for (int i = 0; i < TONES_PER_REPETITION; i++)
+      tone_cycle(1'b1, i == 0, i == 0, 32'h0040_FFC0 ^ 32'(i));
+    tone_cycle(1'b0, 1'b0, 1'b0, 32'd0);
+    poll_register(ADDR_STATUS, 16'h0008, 16'h0008, SHADOW_CYCLES, "WINDOW_OPEN during a window");
+
+    // RESET_SEEN is cleared by writing 1 and only then
+    reg_read(ADDR_STATUS, data);
+    if (data !== 16'h000A && data !== 16'h000E)
+      fail($sformatf("STATUS reads %04h during a window", data));
+    reg_write(ADDR_STATUS, 16'hFFFB);
+    expect_read(ADDR_STATUS, 16'hFFFF, data, "STATUS after writing 0 to RESET_SEEN");
+    reg_write(ADDR_STATUS, 16'h0004);
+    expect_read(ADDR_STATUS, 16'hFFFF, data & 16'hFFFB, "STATUS after clearing RESET_SEEN");
+
+    // Soft reset: shadows hold, RESET_SEEN sets and sticks, the window is
+    // abandoned, counters clear, and a repetition right after is taken
+    for (int i = 0; i < 5; i++) begin
+      reg_read(ADDR_DROP_TONES + 8'(i), data);
+      counters[i] = data;
+    end
+    reset_op_active = 1'b1;
+    reg_write(ADDR_CONTROL, 16'h0001);
+    poll_main_reset(1'b1, "soft reset after the case");
+    main_reset_known = 1'b1;
+    expect_read(ADDR_CONTROL, 16'hFFFF, 16'h0001, "CONTROL during soft reset");
+    for (int i = 0; i < 5; i++)
+      expect_read(ADDR_DROP_TONES + 8'(i), 16'hFFFF, counters[i], "shadow during soft reset");
+    reg_write(ADDR_STATUS, 16'h0004);
+    expect_read(ADDR_STATUS, 16'hFFFF, 16'h000F, "STATUS during soft reset");
+    expect_read(ADDR_ID, 16'hFFFF, ID_VALUE, "ID during soft reset");
+    main_reset_known = 1'b0;
+    partial_repetitions(1);
+    reg_write(ADDR_CONTROL, 16'h0000);
+    poll_main_reset(1'b0, "soft reset after the case");
+    wait_partial();
+    reset_op_active = 1'b0;
+    poll_register(ADDR_STATUS, 16'hFFFF, 16'h0006, SHADOW_CYCLES, "STATUS after soft reset");
+    reg_write(ADDR_STATUS, 16'h0004);
+    expect_read(ADDR_STATUS, 16'hFFFF, 16'h0002, "STATUS after clearing RESET_SEEN");
+    expect_counters(16'd1, "soft reset after the case");
+
+    // Lock loss: the same, with two partial repetitions
+    reset_op_active = 1'b1;
+    reg_read(ADDR_PLL_CONTROL, pll);
+    reg_write(ADDR_PLL_CONTROL, pll ^ 16'h0010);
+    poll_main_reset(1'b1, "lock loss after the case");
+    partial_repetitions(2);
+    poll_main_reset(1'b0, "lock loss after the case");
+    wait_partial();
+    reset_op_active = 1'b0;
+    expect_read(ADDR_PLL_CONTROL, 16'hFFFF, pll ^ 16'h0010, "PLL_CONTROL after lock loss");
+    expect_counters(16'd2, "lock loss after the case");
+
+    // Without a clock: the main domain held in reset, then the PLL disabled.
+    // fe_clk and ctl_clk stop low and the register port keeps its timing.
+    reset_op_active = 1'b1;
+    reg_write(ADDR_CONTROL, 16'h0001);
+    poll_main_reset(1'b1, "soft reset before disabling the PLL");
+    reg_read(ADDR_PLL_CONTROL, pll);
+    reg_write(ADDR_PLL_CONTROL, pll & 16'hFFFE);
+    poll_register(ADDR_STATUS, 16'h0003, 16'h0001, SHADOW_CYCLES, "STATUS with the PLL disabled");
+    for (int i = 0; i < 32; i++) begin
+      #(ref_period_ns / 7.0);
+      if (fe_clk !== 1'b0 || ctl_clk !== 1'b0)
+        fail("fe_clk or ctl_clk runs with the PLL disabled");
+    end
+    expect_read(ADDR_ID, 16'hFFFF, ID_VALUE, "ID with the PLL disabled");
+    expect_read(ADDR_PLL_CONTROL, 16'hFFFF, pll & 16'hFFFE, "PLL_CONTROL with the PLL disabled");
+    reg_write(ADDR_PLL_CONTROL, pll);
+    poll_register(ADDR_STATUS, 16'h0003, 16'h0003, 16 + SHADOW_CYCLES, "STATUS after enabling the PLL");
+    reg_write(ADDR_CONTROL, 16'h0000);
+    poll_main_reset(1'b0, "soft reset after enabling the PLL");
+    reset_op_active = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Case execution
+  // ==========================================================================
+
+  task automatic run_case();
+    logic [51:0] word;
+    logic [3:0]  op;
+    int          checkpoint;
+    for (op_index = 0; op_index < stim_count; op_index++) begin
+      word = stim_mem[op_index];
+      op   = word[51:48];
+      case (op)
+        OP_TONE:
+          tone_cycle(1'b1, word[32], word[33], word[31:0]);
+        OP_IDLE: begin
+          for (int unsigned i = 0; i < word[31:0]; i++) begin
+            tone_cycle(1'b0, 1'b0, 1'b0, 32'd0);
+            if (i % 1024 == 0)
+              progress();
+          end
+        end
+        OP_REG_WRITE: begin
+          tone_quiet();
+          reg_write(word[39:32], word[15:0]);
+          figure_register(word[39:32], word[15:0]);
+        end
+        OP_SOFT_RESET:
+          soft_reset();
+        OP_LOCK_LOSS:
+          lock_loss();
+        OP_DRAIN: begin
+          tone_quiet();
+          wait_reports(next_check_target(op_index + 1), $sformatf("DRAIN at op %0d", op_index));
+        end
+        OP_CHECK: begin
+          checkpoint = int'(word[7:0]);
+          if (!check_defined[checkpoint])
+            fail($sformatf("CHECK names checkpoint %0d, which the expect file lacks", checkpoint));
+          check_reports(check_end[checkpoint], 1'b0, $sformatf("checkpoint %0d", checkpoint));
+          $display("checkpoint %0d: %0d reports match at clk_main cycle %0d",
+                   checkpoint, check_end[checkpoint], main_cycle);
+          if (checkpoint == CHIP_RESET_CHECKPOINT) begin
+            if (op_index + 1 >= stim_count || stim_mem[op_index + 1][51:48] != OP_IDLE)
+              fail("CHECK 200 is not followed by an IDLE");
+            chip_reset(4);
+          end
+        end
+        default:
+          fail($sformatf("unknown stimulus op %0d", op));
+      endcase
+      progress();
+    end
+  endtask
+
+  initial begin
+    for (int s = 0; s < 256; s++) begin
+      figure_tone_cycle[s]   = 0;
+      figure_tone_valid[s]   = 1'b0;
+      figure_report_cycle[s] = 0;
+      figure_report_valid[s] = 1'b0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME");
+    if ($value$plusargs("seed=%d", ready_seed))
+      ready_random = 1'b1;
+    if (test_name == "ready_random")
+      ready_random = 1'b1;
+    ready_state = (ready_seed == 0) ? 32'h1234_5678 : 32'(ready_seed);
+    if (ready_random)
+      $display("test %s, clk_ref period %0.3f ns, rpt_ready random with seed %0d",
+               test_name, ref_period_ns, ready_seed);
+    else
+      $display("test %s, clk_ref period %0.3f ns, rpt_ready high", test_name, ref_period_ns);
+
+    load_case();
+
+    #1.0;
+    chip_reset(8);
+    run_case();
+    op_index = stim_count;
+    end_of_case();
+    $display("case %s: %0d reports and %0d registers match", test_name, exp_count, reg_count);
+
+    // The figure is defined on the workload, which has a preamble on the last
+    // start of every window. Other runs print the same measure as a note.
+    figure_fold();
+    if (test_name == "workload") begin
+      if (ready_random || figure_max < 0 || figure_unmapped)
+        fail("repetition_cycles could not be measured");
+      $display("FIGURE repetition_cycles %0d", figure_max);
+    end else if (!ready_random && figure_max >= 0 && !figure_unmapped) begin
+      $display("repetition cycles %0d", figure_max);
+    end
+
+    if ($value$plusargs("release=%d", release_cycles))
+      $display("rpt_ready rises %0d clk_main cycles after the reset request", release_cycles);
+    if (test_name == "soft_reset" || test_name == "lock_loss")
+      reset_with_reports(test_name == "lock_loss");
+    if (test_name == "ready_random")
+      queue_capacity();
+
+    register_rules();
+    $display("register port rules hold");
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
