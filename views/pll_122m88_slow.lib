@@ -1,0 +1,247 @@
+/* ============================================================================
+ * pll_122m88_slow.lib : PLL timing view, slow corner
+ * ============================================================================ */
+library (pll_122m88_slow_1p08V_125C) {
+  technology (cmos) ;
+  delay_model : table_lookup ;
+  revision    : 1.0 ;
+
+  time_unit               : "1ns" ;
+  voltage_unit            : "1V" ;
+  current_unit            : "1uA" ;
+  capacitive_load_unit (1, pf) ;
+  leakage_power_unit      : "1nW" ;
+  pulling_resistance_unit : "1kohm" ;
+
+  input_threshold_pct_rise      : 50 ;
+  input_threshold_pct_fall      : 50 ;
+  output_threshold_pct_rise     : 50 ;
+  output_threshold_pct_fall     : 50 ;
+  slew_lower_threshold_pct_rise : 30 ;
+  slew_upper_threshold_pct_rise : 70 ;
+  slew_lower_threshold_pct_fall : 30 ;
+  slew_upper_threshold_pct_fall : 70 ;
+  slew_derate_from_library      : 1 ;
+
+  nom_process     : 1 ;
+  nom_temperature : 125 ;
+  nom_voltage     : 1.08 ;
+
+  operating_conditions (slow_1p08V_125C) {
+    process     : 1 ;
+    temperature : 125 ;
+    voltage     : 1.08 ;
+    tree_type   : "balanced_tree" ;
+  }
+  default_operating_conditions : slow_1p08V_125C ;
+
+  /* The analog pair comes from its own 1.2 V source at every corner. */
+  voltage_map (VDD,  1.08) ;
+  voltage_map (VSS,  0.0) ;
+  voltage_map (AVDD, 1.2) ;
+  voltage_map (AVSS, 0.0) ;
+
+  default_max_transition     : 1.0 ;
+  default_fanout_load        : 1.0 ;
+  default_input_pin_cap      : 0.0 ;
+  default_output_pin_cap     : 0.0 ;
+  default_inout_pin_cap      : 0.0 ;
+  default_cell_leakage_power : 0.0 ;
+
+  lu_table_template (pll_delay_4x4) {
+    variable_1 : input_net_transition ;
+    variable_2 : total_output_net_capacitance ;
+    index_1 ("0.02, 0.1, 0.4, 1.0") ;
+    index_2 ("0.005, 0.025, 0.1, 0.25") ;
+  }
+
+  type (TRIM_3_0) {
+    base_type : array ;
+    data_type : bit ;
+    bit_width : 4 ;
+    bit_from  : 3 ;
+    bit_to    : 0 ;
+    downto    : true ;
+  }
+
+  cell (pll_122m88) {
+    area          : 43200 ;
+    is_macro_cell : true ;
+    dont_touch    : true ;
+    dont_use      : true ;
+
+    /* ----------------------------------------------------------------------
+     * Supplies
+     * ---------------------------------------------------------------------- */
+    pg_pin (VDD) {
+      voltage_name : VDD ;
+      pg_type      : primary_power ;
+    }
+    pg_pin (VSS) {
+      voltage_name : VSS ;
+      pg_type      : primary_ground ;
+    }
+    /* Analog pair, 3 mA DC at 1.2 V (3.6 mW) */
+    pg_pin (AVDD) {
+      voltage_name : AVDD ;
+      pg_type      : primary_power ;
+    }
+    pg_pin (AVSS) {
+      voltage_name : AVSS ;
+      pg_type      : primary_ground ;
+    }
+
+    cell_leakage_power : 3620000 ;
+    leakage_power () {
+      related_pg_pin : VDD ;
+      value          : 20000 ;
+    }
+    leakage_power () {
+      related_pg_pin : AVDD ;
+      value          : 3600000 ;
+    }
+    leakage_current () {
+      pg_current (AVDD) {
+        value : 3000 ;
+      }
+      pg_current (AVSS) {
+        value : -3000 ;
+      }
+    }
+
+    /* ----------------------------------------------------------------------
+     * Clocks
+     * ---------------------------------------------------------------------- */
+    pin (REF_CLK) {
+      direction          : input ;
+      clock              : true ;
+      capacitance        : 0.006 ;
+      max_transition     : 0.5 ;
+      related_power_pin  : VDD ;
+      related_ground_pin : VSS ;
+    }
+    pin (BYP_CLK) {
+      direction          : input ;
+      clock              : true ;
+      capacitance        : 0.004 ;
+      max_transition     : 0.5 ;
+      related_power_pin  : VDD ;
+      related_ground_pin : VSS ;
+    }
+
+    /* ----------------------------------------------------------------------
+     * Controls, sampled on REF_CLK rising
+     * ---------------------------------------------------------------------- */
+    pin (EN) {
+      direction          : input ;
+      capacitance        : 0.003 ;
+      related_power_pin  : VDD ;
+      related_ground_pin : VSS ;
+      timing () {
+        related_pin : "REF_CLK" ;
+        timing_type : setup_rising ;
+        rise_constraint (scalar) {
+          values ("1.5") ;
+        }
+        fall_constraint (scalar) {
+          values ("1.5") ;
+        }
+      }
+      timing () {
+        related_pin : "REF_CLK" ;
+        timing_type : hold_rising ;
+        rise_constraint (scalar) {
+          values ("0.8") ;
+        }
+        fall_constraint (scalar) {
+          values ("0.8") ;
+        }
+      }
+    }
+    bus (TRIM) {
+      bus_type           : TRIM_3_0 ;
+      direction          : input ;
+      capacitance        : 0.003 ;
+      related_power_pin  : VDD ;
+      related_ground_pin : VSS ;
+      timing () {
+        related_pin : "REF_CLK" ;
+        timing_type : setup_rising ;
+        rise_constraint (scalar) {
+          values ("1.5") ;
+        }
+        fall_constraint (scalar) {
+          values ("1.5") ;
+        }
+      }
+      timing () {
+        related_pin : "REF_CLK" ;
+        timing_type : hold_rising ;
+        rise_constraint (scalar) {
+          values ("0.8") ;
+        }
+        fall_constraint (scalar) {
+          values ("0.8") ;
+        }
+      }
+    }
+
+    /* Static mode select, held by test_mode */
+    pin (BYPASS) {
+      direction          : input ;
+      capacitance        : 0.003 ;
+      related_power_pin  : VDD ;
+      related_ground_pin : VSS ;
+    }
+
+    /* ----------------------------------------------------------------------
+     * Outputs
+     * ---------------------------------------------------------------------- */
+    /* Asynchronous to every clock, so it has no arc */
+    pin (LOCK) {
+      direction          : output ;
+      max_capacitance    : 0.1 ;
+      related_power_pin  : VDD ;
+      related_ground_pin : VSS ;
+    }
+
+    /* Only the bypass has an arc. The locked output is a clock source
+     * and is not timed from REF_CLK. */
+    pin (CLK_OUT) {
+      direction          : output ;
+      max_capacitance    : 0.25 ;
+      max_transition     : 0.5 ;
+      related_power_pin  : VDD ;
+      related_ground_pin : VSS ;
+      timing () {
+        related_pin  : "BYP_CLK" ;
+        timing_sense : positive_unate ;
+        timing_type  : combinational ;
+        cell_rise (pll_delay_4x4) {
+          values ("0.270, 0.290, 0.350, 0.480", \
+                  "0.280, 0.300, 0.360, 0.490", \
+                  "0.310, 0.330, 0.390, 0.520", \
+                  "0.360, 0.380, 0.440, 0.570") ;
+        }
+        cell_fall (pll_delay_4x4) {
+          values ("0.260, 0.280, 0.345, 0.470", \
+                  "0.270, 0.290, 0.355, 0.480", \
+                  "0.300, 0.320, 0.385, 0.510", \
+                  "0.350, 0.370, 0.435, 0.560") ;
+        }
+        rise_transition (pll_delay_4x4) {
+          values ("0.030, 0.060, 0.170, 0.390", \
+                  "0.035, 0.065, 0.175, 0.395", \
+                  "0.045, 0.075, 0.185, 0.405", \
+                  "0.060, 0.090, 0.200, 0.420") ;
+        }
+        fall_transition (pll_delay_4x4) {
+          values ("0.028, 0.055, 0.155, 0.355", \
+                  "0.032, 0.060, 0.160, 0.360", \
+                  "0.041, 0.069, 0.169, 0.369", \
+                  "0.055, 0.083, 0.183, 0.383") ;
+        }
+      }
+    }
+  }
+}
