@@ -211,16 +211,24 @@ A start subcarrier is detected when its peak is not zero and
 peak / mean >= THRESHOLD / 16 with the mean taken over the 80 hypotheses. The
 nonzero rule keeps a silent or very weak window from reporting every start.
 
+A clean preamble on the hypothesis grid gives a peak of exactly four times the
+mean, because the four symbol groups of a start use only four set indices and
+the delay hypotheses therefore share its energy. The reset value 0x0030 (3.0)
+lies below that ratio.
+
 A detection becomes a 48-bit report:
 
 ========= ================= ============================================
 Bits      Field             Value
 ========= ================= ============================================
-47:40     ``seq``           window number, modulo 256, 0 after a main-domain reset
+47:40     ``seq``           window number, modulo 256
 39:34     ``start``         absolute start subcarrier, 0 to 47
 33:27     ``hyp``           hypothesis ``h`` of the peak, 0 to 79
 26:0      ``peak``          peak bits 31:5
 ========= ================= ============================================
+
+Every window that opens takes the next window number, lost windows included,
+and the first window after a main-domain reset is number 0.
 
 Reports of one window may leave in any order. Reports of a later window never
 leave before those of an earlier one.
@@ -877,10 +885,11 @@ the main domain, and each joins two partition chains and some top registers,
 so every partition chain is used once. Chain 8 holds the ref-domain registers.
 No chain crosses a domain.
 
-No chain is longer than about 1,000 flip-flops. With ``F_p`` flip-flops in a partition
-and ``F_t`` in the top's main domain, a main-domain chain holds about
-``F_p / 2 + F_t / 8``, for example 800 + 200 = 1,000 at 1,600 each. One load
-of 1,000 bits at 40 ns takes 40 us.
+With ``F_p`` flip-flops in a partition and ``F_t`` in the top's main domain, a
+main-domain chain holds about ``F_p / 2 + F_t / 8``. The plan of about 1,000
+assumed 1,600 flip-flops each. The synthesized partition has 1,937 and the top
+about 2,600, so a main-domain chain holds about 1,300 and one load takes about
+52 us at 40 ns. Only the shift time grows, so the chains are kept at nine.
 
 In ``shift``, ``rst_n`` must be held high, because ``test_mode`` drives every
 main-domain and partition reset pin from it.

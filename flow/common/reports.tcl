@@ -83,14 +83,16 @@ proc supply_pin_reached {iterm} {
   }
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
+      # A strap that ends on the pin in its own layer reaches it too
       if {![$box isVia]} {
-        continue
+        set bottom [[$box getTechLayer] getName]
+      } else {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set bottom [[$via getBottomLayer] getName]
       }
-      set via [$box getBlockVia]
-      if {$via eq "NULL"} {
-        set via [$box getTechVia]
-      }
-      set bottom [[$via getBottomLayer] getName]
       foreach {layer rect} $shapes {
         if {$layer eq $bottom && [$box xMin] < [$rect xMax] && [$rect xMin] < [$box xMax]
             && [$box yMin] < [$rect yMax] && [$rect yMin] < [$box yMax]} {
@@ -298,5 +300,149 @@ proc report_unit_centroids {{depth 2}} {
   foreach unit [lsort [array names count]] {
     puts [format "%-40s %8d %10.1f %10.1f" $unit $count($unit) \
       [expr {$sum_x($unit) / $count($unit)}] [expr {$sum_y($unit) / $count($unit)}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing by corner
+# ----------------------------------------------------------------------------
+
+# Worst slack and total negative slack of setup and hold at each loaded
+# corner, in ns
+proc report_corner_slacks {} {
+  puts [format "%-8s %10s %10s %10s %10s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+      lappend figures [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+    }
+    puts [format "%-8s %10.3f %10.3f %10.3f %10.3f" $name {*}$figures]
+  }
+}
+
+proc worst_corner_slack {side} {
+  set worst ""
+  foreach name [sta::scenes] {
+    set slack [expr {[sta::worst_slack_scene [sta::find_scene $name] $side] * 1e9}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+
+# Arrival of the clock's rising edge at a pin, in ns: the latest (max) or
+# the earliest (min) at one corner, empty if the edge does not reach it
+proc clock_pin_arrival {pin clock corner side} {
+  set found ""
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock} [$path tag] -> scene name edge]} {
+      continue
+    }
+    if {$scene ne $corner || $name ne $clock || $edge ne "^"} {
+      continue
+    }
+    set time [expr {[$path arrival] * 1e9}]
+    if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# The clock gate or port that a clock pin hangs from, through buffers and
+# inverters
+proc clock_branch {pin} {
+  while 1 {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      return unconnected
+    }
+    set port [get_ports -quiet -of_objects $net]
+    if {$port ne ""} {
+      return [get_full_name [lindex $port 0]]
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      return undriven
+    }
+    set inst [get_cells -of_objects [lindex $driver 0]]
+    set cell [get_lib_cells -of_objects $inst]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      return [get_full_name $inst]
+    }
+    set pin [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+  }
+}
+
+# Insertion and skew of one clock at one corner, over every register and
+# macro clock pin that it reaches. Insertion is the latest late-derated
+# arrival, skew the spread of the nominal arrivals, taken halfway between
+# the early and the late one. Both count from the clock's source pin, and
+# each branch and the macros are listed apart. Returns {insertion skew}.
+proc report_clock_arrivals {clock corner} {
+  sta::worst_slack_cmd max
+  set source [lindex [get_property [get_clocks $clock] sources] 0]
+  set origin [clock_pin_arrival $source $clock $corner max]
+  if {$origin eq ""} {
+    set origin 0.0
+  }
+  set groups {}
+  foreach pin [all_registers -clock_pins] {
+    set late [clock_pin_arrival $pin $clock $corner max]
+    set early [clock_pin_arrival $pin $clock $corner min]
+    if {$late eq "" || $early eq ""} {
+      continue
+    }
+    set group [clock_branch $pin]
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      set group "$group (macros)"
+    }
+    dict lappend groups $group [list [expr {$late - $origin}] [expr {($late + $early) / 2 - $origin}] \
+      [get_full_name $pin]]
+    dict lappend groups all [list [expr {$late - $origin}] [expr {($late + $early) / 2 - $origin}] \
+      [get_full_name $pin]]
+  }
+  if {![dict exists $groups all]} {
+    flow_fault "clock $clock reaches no register at corner $corner"
+    return {0 0}
+  }
+  puts "Clock $clock at corner $corner, from [get_full_name $source] (arrival there [format %.3f $origin] ns)"
+  puts [format "  %-44s %6s %8s %8s %8s %8s %8s" branch sinks earliest latest mean spread "late max"]
+  foreach group [concat [lsort [dict keys [dict remove $groups all]]] all] {
+    set nominal [lsort -real [lmap sink [dict get $groups $group] {lindex $sink 1}]]
+    set late [tcl::mathfunc::max {*}[lmap sink [dict get $groups $group] {lindex $sink 0}]]
+    set mean [expr {[tcl::mathop::+ {*}$nominal] / [llength $nominal]}]
+    puts [format "  %-44s %6d %8.3f %8.3f %8.3f %8.3f %8.3f" $group [llength $nominal] [lindex $nominal 0] \
+      [lindex $nominal end] $mean [expr {[lindex $nominal end] - [lindex $nominal 0]}] $late]
+  }
+  set sinks [lsort -real -index 1 [dict get $groups all]]
+  set insertion [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 0}]]
+  set skew [expr {[lindex $sinks end 1] - [lindex $sinks 0 1]}]
+  puts [format "  earliest %s, latest %s" [lindex $sinks 0 2] [lindex $sinks end 2]]
+  puts [format "CLOCK %s %s insertion %.3f ns skew %.3f ns" $clock $corner $insertion $skew]
+  return [list $insertion $skew]
+}
+
+# Insertion and skew held to the level's budgets, where it sets them
+proc check_clock_budget {clock corner} {
+  lassign [report_clock_arrivals $clock $corner] insertion skew
+  set limit [flow_setting CLOCK_INSERTION_LIMIT]
+  if {$limit ne "" && $insertion > $limit} {
+    flow_fault [format "clock %s insertion %.3f ns over %.2f ns" $clock $insertion $limit]
+  }
+  set limit [flow_setting CLOCK_SKEW_LIMIT]
+  if {$limit ne "" && $skew > $limit} {
+    flow_fault [format "clock %s skew %.3f ns over %.2f ns" $clock $skew $limit]
   }
 }
