@@ -1,0 +1,24 @@
+.. ============================================================================
+.. runs.rst : table of implementation runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Each run that decided something is listed below with the stage it reached,
+its worst setup slack (WNS) and total negative slack (TNS) at the slow corner
+with 5% OCV and 3% setup uncertainty, its worst hold slack, the global-route
+overflow, the router's DRC count and the standard-cell area. A dash means the
+stage did not produce the figure. Each run has a record of its own in this
+folder.
+
+===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================
+Run   Level      Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow   DRC   Area (um2)    Record
+===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================
+R01   npd_corr   synthesis    --        --        --        --         --    287,542       r01_trial_synthesis.rst
+R01   npd_top    synthesis    --        --        --        --         --    --            r01_trial_synthesis.rst
+R02   npd_corr   placement    -2.199    -1,062    --        --         --    --            r02_corr_place.rst
+R03   npd_corr   placement    +0.028    0         --        0          --    336,653       r02_corr_place.rst
+R04   npd_top    placement    +0.008    0         -0.453    --         --    261,744       r04_top_place.rst
+===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================
