@@ -76,6 +76,13 @@ step floorplan-bad-input env LEVEL=npd_corr CHECK_INPUT=tests/cases/floorplan_mi
   CHECK_ONLY=macros CHECK_EXPECT_FAIL=macros openroad -no_init -exit scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
+# Own checks that need only the sources
+# ----------------------------------------------------------------------------
+step xprop bash scripts/xprop/run.sh
+step own-check-cases bash scripts/xcheck_cases.sh tests/cases/xprop_* tests/cases/analog_pair_*
+step model-cases python3 model/gen_cases.py --check
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 if ((failed > 0)); then
