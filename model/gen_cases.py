@@ -16,7 +16,8 @@ from npd_model import (
     CHIP_RESET_CHECKPOINT, OP_CHECK, OP_DRAIN, OP_END, OP_IDLE,
     OP_LOCK_LOSS, OP_REG_WRITE, OP_SOFT_RESET, OP_TONE, REG_CELL_ID, REG_COMMIT, REG_CONTROL, REG_DROP_REPORTS,
     REG_DROP_TONES, REG_FRAMING_ERRORS, REG_ID, REG_LOST_WINDOWS, REG_PLL_CONTROL, REG_REPETITIONS, REG_SHIFTS,
-    REG_STATUS, REG_THRESHOLD, REG_WINDOWS_DONE, TONES, decode_report, detections, read_words, run_stimulus, write_words,
+    REG_STATUS, REG_THRESHOLD, REG_WINDOWS_DONE, TONES, WindowState, decode_report, detections, read_words,
+    run_stimulus, write_words,
 )
 from npd_synth import Occasion, on_grid_hypothesis
 
@@ -347,8 +348,13 @@ FULLSCALE_PLANS = [
 ]
 
 
+PRECISE_AMPLITUDE = 3500
+OVERDRIVEN_AMPLITUDE = 46341
+SATURATED_START = 40
+
+
 def case_fullscale():
-    case = Case("fullscale", "full-scale tones at DSHIFT 3 and 0, Doppler estimate")
+    case = Case("fullscale", "full-scale and full-precision windows at DSHIFT 3 and 0")
     rng = np.random.default_rng(1008)
     # No noise, so every other start stays at zero and the low threshold
     # still reports the clipped windows, whose hypothesis is the point.
@@ -357,6 +363,34 @@ def case_fullscale():
         case.configure(dshift=dshift, pshift=2)
         occasion = Occasion(58, 2, rng).add_preamble(start, delay, doppler, amplitude)
         case.occasion(occasion)
+
+    # Every start reports at DSHIFT 0, where one unit of a product sum can
+    # move a sample. Odd tones keep the lowest partial products in play, and
+    # eight repetitions give each peak 64 samples. One start per lane peaks at
+    # hypothesis 0, whose rotation comes from the phase generator's load path.
+    case.configure(repetitions=8, dshift=0, pshift=1, threshold=0x0001)
+    precise = Occasion(58, 8, rng).add_noise(NOISE_POWER)
+    precise_plan = []
+    for start in range(48):
+        if start % 6 == 0:
+            delay, doppler = 0, -2
+        else:
+            delay, doppler = int(rng.integers(16)), int(rng.integers(-2, 3))
+        precise.add_preamble(start, delay, doppler, PRECISE_AMPLITUDE)
+        precise_plan.append((start, delay, doppler))
+    case.occasion(precise.make_odd())
+
+    # Tones driven past full scale clip in I and Q alike, so the derotated
+    # samples saturate in both directions at DSHIFT 0
+    case.configure(repetitions=2, dshift=0, pshift=6, threshold=0x0001)
+    overdriven = Occasion(58, 2, rng).add_noise(NOISE_POWER)
+    for start in range(48):
+        overdriven.add_preamble(start, int(rng.integers(16)), int(rng.integers(-2, 3)), OVERDRIVEN_AMPLITUDE)
+    case.occasion(overdriven)
+
+    # A full-scale preamble at PSHIFT 0 saturates the non-coherent sum
+    case.configure(repetitions=2, dshift=0, pshift=0, threshold=0x0010)
+    case.occasion(Occasion(58, 2, rng).add_preamble(SATURATED_START, 3, 1, 32767))
     case.drain_check()
     case.end()
 
@@ -367,6 +401,19 @@ def case_fullscale():
             assert detected_starts(detector, index) == [start]
             if dshift == 3:
                 expect_on_grid(detector, index, start, delay, doppler)
+        precise_index = len(FULLSCALE_PLANS)
+        window = detector.windows[precise_index]
+        assert window["config"].dshift == 0 and not window["saturated"]
+        assert detected_starts(detector, precise_index) == list(range(48))
+        for start, delay, doppler in precise_plan[::6]:
+            expect_on_grid(detector, precise_index, start, delay, doppler)
+        window = detector.windows[precise_index + 1]
+        assert not window["saturated"]
+        assert detected_starts(detector, precise_index + 1) == list(range(48))
+        window = detector.windows[precise_index + 2]
+        assert window["saturated"]
+        assert detected_starts(detector, precise_index + 2) == [SATURATED_START]
+        assert window["results"][1][SATURATED_START] == 2 ** 32 - 1
     return case, verify
 
 
@@ -376,9 +423,16 @@ def case_antenna0():
     case.configure(repetitions=1, dshift=3, pshift=2, cell_id=91, threshold=0x30)
     plan = [(1, 4, 0), (8, 0, 2), (26, 15, -1), (47, 9, 1)]
     first = Occasion(91, 1, rng).add_noise(2 * 300.0 ** 2)
+    queued = Occasion(91, 1, rng).add_noise(2 * 300.0 ** 2)
     for start, delay, doppler in plan:
         first.add_preamble(start, delay, doppler, 3000, antennas=(0,))
-    case.occasion(first)
+        queued.add_preamble(start, delay, doppler, 3000, antennas=(0,))
+
+    # The next window follows at once and waits in the other bank, so it
+    # opens while the results of the first one still leave the partitions.
+    case.tones(first.words()[0], window=True)
+    case.tones(queued.words()[0], window=True)
+    case.idle(2 * GAP)
     case.configure(repetitions=2)
     second = Occasion(91, 2, rng).add_noise(2 * 300.0 ** 2)
     for start, delay, doppler in plan:
@@ -388,7 +442,8 @@ def case_antenna0():
     case.end()
 
     def verify(detector):
-        for seq in (0, 1):
+        assert [w["seq"] for w in detector.windows] == [0, 1, 2]
+        for seq in (0, 1, 2):
             for start, delay, doppler in plan:
                 expect_on_grid(detector, seq, start, delay, doppler, exact=False)
     return case, verify
@@ -439,7 +494,7 @@ def case_ready_random():
 
 
 def case_silent():
-    case = Case("silent", "zero and very weak tones give no report")
+    case = Case("silent", "zero and very weak tones give no report, weak noise reports everywhere")
     rng = np.random.default_rng(1011)
     # THRESHOLD 1/16 makes the nonzero-peak rule the only guard.
     case.configure(repetitions=2, dshift=3, pshift=8, cell_id=5, threshold=0x0001)
@@ -447,6 +502,13 @@ def case_silent():
     case.occasion(Occasion(5, 2, rng).add_uniform(11))
     control = Occasion(5, 2, rng).add_preamble(3, 8, 0, 3000).add_preamble(44, 1, -2, 3000)
     case.occasion(control)
+
+    # Noise a little stronger, so that every start has a small nonzero peak
+    # and reports. Peaks of a few units often tie, and the lowest hypothesis
+    # must win.
+    case.configure(repetitions=1, pshift=12)
+    weak = Occasion(5, 1, rng).add_noise(2 * 200.0 ** 2)
+    case.occasion(weak)
     case.drain_check()
     case.end()
 
@@ -457,6 +519,13 @@ def case_silent():
         assert detected_starts(detector, 2) == [3, 44]
         expect_on_grid(detector, 2, 3, 8, 0)
         expect_on_grid(detector, 2, 44, 1, -2)
+        hyp, peak, noise = detector.windows[3]["results"]
+        assert detected_starts(detector, 3) == list(range(48))
+        assert peak.max() < 16, "weak window peaks too large to tie"
+        state = WindowState(detector.windows[3]["config"], 0)
+        state.process(weak.words()[0])
+        ties = sum(1 for start in range(48) if np.count_nonzero(state.noncoherent[start] == peak[start]) > 1)
+        assert ties >= 12, f"only {ties} starts have tied peaks"
     return case, verify
 
 

@@ -471,6 +471,12 @@ class Detector:
         elif self.mode == "drop":
             self.count(REG_DROP_TONES)
             return
+        elif self.mode == "await" and self.free_bank() is None:
+            # A stray tone with both banks full is dropped like any other
+            self.note("both banks full, dropping")
+            self.mode = "drop"
+            self.count(REG_DROP_TONES)
+            return
         elif self.mode != "fill":
             return
 

@@ -17,6 +17,7 @@ class Occasion:
         self.rng = rng if rng is not None else np.random.default_rng(0)
         self.field = np.zeros((repetitions, GROUPS, ANTENNAS, SUBCARRIERS), dtype=complex)
         self.preambles = []
+        self.odd = False
 
     def subcarriers(self, start):
         # Absolute subcarrier of start's tone, indexed [t, group]
@@ -54,10 +55,19 @@ class Occasion:
         self.field += self.rng.integers(-limit, limit + 1, shape) + 1j * self.rng.integers(-limit, limit + 1, shape)
         return self
 
+    def make_odd(self):
+        # Sets bit 0 of every I and Q, so that the lowest partial products of
+        # the derotation are never zero
+        self.odd = True
+        return self
+
     def words(self):
         # Packed tone words, [t, buffer address]
         i_value = np.clip(np.floor(self.field.real + 0.5), -32768, 32767).astype(np.int64)
         q_value = np.clip(np.floor(self.field.imag + 0.5), -32768, 32767).astype(np.int64)
+        if self.odd:
+            i_value |= 1
+            q_value |= 1
         return pack_tone(i_value, q_value).reshape(self.repetitions, TONES)
 
 

@@ -1229,6 +1229,21 @@ module npd_tb;
     if (rst_n === 1'b0 && $realtime > 2.0 && reg_ack !== 1'b0)
       fail($sformatf("reg_ack is %b while rst_n is low", reg_ack));
 
+  // reg_rdata must hold while reg_ack is high, so that a read gives one value
+  // wherever the host samples it. A register read twice in one access shows
+  // here when its value changes in between, as the shadows do during a burst.
+  bit          ack_held  = 1'b0;
+  logic [15:0] ack_rdata = 16'd0;
+
+  always @(posedge ref_clk) begin
+    #(0.75 * ref_period_ns);
+    if (checks_armed && rst_n === 1'b1 && reg_ack === 1'b1 && ack_held && reg_rdata !== ack_rdata)
+      fail($sformatf("reg_rdata changes from %04h to %04h while reg_ack is high at address %02h",
+                     ack_rdata, reg_rdata, reg_addr));
+    ack_held  = (rst_n === 1'b1) && (reg_ack === 1'b1);
+    ack_rdata = reg_rdata;
+  end
+
   // Counters clear in a main-domain reset, and only the framing errors of the
   // partial repetitions follow.
   task automatic expect_counters(input logic [15:0] framing, input string what);
@@ -1248,11 +1263,15 @@ module npd_tb;
                values[3] !== 16'd0 || values[4] !== 16'd0);
   endtask
 
+  localparam int FRAMING_BURST = 1000;
+
   // Checks run after the case so that they cannot change its results.
   task automatic register_rules();
     logic [15:0] data;
     logic [15:0] pll;
     logic [15:0] counters [0:4];
+    int          previous;
+    int          polls;
 
     // Unlisted addresses and read-only registers
     for (int i = 0; i < 5; i++) begin
@@ -1373,6 +1392,75 @@ module npd_tb;
     reg_write(ADDR_CONTROL, 16'h0000);
     poll_main_reset(1'b0, "soft reset after enabling the PLL");
     reset_op_active = 1'b0;
+
+    // Framing errors at one every eight cycles while FRAMING_ERRORS is read
+    // without a pause. Every read must lie between the one before and the
+    // final count, which must be exact.
+    partial_repetitions(FRAMING_BURST);
+    poll_main_reset(1'b0, "framing burst");
+    previous = 0;
+    polls    = 0;
+    while (partial_armed) begin
+      if (polls > 2 * FRAMING_BURST)
+        fail("the framing burst does not end");
+      reg_read(ADDR_FRAMING_ERRORS, data);
+      if (data < 16'(previous) || data > 16'(FRAMING_BURST))
+        fail($sformatf("FRAMING_ERRORS reads %0d after %0d during a burst of %0d", data, previous, FRAMING_BURST));
+      previous = int'(data);
+      polls    = polls + 1;
+    end
+    poll_register(ADDR_FRAMING_ERRORS, 16'hFFFF, 16'(FRAMING_BURST), SHADOW_CYCLES, "FRAMING_ERRORS after a burst");
+    $display("framing burst: %0d errors counted, %0d reads during the burst", FRAMING_BURST, polls);
+  endtask
+
+  // ==========================================================================
+  // Counter saturation
+  // ==========================================================================
+
+  // Repetitions of one tone each, every one cut by the next tone_first, give
+  // a framing error per cycle, so FRAMING_ERRORS reaches its limit and must
+  // stay there.
+  task automatic framing_saturation();
+    for (int i = 0; i < 65536 + 64; i++) begin
+      tone_cycle(1'b1, 1'b1, i == 0, 32'h0200_0400 ^ 32'(i));
+      if (i % 1024 == 0)
+        progress();
+    end
+    tone_cycle(1'b0, 1'b0, 1'b0, 32'd0);
+    poll_register(ADDR_FRAMING_ERRORS, 16'hFFFF, 16'hFFFF, SHADOW_CYCLES, "FRAMING_ERRORS at its limit");
+    repeat (64)
+      tone_cycle(1'b1, 1'b1, 1'b0, 32'h0200_0400);
+    tone_cycle(1'b0, 1'b0, 1'b0, 32'd0);
+    repeat (SHADOW_CYCLES) host_drive_point();
+    expect_read(ADDR_FRAMING_ERRORS, 16'hFFFF, 16'hFFFF, "FRAMING_ERRORS past its limit");
+    $display("FRAMING_ERRORS saturates at 65535");
+  endtask
+
+  // ==========================================================================
+  // Shift mode clocks
+  // ==========================================================================
+
+  // With test_mode and scan_en high the PLL is bypassed, and fe_clk and
+  // ctl_clk must carry test_clk. rst_n stays high, as the mode requires. The
+  // main domain runs on test_clk from here on, so the report checks stop.
+  localparam int SHIFT_PERIODS = 32;
+
+  task automatic shift_clocks();
+    tone_quiet();
+    checks_armed = 1'b0;
+    test_mode    = 1'b1;
+    scan_en      = 1'b1;
+    @(posedge test_clk);
+    for (int i = 0; i < SHIFT_PERIODS; i++) begin
+      #10.0;
+      if (fe_clk !== 1'b1 || ctl_clk !== 1'b1)
+        fail($sformatf("shift mode: fe_clk %b and ctl_clk %b while test_clk is high", fe_clk, ctl_clk));
+      #20.0;
+      if (fe_clk !== 1'b0 || ctl_clk !== 1'b0)
+        fail($sformatf("shift mode: fe_clk %b and ctl_clk %b while test_clk is low", fe_clk, ctl_clk));
+      @(posedge test_clk);
+    end
+    $display("shift mode: fe_clk and ctl_clk follow test_clk for %0d periods", SHIFT_PERIODS);
   endtask
 
   // ==========================================================================
@@ -1479,6 +1567,9 @@ module npd_tb;
 
     register_rules();
     $display("register port rules hold");
+    if (test_name == "framing")
+      framing_saturation();
+    shift_clocks();
     $display("BENCH PASS");
     $finish;
   end
