@@ -289,7 +289,9 @@ module npd_tb;
     else
       rpt_ready = 1'b1;
 
-    if (rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
+    // Outputs before the first reset are random in gate runs, so a report
+    // counts only once the checks are armed after that reset.
+    if (checks_armed && rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
       if (rx_count >= RX_WORDS)
         fail("more reports than the bench can hold");
       rx_report[rx_count] = rpt_data;
@@ -300,7 +302,7 @@ module npd_tb;
       progress();
     end
 
-    held_pending = (rpt_valid === 1'b1) && (rpt_ready !== 1'b1);
+    held_pending = checks_armed && (rpt_valid === 1'b1) && (rpt_ready !== 1'b1);
     held_data    = rpt_data;
   end
 
