@@ -164,20 +164,23 @@ final:   $(BUILD_DIR)/8_final.odb
 netlist: $(BUILD_DIR)/$(DESIGN).v
 gds:     $(BUILD_DIR)/$(DESIGN).gds
 
+export BUFFER_PORTS PORT_BUFFER
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_ROOT_BUFFER CTS_BUFFERS
-export CLOCKS_REPORTED CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT SETUP_MARGIN HOLD_MARGIN
-export ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS FILL_CELLS
+export CLOCKS_REPORTED CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT MACRO_CLOCK_ADVANCE_LIMIT
+export SETUP_MARGIN HOLD_MARGIN
+export INPUT_DIODES ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS FILL_CELLS
 
 # Settings and scripts that the repair stages read, with both corners loaded
 REPAIR_SESSION := $(SESSION) $(LIBS_slow) $(LIBS_fast) \
   "CLOCKS_REPORTED=$(CLOCKS_REPORTED)" "SETUP_MARGIN=$(SETUP_MARGIN)" "HOLD_MARGIN=$(HOLD_MARGIN)" \
   "CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT)" "CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)" \
-  "SIGNAL_LAYERS=$(SIGNAL_LAYERS)" $(wildcard $(LEVEL_DIR)/flow_constraints.tcl)
+  "MACRO_CLOCK_ADVANCE_LIMIT=$(MACRO_CLOCK_ADVANCE_LIMIT)" \
+  "SIGNAL_LAYERS=$(SIGNAL_LAYERS)"
 
 # Clock tree with setup and hold repair
 $(STAMPS)/6_cts: $(BUILD_DIR)/5_place.odb FORCE | settings
 	@$(STAMP) $@ $(BUILD_DIR)/5_place.odb $(SDC_FILE) $(REPAIR_SESSION) $(COMMON)/cts.tcl \
-	  $(wildcard $(LEVEL_DIR)/clock_tree.tcl) \
+	  $(wildcard $(LEVEL_DIR)/clock_tree.tcl) "BUFFER_PORTS=$(BUFFER_PORTS)" "PORT_BUFFER=$(PORT_BUFFER)" \
 	  "CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE)" "CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER)" \
 	  "CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE)" "CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER)" \
 	  "CTS_BUFFERS=$(CTS_BUFFERS)"
@@ -185,9 +188,50 @@ $(STAMPS)/6_cts: $(BUILD_DIR)/5_place.odb FORCE | settings
 $(BUILD_DIR)/6_cts.odb: $(STAMPS)/6_cts
 	CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/6_cts.log $(COMMON)/cts.tcl
 
+# Input diodes, global and detailed routing, antenna repair
+$(STAMPS)/7_route: $(BUILD_DIR)/6_cts.odb FORCE | settings
+	@$(STAMP) $@ $(BUILD_DIR)/6_cts.odb $(SDC_FILE) $(REPAIR_SESSION) $(COMMON)/route.tcl \
+	  "INPUT_DIODES=$(INPUT_DIODES)" "ANTENNA_CELL=$(ANTENNA_CELL)" \
+	  "ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS)" "ROUTE_ADJUSTMENTS=$(ROUTE_ADJUSTMENTS)"
+
+$(BUILD_DIR)/7_route.odb: $(STAMPS)/7_route
+	CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/7_route.log $(COMMON)/route.tcl
+
+# Fill, final database, netlist and DEF, extracted timing
+$(STAMPS)/8_final: $(BUILD_DIR)/7_route.odb FORCE | settings
+	@$(STAMP) $@ $(BUILD_DIR)/7_route.odb $(SDC_FILE) $(REPAIR_SESSION) $(COMMON)/finish.tcl \
+	  "FILL_CELLS=$(FILL_CELLS)"
+
+$(BUILD_DIR)/8_final.odb: $(STAMPS)/8_final
+	CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/8_final.log $(COMMON)/finish.tcl
+
+$(BUILD_DIR)/$(DESIGN).v $(BUILD_DIR)/8_final.def $(BUILD_DIR)/8_final.spef: $(BUILD_DIR)/8_final.odb
+
+# GDS streamed from the final DEF with the kit's layouts
+# The SRAM layouts hold empty placeholder cells, which are allowed.
+KIT_GDS         := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds) $(EXTRA_GDS)
+GDS_ALLOW_EMPTY ?= RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+PLATFORM_DIR    := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+$(STAMPS)/gds: $(BUILD_DIR)/8_final.odb FORCE | settings
+	@$(STAMP) $@ $(BUILD_DIR)/8_final.def $(KIT_LEFS) $(KIT_GDS) $(COMMON)/stream.py \
+	  $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map "KLAYOUT=$(shell klayout -v)"
+
+# The sign-off configuration reads the same file as 8_final.gds.
+$(BUILD_DIR)/$(DESIGN).gds: $(STAMPS)/gds
+	klayout -b -r $(COMMON)/stream.py -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" \
+	  -rd def_file=$(BUILD_DIR)/8_final.def -rd top=$(DESIGN) -rd out_file=$@.partial \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(BUILD_DIR)/gds.log 2>&1 || { tail $(BUILD_DIR)/gds.log; exit 1; }
+	mv $@.partial $@
+	ln -f $@ $(BUILD_DIR)/8_final.gds
+	@grep -E '^\[(INFO\] wrote|ERROR)' $(BUILD_DIR)/gds.log
+
 # Views for the level above, one session for each corner
 $(STAMPS)/view_%: $(BUILD_DIR)/$(VIEW_SOURCE) FORCE | settings
-	@$(STAMP) $@ $(BUILD_DIR)/$(VIEW_SOURCE) $(SDC_FILE) $(LIBS_$*) $(SESSION) $(COMMON)/views.tcl
+	@$(STAMP) $@ $(BUILD_DIR)/$(VIEW_SOURCE) $(SDC_FILE) $(LIBS_$*) $(SESSION) $(COMMON)/views.tcl \
+	  $(wildcard $(BUILD_DIR)/$(basename $(VIEW_SOURCE)).spef)
 
 $(BUILD_DIR)/$(DESIGN)_%.lib: $(STAMPS)/view_%
 	CORNER=$* $(OPENROAD) -log $(BUILD_DIR)/view_$*.log $(COMMON)/views.tcl
@@ -224,3 +268,4 @@ ci:
 
 -include flow/npd_top/rules.mk
 -include scripts/checks.mk
+-include flow/release.mk

@@ -12,9 +12,19 @@ set corner    [flow_setting CORNER slow]
 
 set_thread_count [flow_setting NUM_THREADS 4]
 
-# Timing views of one corner
-foreach lib [corner_libs $corner] {
-  read_liberty $lib
+# Timing views of one corner, or of each corner in CORNERS for repair
+set corners [flow_setting CORNERS $corner]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach lib [corner_libs $name] {
+      read_liberty -corner $name $lib
+    }
+  }
+} else {
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
 }
 
 # Checkpoint of the previous stage

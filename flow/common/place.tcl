@@ -32,6 +32,8 @@ if {[flow_setting SCAN_STITCH 1]} {
   # The RTL ties scan_out low, and the stitcher takes the ports over, which
   # leaves the old drivers dead.
   eliminate_dead_logic
+} elseif {[file exists $level_dir/scan_stitch.tcl]} {
+  source $level_dir/scan_stitch.tcl
 }
 
 # Slew, capacitance and fanout repair

@@ -47,10 +47,36 @@ proc read_constraints {sdc} {
   }
 }
 
+# A level may excuse named objects (CHECK_SETUP_EXCUSED), such as an input
+# bounded by set_max_delay alone or a clock output port. A warning counts
+# only while it lists an object that is not excused.
 proc check_constraints {} {
   tee -quiet -variable messages {check_setup -verbose}
   puts $messages
-  if {[string trim $messages] ne ""} {
+  set excused [flow_setting CHECK_SETUP_EXCUSED]
+  set open 0
+  set items -1
+  foreach line [split $messages "\n"] {
+    set item [string trim $line]
+    if {$item eq ""} {
+      continue
+    }
+    if {[string match "Warning:*" $item]} {
+      if {$items == 0} {
+        incr open
+      }
+      set items 0
+      continue
+    }
+    if {$items < 0 || $item ni $excused} {
+      incr open
+    }
+    incr items
+  }
+  if {$items == 0} {
+    incr open
+  }
+  if {$open > 0} {
     flow_fault "check_setup is not clean"
   }
 }
@@ -389,7 +415,9 @@ proc clock_branch {pin} {
 # macro clock pin that it reaches. Insertion is the latest late-derated
 # arrival, skew the spread of the nominal arrivals, taken halfway between
 # the early and the late one. Both count from the clock's source pin, and
-# each branch and the macros are listed apart. Returns {insertion skew}.
+# each branch and the macros are listed apart. The advance is how far the
+# earliest macro clock pin leads the registers' mean. Returns
+# {insertion skew advance}.
 proc report_clock_arrivals {clock corner} {
   sta::worst_slack_cmd max
   set source [lindex [get_property [get_clocks $clock] sources] 0]
@@ -415,7 +443,7 @@ proc report_clock_arrivals {clock corner} {
   }
   if {![dict exists $groups all]} {
     flow_fault "clock $clock reaches no register at corner $corner"
-    return {0 0}
+    return {0 0 0}
   }
   puts "Clock $clock at corner $corner, from [get_full_name $source] (arrival there [format %.3f $origin] ns)"
   puts [format "  %-44s %6s %8s %8s %8s %8s %8s" branch sinks earliest latest mean spread "late max"]
@@ -430,13 +458,36 @@ proc report_clock_arrivals {clock corner} {
   set insertion [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 0}]]
   set skew [expr {[lindex $sinks end 1] - [lindex $sinks 0 1]}]
   puts [format "  earliest %s, latest %s" [lindex $sinks 0 2] [lindex $sinks end 2]]
-  puts [format "CLOCK %s %s insertion %.3f ns skew %.3f ns" $clock $corner $insertion $skew]
-  return [list $insertion $skew]
+
+  set registers {}
+  set macros {}
+  dict for {group members} $groups {
+    if {$group eq "all"} {
+      continue
+    }
+    foreach sink $members {
+      if {[string match "* (macros)" $group]} {
+        lappend macros [lindex $sink 1]
+      } else {
+        lappend registers [lindex $sink 1]
+      }
+    }
+  }
+  set advance 0.0
+  if {[llength $registers] && [llength $macros]} {
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set advance [expr {$mean - [tcl::mathfunc::min {*}$macros]}]
+    puts [format "  macro clock pins from %+.3f to %+.3f ns against the registers' mean %.3f ns" \
+      [expr {[tcl::mathfunc::min {*}$macros] - $mean}] [expr {[tcl::mathfunc::max {*}$macros] - $mean}] $mean]
+  }
+  puts [format "CLOCK %s %s insertion %.3f ns skew %.3f ns macro advance %.3f ns" $clock $corner \
+    $insertion $skew $advance]
+  return [list $insertion $skew $advance]
 }
 
 # Insertion and skew held to the level's budgets, where it sets them
 proc check_clock_budget {clock corner} {
-  lassign [report_clock_arrivals $clock $corner] insertion skew
+  lassign [report_clock_arrivals $clock $corner] insertion skew advance
   set limit [flow_setting CLOCK_INSERTION_LIMIT]
   if {$limit ne "" && $insertion > $limit} {
     flow_fault [format "clock %s insertion %.3f ns over %.2f ns" $clock $insertion $limit]
@@ -444,5 +495,10 @@ proc check_clock_budget {clock corner} {
   set limit [flow_setting CLOCK_SKEW_LIMIT]
   if {$limit ne "" && $skew > $limit} {
     flow_fault [format "clock %s skew %.3f ns over %.2f ns" $clock $skew $limit]
+  }
+  set limit [flow_setting MACRO_CLOCK_ADVANCE_LIMIT]
+  if {$limit ne "" && $advance > $limit} {
+    flow_fault [format "clock %s reaches a macro %.3f ns ahead of its registers, over %.2f ns" \
+      $clock $advance $limit]
   }
 }

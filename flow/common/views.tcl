@@ -18,10 +18,20 @@ if {[flow_setting VIEW] eq "lef"} {
 # Timing model of one corner
 # The SDC is read without set_driving_cell, because write_timing_model counts
 # the clock port's driver into every arc and would hide hold at the top.
+# A source with extracted parasitics beside it is routed, and is timed on
+# them with its clock tree propagated.
 proc set_driving_cell {args} {}
+set parasitics $build/[file rootname [flow_setting VIEW_SOURCE 5_place.odb]].spef
+if {[file exists $parasitics]} {
+  set ::clock_tree_built 1
+}
 read_constraints $::env(SDC_FILE)
-set_wire_parasitics
-estimate_parasitics -placement
+if {[file exists $parasitics]} {
+  read_spef $parasitics
+} else {
+  set_wire_parasitics
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib.partial
 file rename -force $build/${design}_$corner.lib.partial $build/${design}_$corner.lib

@@ -37,3 +37,41 @@ SIGNAL_LAYERS       = Metal2-Metal5
 
 # Picture, one colour for each lane
 IMAGE_GROUPS = g_lane[0] g_lane[1]
+
+# Port buffers, inserted ahead of the tree
+BUFFER_PORTS = 1
+PORT_BUFFER  = sg13g2_buf_2
+
+# Clock tree
+# Leaf clusters of 8 keep the kit's fanout limit. Buffers every 200 um and
+# buf_8 leaves gave about 2.1 ns of insertion, against 2.4 ns with the
+# default buf_16 tree at 100 um. An SRAM may lead the registers only by what
+# its read path may take.
+CTS_CLUSTER_SIZE          = 8
+CTS_CLUSTER_DIAMETER      = 60
+CTS_BUFFER_DISTANCE       = 200
+CTS_ROOT_BUFFER           = sg13g2_buf_16
+CTS_BUFFERS               = sg13g2_buf_8
+CLOCKS_REPORTED           = clk_main
+CLOCK_INSERTION_LIMIT     = 2.4
+CLOCK_SKEW_LIMIT          = 0.3
+MACRO_CLOCK_ADVANCE_LIMIT = 0.15
+
+# Timing repair, slow and fast corners
+# The setup margin covers the extraction's 12% of extra capacitance at the
+# slow corner in sign-off.
+SETUP_MARGIN = 0.10
+HOLD_MARGIN  = 0.10
+
+# Routing
+# Every input gate gets a diode, since the top sees no antenna area through
+# the abstract.
+INPUT_DIODES       = 1
+ANTENNA_CELL       = sg13g2_antennanp
+ANTENNA_ITERATIONS = 5
+ROUTE_ADJUSTMENTS  = Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
+
+# Finish
+# Plain fill cells only: the kit's decap cells break Metal1 spacing.
+FILL_CELLS  = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+VIEW_SOURCE = 8_final.odb
