@@ -21,4 +21,7 @@ R01   npd_top    synthesis    --        --        --        --         --    -- 
 R02   npd_corr   placement    -2.199    -1,062    --        --         --    --            r02_corr_place.rst
 R03   npd_corr   placement    +0.028    0         --        0          --    336,653       r02_corr_place.rst
 R04   npd_top    placement    +0.008    0         -0.453    --         --    261,744       r04_top_place.rst
+R05   npd_corr   clock tree   +0.108    0         +0.102    --         --    --            r05_corr_clock_tree.rst
+R06   npd_corr   route        +0.286    0         +0.024    0          0     357,555       r06_corr_route_signoff.rst
+R07   npd_corr   sign-off     +0.522    0         +0.024    0          0     357,555       r06_corr_route_signoff.rst
 ===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================

@@ -1,8 +1,13 @@
 # ============================================================================
-# image.tcl : small layout picture of the placed level
+# image.tcl : small layout picture of a level
 # ============================================================================
 
-read_db $::env(BUILD_DIR)/5_place.odb
+set source 5_place.odb
+if {[info exists ::env(IMAGE_SOURCE)]} {
+  set source $::env(IMAGE_SOURCE)
+}
+set stage [lindex [split [file rootname $source] _] end]
+read_db $::env(BUILD_DIR)/$source
 
 # Cells and macros, without wires, tracks and names
 gui::set_display_controls "Layers/*" visible false
@@ -29,4 +34,4 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set area  [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
-save_image -area $area -width 700 $::env(BUILD_DIR)/$::env(DESIGN)_place.png
+save_image -area $area -width 700 $::env(BUILD_DIR)/$::env(DESIGN)_$stage.png
