@@ -48,6 +48,9 @@ done
 for level in npd_corr npd_top; do
   step "$level-mutants" signoff run "signoff/$level.toml" --only mutants --out "$out/$level-mutants"
 done
+for level in npd_corr npd_top; do
+  step "$level-coverage" signoff run "signoff/$level.toml" --only coverage --out "$out/$level-coverage"
+done
 
 # ----------------------------------------------------------------------------
 # Constraints on the placed partition and the synthesized top
@@ -63,6 +66,9 @@ else
 fi
 
 step npd_corr-early signoff run signoff/npd_corr.toml --early build/npd_corr/5_place.odb --out "$out/npd_corr-early"
+# The top reads the partition through its views. In CI they come from the
+# placed partition, since routing it would take most of the time budget.
+step npd_corr-views make LEVEL=npd_corr views VIEW_SOURCE=5_place.odb
 step npd_top-synth make LEVEL=npd_top synth
 step npd_top-early signoff run signoff/npd_top.toml --early build/npd_top/1_synth.v --out "$out/npd_top-early"
 
