@@ -13,9 +13,8 @@ they could show with a failing case. The plan was corrected, and the
 Ingalls-NPD preamble detector specification and the Ingalls-NPD interface hold
 the corrected rules.
 
-The last column names the test or run that is planned to cover each case. The
-bench runs and flow runs are being written, and none of them has passed yet.
-Their results will be recorded with the runs.
+The last column names the test or run that covers each case. Section 3 gives
+what those runs have shown so far.
 
 1 First review
 ==============
@@ -199,3 +198,37 @@ A second review of the corrected plan found the five cases below.
        window. ``STATUS.RESET_SEEN`` is set by the reset and stays set until
        the host clears it.
      - Bench runs ``soft_reset`` and ``lock_loss``.
+
+
+3 Status of the covering runs
+=============================
+
+The status of each case is given below. A bench run counts as passing when
+the sign-off command's bench check passed it at both levels.
+
+====== =========================================================================
+Case   Status
+====== =========================================================================
+R1     bench runs ``framing``, ``overflow``, ``soft_reset`` and ``lock_loss`` pass
+R2     bench run ``scale128`` passes (hypothesis 56, no saturation)
+R3     bench run ``fullscale`` passes, including the windows at DSHIFT 0
+R4     bench run ``antenna0`` passes, and the four-state reset run shows no unknown
+       control output
+R5     bench runs with ``rpt_ready`` held high and random pass; the top's timing
+       with its routed clock tree is not yet measured
+R6     bench runs ``soft_reset``, ``lock_loss`` and ``commit`` pass
+R7     the scan flush passed on the placed partition; the top's chains are not yet
+       flushed
+R8     inside the partition the SRAMs lie within 0.07 ns of the registers and skew
+       is 0.13 ns (run R05); the flat figures need the routed top
+R9     synthesis gave 22,610 cells per partition, ``LANES`` stays 2, and the routed
+       partition fills 51.3% (run R06)
+R10    open: the first global route of the top overflowed in the channels
+R11    ``LANES`` is 2 and the workload run measures 4,876 cycles
+S1     ``fe_clk`` and ``ctl_clk`` are generated clocks in the top's constraints; their
+       balance to the registers needs the routed top
+S2     bench run ``silent`` passes
+S3     bench runs ``soft_reset`` and ``lock_loss`` pass, with a report in flight
+S4     bench run ``commit`` passes
+S5     bench runs ``soft_reset`` and ``lock_loss`` pass
+====== =========================================================================

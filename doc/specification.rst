@@ -573,6 +573,12 @@ height changes to keep 52% and the width stays. Counted with the macros, as
 ``signoff`` counts it, the same partition is about 72% full (963,930 of
 1,343,270 um2).
 
+The synthesized partition has 287,542 um2 of cells (22,610 cells). With a
+growth of 1.25 for scan, the tree and repair, 52% needs a logic band of
+130 rows (491.40 um), which with the SRAM rows gives a core of
+1,411.68 x 956.34 um and a die of 1,421.28 x 963.90 um. The routed partition
+fills 51.3% of it by the definition above (run R06).
+
 9.2 Top
 -------
 
@@ -593,6 +599,11 @@ channel need ``2 x 1,420 + 100 = 2,940`` um, which leaves about 130 um at the
 west and east edges. The south band is set by the PLL with its keep-out
 (240 um) and holds the tone buffer's SRAMs (191.34 um tall, 833.28 um for the
 two side by side) with room for their pin-side logic.
+
+With the partition die of 1,421.28 x 963.90 um, margins of 20.16 um east and
+west and 22.68 um north and south, the height is
+``300 + 2 x 963.90 + 100 + 100 + 2 x 22.68 = 2,473.38`` um and the width at
+1.3:1 is 3,215.04 um, so the top's die is 7.95 mm2.
 
 The instances are placed as below.
 
