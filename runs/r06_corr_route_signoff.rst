@@ -57,3 +57,11 @@ the last one being the stale pending row).
 The routed partition is shown below.
 
 .. image:: npd_corr_final.png
+
+With the stale rows removed and the figures recorded in ``runs/signoff.csv``,
+the next whole run gave the verdict below, and the scan flush on its final
+netlist found all 1,937 scan flops in chains of 485, 485, 485 and 482.
+
+::
+
+    SIGNOFF PASS npd_corr: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults

@@ -19,10 +19,12 @@ a black box.
 
 The picture shows the routed partition (lane 0 green, lane 1 yellow), run R06.
 
-**Status: not signed off.** The partition `npd_corr` passes every timing,
-layout, logic and deck check of the sign-off command. The top `npd_top` is
-placed with its clock tree built but is not yet routed, so the top and the
-flat figures are open. Open items stand in `signoff/pending`.
+**Status: not signed off.** The partition `npd_corr` gives `SIGNOFF PASS`
+(run R07, its figures in `runs/signoff.csv`). The top `npd_top` is placed with
+its clock tree built but is not yet routed, so the top's sign-off and the flat
+figures are open. Open items stand in `signoff/pending`. The RTL is frozen at
+commit 1fae46a, the last change to `rtl/`; later RTL changes need a reason from
+a report, a review or a failing test.
 
 ## Targets and results
 
@@ -39,6 +41,8 @@ The targets come from the requirements. Each figure names the run that made it
 | Partition hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.024 ns | R07 |
 | Partition static IR drop | 2.0% (its share of 3%) | 0.09% | R07 |
 | Partition DRC and LVS | clean | clean | R07 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | R07 |
+| Partition scan chains | about 1,000 flops | 485, 485, 485 and 482, all 1,937 flops chained | scan flush on R07's netlist |
 | Partition clock insertion inside it | 2.4 ns (budget) | 1.88 ns | R07 |
 | Top setup and hold, port budgets (3.3 / 4.4 / 16 ns) | slack >= 0 | not routed; +0.112 ns setup and +0.068 ns hold after its clock tree, estimated wires | R08 |
 | Main-clock insertion, flat | at most 5.1 ns | not measured (top not routed) | |
@@ -89,6 +93,6 @@ The sign-off command does not trace scan chains, time the levels flat or
 measure the analog pair, so short scripts of the project's own cover these.
 Each prints PASS or FAIL with its figure and fails on a bad input kept in
 `tests/cases/`. The four-state reset simulation passes on the RTL and runs in
-CI. The scan flush passed on the placed partition (chains of 485, 485, 485 and
-482 flops). Flat timing, clock insertion and the analog pair need the routed
+CI. The scan flush passed on the partition's final netlist (chains of 485,
+485, 485 and 482 flops). Flat timing, clock insertion and the analog pair need the routed
 top and have not run on it.
