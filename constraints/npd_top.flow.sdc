@@ -10,5 +10,15 @@ source [file join [file dirname [info script]] npd_top.func.sdc]
 # by case analysis instead.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-set_input_delay {*}$main -max $main_scan_share [get_ports {scan_en test_mode}]
-set_input_delay {*}$main -min 0.0              [get_ports {scan_en test_mode}]
+# They count from the ideal clock edge, not from the mean arrival, because
+# they also reach the ref domain, where the crossing bound would otherwise
+# leave the 2.4 mm enable tree about 3 ns.
+set_input_delay -clock clk_main -max $main_scan_share [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_main -min 0.0              [get_ports {scan_en test_mode}]
+
+# PLL LOCK has no arc, so the timer takes it as a start point only with an
+# input delay. The flow gives it one, so that the bound on the LOCK wires,
+# which sign-off applies to the black box's pin as written, holds here too.
+set_input_delay 0.0 -clock clk_ref [get_pins u_pll/LOCK]
+set_max_delay $main_period -ignore_clock_latency -through [get_pins u_pll/LOCK]
+set_false_path -hold -through [get_pins u_pll/LOCK]

@@ -34,3 +34,43 @@ export SCAN_STITCH = 0
 PLACE_DENSITY              = 0.60
 export SIGNAL_LAYERS       = Metal2-TopMetal1
 export PLACE_TIMING_DRIVEN = 0
+
+# Constraint check
+# check_setup lists rst_n, which is bounded by set_max_delay alone, and the
+# forwarded clocks fe_clk and ctl_clk, which carry no data.
+export CHECK_SETUP_EXCUSED = rst_n fe_clk ctl_clk
+
+# Port buffers, inserted ahead of the tree
+BUFFER_PORTS = 1
+PORT_BUFFER  = sg13g2_buf_2
+
+# Clock tree
+# The trunk, the H and the band nodes are built by clock_tree.tcl. The tree
+# builder takes only the groups below them, with leaf clusters of 8 for the
+# kit's fanout limit. Groups span 250 um at most, and with buffers 200 um
+# apart their roots drove 16 to 32 clusters, so the distance is 50 um.
+CTS_CLUSTER_SIZE     = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_BUFFER_DISTANCE  = 50
+CTS_ROOT_BUFFER      = sg13g2_buf_16
+CTS_BUFFERS          = sg13g2_buf_8
+export CLOCK_GROUP_EXTENT = 250
+CLOCKS_REPORTED      = clk_main clk_ref
+
+# Timing repair, slow and fast corners
+SETUP_MARGIN = 0.10
+HOLD_MARGIN  = 0.10
+
+# Routing
+# The top routes signals up to TopMetal1 and keeps TopMetal2 for power.
+ANTENNA_CELL       = sg13g2_antennanp
+ANTENNA_ITERATIONS = 5
+ROUTE_ADJUSTMENTS  = Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+
+# Finish
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# GDS: the partition's own GDS is merged with the kit's layouts. The PLL is
+# a black box with no layout of its own, so its cell stays empty.
+EXTRA_GDS       = $(CORR_VIEWS)/npd_corr.gds
+GDS_ALLOW_EMPTY = RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|pll_122m88$$

@@ -25,6 +25,24 @@ $(TOP_CORR_VIEWS):
 
 $(STAMPS)/1_synth: $(TOP_CORR_VIEWS)
 
+# Level scripts that the shared stages source
+# Their content enters stamps of their own, which the stage's checkpoint
+# also depends on.
+$(STAMPS)/5_place_level: FORCE | settings
+	@$(STAMP) $@ $(LEVEL_DIR)/scan_stitch.tcl
+
+$(BUILD_DIR)/5_place.odb: $(STAMPS)/5_place_level
+
+$(STAMPS)/6_cts_level: FORCE | settings
+	@$(STAMP) $@ $(LEVEL_DIR)/clock_tree.tcl "CLOCK_GROUP_EXTENT=$(CLOCK_GROUP_EXTENT)"
+
+$(BUILD_DIR)/6_cts.odb: $(STAMPS)/6_cts_level
+
+$(STAMPS)/7_route_level: FORCE | settings
+	@$(STAMP) $@ $(LEVEL_DIR)/route_prepare.tcl
+
+$(BUILD_DIR)/7_route.odb: $(STAMPS)/7_route_level
+
 # Placed timing at the slow corner in the functional mode
 .PHONY: timing
 timing: $(BUILD_DIR)/5_place.timing
@@ -36,5 +54,29 @@ $(STAMPS)/5_place.timing: $(BUILD_DIR)/5_place.odb FORCE | settings
 $(BUILD_DIR)/5_place.timing: $(STAMPS)/5_place.timing
 	$(OPENROAD) -log $@.log $(LEVEL_DIR)/timing.tcl
 	mv $@.log $@
+
+# Congestion picture of the central channel from a trial global route of
+# the clock tree database, with the route stage's blockages and diodes
+.PHONY: congestion_image
+congestion_image: $(BUILD_DIR)/congestion.png
+
+$(STAMPS)/congestion_image: $(BUILD_DIR)/6_cts.odb FORCE | settings
+	@$(STAMP) $@ $(BUILD_DIR)/6_cts.odb $(LEVEL_DIR)/congestion_image.tcl $(LEVEL_DIR)/route_prepare.tcl \
+	  $(COMMON)/kit.tcl $(COMMON)/reports.tcl "ROUTE_ADJUSTMENTS=$(ROUTE_ADJUSTMENTS)" "SIGNAL_LAYERS=$(SIGNAL_LAYERS)"
+
+$(BUILD_DIR)/congestion.png: $(STAMPS)/congestion_image
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit -threads $(NUM_THREADS) \
+	  -log $(BUILD_DIR)/congestion_image.log $(LEVEL_DIR)/congestion_image.tcl
+
+# Small picture of the finished layout
+.PHONY: final_image
+final_image: $(BUILD_DIR)/$(DESIGN)_final.png
+
+$(STAMPS)/final_image: $(BUILD_DIR)/8_final.odb FORCE | settings
+	@$(STAMP) $@ $(BUILD_DIR)/8_final.odb $(LEVEL_DIR)/final_image.tcl
+
+$(BUILD_DIR)/$(DESIGN)_final.png: $(STAMPS)/final_image
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit -log $(BUILD_DIR)/final_image.log \
+	  $(LEVEL_DIR)/final_image.tcl
 
 endif
