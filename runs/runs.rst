@@ -25,4 +25,5 @@ R05   npd_corr   clock tree   +0.108    0         +0.102    --         --    -- 
 R06   npd_corr   route        +0.286    0         +0.024    0          0     357,555       r06_corr_route_signoff.rst
 R07   npd_corr   sign-off     +0.522    0         +0.024    0          0     357,555       r06_corr_route_signoff.rst
 R08   npd_top    global route +0.112    0         +0.068    1,416      --    --            r08_top_clock_route.rst
+R09   both       bench        --        --        --        --         --    --            r09_mutants_coverage.rst
 ===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================
