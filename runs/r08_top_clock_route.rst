@@ -60,4 +60,21 @@ to TopMetal1. The top is therefore not routed, and the fixes under trial are
 the placement density in the channels and the layer adjustments there. This
 is finding R10's case, which stays open.
 
+Trial placements from the same grid database, outside the committed flow,
+then routed globally without overflow, as listed below. They differ from the
+first run in the placement density, in soft blockages over parts of the
+channels (the S variants) and in the layer adjustments, which raise the
+routing resource from 1,649,748 to 1,883,216 tracks. None of them has been
+taken through detailed routing or into the committed flow yet.
+
+========= ================= ================= ============
+Variant   Placement density Usage             Overflow
+========= ================= ================= ============
+first     0.60              14.99%            1,416
+v35       0.35              17.66%            6
+v45       0.45              12.88%            0
+vS45      0.45, blockages   11.19%            0
+vS60      0.60, blockages   9.90%             0
+========= ================= ================= ============
+
 .. image:: npd_top_congestion.png
