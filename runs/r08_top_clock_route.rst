@@ -62,9 +62,9 @@ is finding R10's case, which stays open.
 
 Trial placements from the same grid database, outside the committed flow,
 then routed globally without overflow, as listed below. They differ from the
-first run in the placement density, in soft blockages over parts of the
-channels (the S variants) and in the layer adjustments, which raise the
-routing resource from 1,649,748 to 1,883,216 tracks. None of them has been
+first run in the placement density, and all but v35 also in soft blockages
+over parts of the channels (the S variants) or in the layer adjustments, which
+raise the routing resource from 1,649,748 to 1,883,216. None of them has been
 taken through detailed routing or into the committed flow yet.
 
 ========= ================= ================= ============
