@@ -15,6 +15,9 @@ unset_case_analysis [get_ports test_mode]
 # leave the 2.4 mm enable tree about 3 ns.
 set_input_delay -clock clk_main -max $main_scan_share [get_ports {scan_en test_mode}]
 set_input_delay -clock clk_main -min 0.0              [get_ports {scan_en test_mode}]
+# Both hold one value in each mode, so they have no hold check of their own.
+# The shift paths that scan_en opens keep theirs.
+set_false_path -hold -from [get_ports {scan_en test_mode}]
 
 # PLL LOCK has no arc, so the timer takes it as a start point only with an
 # input delay. The flow gives it one, so that the bound on the LOCK wires,

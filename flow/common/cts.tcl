@@ -57,7 +57,7 @@ foreach clock [flow_setting CLOCKS_REPORTED] {
 # ----------------------------------------------------------------------------
 
 # Slew and capacitance first, on the tree's new loads
-repair_design
+repair_design -slew_margin [flow_setting SLEW_MARGIN 0] -cap_margin [flow_setting CAP_MARGIN 0]
 
 # The hold margin covers the step from estimated to extracted parasitics.
 repair_timing -setup -setup_margin [flow_setting SETUP_MARGIN 0.0] -repair_tns 100

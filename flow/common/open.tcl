@@ -43,6 +43,10 @@ proc open_checkpoint {path} {
 }
 
 # Wire parasitics estimated from the kit's layer values
+# A level may correct them to its extracted wires in wire_rc.tcl.
 proc set_wire_parasitics {} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  if {[file exists $::level_dir/wire_rc.tcl]} {
+    source $::level_dir/wire_rc.tcl
+  }
 }

@@ -69,7 +69,7 @@ puts "Timing on the global routes"
 report_corner_slacks
 
 # Repair on the global routes
-repair_design
+repair_design -slew_margin [flow_setting SLEW_MARGIN 0] -cap_margin [flow_setting CAP_MARGIN 0]
 repair_timing -setup -setup_margin [flow_setting SETUP_MARGIN 0.0] -repair_tns 100
 repair_timing -hold -hold_margin [flow_setting HOLD_MARGIN 0.08] -setup_margin [flow_setting SETUP_MARGIN 0.0]
 global_route -start_incremental

@@ -18,6 +18,14 @@ proc pin_location {pin} {
   return [box_centre [[sta::sta_to_db_pin $pin] getBBox]]
 }
 
+# An instance moved to a point in um, to be legalized later
+proc move_inst {cell x y} {
+  set inst [sta::sta_to_db_inst $cell]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
 proc port_location {name} {
   return [box_centre [[[ord::get_db_block] findBTerm $name] getBBox]]
 }
@@ -340,7 +348,7 @@ set main_trunk [add_chain main_trunk $trunk_cell [get_pins $cross_node/A] \
 lassign [port_location fe_clk] port_x port_y
 set fe_end_x [expr {$port_x + 6.0}]
 if {![string match *_Port $fe_end]} {
-  place_inst -name [get_full_name [get_cells -of_objects $fe_end]] -location [list $fe_end_x $port_y]
+  move_inst [get_cells -of_objects $fe_end] $fe_end_x $port_y
 }
 set fe_root [add_chain fe_clk_branch $branch_cell $fe_end \
   [concat [list [list [expr {$centre_x - 6.0}] [expr {$mouth_y - 6.0}]]] \
@@ -383,6 +391,14 @@ foreach pin [get_pins -of_objects $ref_net -filter "direction == input"] {
   }
 }
 lassign [pin_location [get_pins u_pll/REF_CLK]] ref_pin_x ref_pin_y
+
+# The control registers move next to the REF_CLK pin, just clear of the
+# keep-out, where the branch buffer drives them.
+set index 0
+foreach flop $control_flops {
+  move_inst [get_cells $flop] [expr {$ref_pin_x - 15.0 + 7.5 * $index}] [expr {$keepout_top + 9.0}]
+  incr index
+}
 set pll_branch [add_buffer ref_pll_branch $branch_cell \
   [get_pins [concat u_pll/REF_CLK [lmap flop $control_flops {string cat $flop /CLK}]]] \
   $ref_pin_x [expr {$keepout_top + 2.0}]]

@@ -49,8 +49,10 @@ PORT_BUFFER  = sg13g2_buf_2
 # builder takes only the groups below them, with leaf clusters of 8 for the
 # kit's fanout limit. Groups span 250 um at most, and with buffers 200 um
 # apart their roots drove 16 to 32 clusters, so the distance is 50 um.
+# Clusters of 60 um left three clock pins at 169 ps of slew at the typical
+# corner, against 150 ps, so they span 40 um.
 CTS_CLUSTER_SIZE     = 8
-CTS_CLUSTER_DIAMETER = 60
+CTS_CLUSTER_DIAMETER = 40
 CTS_BUFFER_DISTANCE  = 50
 CTS_ROOT_BUFFER      = sg13g2_buf_16
 CTS_BUFFERS          = sg13g2_buf_8
@@ -58,14 +60,22 @@ export CLOCK_GROUP_EXTENT = 250
 CLOCKS_REPORTED      = clk_main clk_ref
 
 # Timing repair, slow and fast corners
-SETUP_MARGIN = 0.10
-HOLD_MARGIN  = 0.10
+# Extraction gave 15 to 35% more wire capacitance than the global routes on
+# the long nets between the cross and the north band, and took 1 ns off a
+# path that met with 0.1 ns at global route, so the top repairs with wider
+# margins on setup, slew and capacitance.
+SETUP_MARGIN       = 0.50
+HOLD_MARGIN        = 0.10
+export SLEW_MARGIN = 25
+export CAP_MARGIN  = 25
 
 # Routing
 # The top routes signals up to TopMetal1 and keeps TopMetal2 for power.
 ANTENNA_CELL       = sg13g2_antennanp
 ANTENNA_ITERATIONS = 5
-ROUTE_ADJUSTMENTS  = Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+# Layer adjustments below the partition's keep more tracks for the central
+# channel, which carries the traffic between the bands.
+ROUTE_ADJUSTMENTS  = Metal2 0.45 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 
 # Finish
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

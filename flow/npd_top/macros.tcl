@@ -212,30 +212,50 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
 puts [format "PLL keep-out (um)   %9.2f %9.2f %9.2f %9.2f" $keep_x0 $keep_y0 $keep_x1 $keep_y1]
 
 # ----------------------------------------------------------------------------
-# PLL control guide
+# Channel guides
 # ----------------------------------------------------------------------------
-# The PLL control registers are held to a box over the REF_CLK pin, north of
-# the keep-out, so that they share the PLL's branch of the clk_ref tree. The
-# other units are placed by their traffic alone: with region guides for the
-# sequencer, the broadcast registers, the collector and the port registers,
-# the global placer inflated the cells by 167% and diverged (GPL-0307).
-set control_cells {}
-foreach inst [$block getInsts] {
-  if {[string match u_pll_ctl.* [$inst getName]]} {
-    lappend control_cells $inst
+# The global placer filled the whole central channel to the target density
+# with logic from the bands, and global routing then overflowed there and
+# detoured long wires around the partitions. Soft blockages keep cells out
+# of the channel except level with the partitions' pins, where the boundary
+# registers lie, and at the cross. Repair and clock buffers may still go
+# there. The PLL control registers are moved beside the PLL with its
+# REF_CLK branch when the clock tree is built: a region guide for them made
+# the global placer diverge next to any blockage (GPL-0304), since it takes
+# the blockages' area out of the region too.
+set pin_low  ""
+set pin_high ""
+foreach mterm [$corr_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL" && [$mterm getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set low  [microns [$shape yMin]]
+      set high [microns [$shape yMax]]
+      set pin_low  [expr {$pin_low eq "" ? $low : min($pin_low, $low)}]
+      set pin_high [expr {$pin_high eq "" ? $high : max($pin_high, $high)}]
+    }
   }
 }
-if {[llength $control_cells] == 0} {
-  error "no PLL control registers under u_pll_ctl"
+
+# The south partitions are mirrored in y, so their pin band is flipped.
+set pin_margin   20.0
+set south_pins_0 [expr {$corr_south + $corr_height - $pin_high - $pin_margin}]
+set south_pins_1 [expr {$corr_south + $corr_height - $pin_low + $pin_margin}]
+set north_pins_0 [expr {$corr_north + $pin_low - $pin_margin}]
+set north_pins_1 [expr {$corr_north + $pin_high + $pin_margin}]
+set channel_x0   [expr {$centre_x - $centre_channel / 2}]
+set channel_x1   [expr {$centre_x + $centre_channel / 2}]
+set guides [list \
+  $corr_south $south_pins_0 \
+  $south_pins_1 [expr {$corr_south + $corr_height}] \
+  $corr_north $north_pins_0 \
+  $north_pins_1 [expr {$corr_north + $corr_height}]]
+puts "Channel soft blockages (um)"
+foreach {y0 y1} $guides {
+  set blockage [odb::dbBlockage_create $block [expr {round($channel_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($channel_x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+  puts [format "  %9.2f %9.2f %9.2f %9.2f" $channel_x0 $y0 $channel_x1 $y1]
 }
-set ref_x  [microns [[[$pll findITerm REF_CLK] getBBox] xMin]]
-set region [odb::dbRegion_create $block pll_control]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round(($ref_x - 20) * $dbu)}] [expr {round($keep_y1 * $dbu)}] \
-  [expr {round(($ref_x + 20) * $dbu)}] [expr {round(($keep_y1 + 40) * $dbu)}]
-set group [odb::dbGroup_create $region pll_control]
-foreach inst $control_cells {
-  $group addInst $inst
-}
-puts [format "PLL control guide (um) %9.2f %9.2f %9.2f %9.2f, %d cells" \
-  [expr {$ref_x - 20}] $keep_y1 [expr {$ref_x + 20}] [expr {$keep_y1 + 40}] [llength $control_cells]]

@@ -29,17 +29,18 @@ $(STAMPS)/1_synth: $(TOP_CORR_VIEWS)
 # Their content enters stamps of their own, which the stage's checkpoint
 # also depends on.
 $(STAMPS)/5_place_level: FORCE | settings
-	@$(STAMP) $@ $(LEVEL_DIR)/scan_stitch.tcl
+	@$(STAMP) $@ $(LEVEL_DIR)/scan_stitch.tcl $(LEVEL_DIR)/wire_rc.tcl "PORT_BUFFER=$(PORT_BUFFER)"
 
 $(BUILD_DIR)/5_place.odb: $(STAMPS)/5_place_level
 
 $(STAMPS)/6_cts_level: FORCE | settings
-	@$(STAMP) $@ $(LEVEL_DIR)/clock_tree.tcl "CLOCK_GROUP_EXTENT=$(CLOCK_GROUP_EXTENT)"
+	@$(STAMP) $@ $(LEVEL_DIR)/clock_tree.tcl $(LEVEL_DIR)/wire_rc.tcl "CLOCK_GROUP_EXTENT=$(CLOCK_GROUP_EXTENT)" \
+	  "SLEW_MARGIN=$(SLEW_MARGIN)" "CAP_MARGIN=$(CAP_MARGIN)"
 
 $(BUILD_DIR)/6_cts.odb: $(STAMPS)/6_cts_level
 
 $(STAMPS)/7_route_level: FORCE | settings
-	@$(STAMP) $@ $(LEVEL_DIR)/route_prepare.tcl
+	@$(STAMP) $@ $(LEVEL_DIR)/route_prepare.tcl $(LEVEL_DIR)/wire_rc.tcl "SLEW_MARGIN=$(SLEW_MARGIN)" "CAP_MARGIN=$(CAP_MARGIN)"
 
 $(BUILD_DIR)/7_route.odb: $(STAMPS)/7_route_level
 

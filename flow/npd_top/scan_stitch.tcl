@@ -3,7 +3,8 @@
 # ============================================================================
 
 set block [ord::get_db_block]
-set plain_flop [[ord::get_db] findMaster sg13g2_dfrbpq_1]
+set plain_flop  [[ord::get_db] findMaster sg13g2_dfrbpq_1]
+set port_buffer [[ord::get_db] findMaster [flow_setting PORT_BUFFER sg13g2_buf_2]]
 
 # Output pin that drives a net, or NULL
 proc net_driver {net} {
@@ -236,9 +237,12 @@ foreach inst $scan_flops {
 # Chain segments
 # ----------------------------------------------------------------------------
 # The main-domain flops are split at the median y into a south and a north
-# half, and each half at the median x, so that each quarter feeds the
+# half, and each half at the median x, so that each quarter follows the
 # partition in its corner. A quarter is cut again across its longer side
-# into the segments of the partition's two chains.
+# into the segments of the partition's two chains. Each segment follows the
+# partition's second chain, between its scan_out pin and the top's
+# scan_out port, so that the partition's inputs keep the connections that
+# the RTL gives them and the netlist's partition pins match the RTL.
 set partitions {}
 foreach inst [block_instances] {
   if {[[$inst getMaster] getName] eq "npd_corr"} {
@@ -274,26 +278,33 @@ foreach partition $corners quarter $quarters {
 
   foreach offset {0 1} segment $segments {
     set chain [expr {2 * $index + $offset}]
-    set pin_name "scan_in\[[expr {2 * $offset}]\]"
+    set pin_name "scan_out\[[expr {2 * $offset + 1}]\]"
     set pin [$partition findITerm $pin_name]
-    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$port getNet]
     if {[$pin getNet] ne $port_net} {
-      flow_fault "scan_in\[$chain\] does not reach [$partition getName]/$pin_name"
+      flow_fault "[$partition getName]/$pin_name does not drive scan_out\[$chain\]"
       continue
     }
-    set flops [order_towards $segment {*}[pin_centre $pin]]
+    set flops [order_towards $segment {*}[pin_centre $port]]
 
-    # Port, top flops, then the partition's two chains
-    set net $port_net
+    # The partition's two chains, the top flops, then a buffer at the port
+    $pin disconnect
+    set net [odb::dbNet_create $block scan_segment_$chain]
+    $pin connect $net
     foreach flop $flops {
       [$flop findITerm SCD] connect $net
       [$flop findITerm SCE] connect $scan_enable
       set net [[$flop findITerm Q] getNet]
     }
-    $pin disconnect
-    $pin connect $net
-    puts [format "Chain %d: %4d top flops, then [$partition getName] chains %d and %d" $chain \
-      [llength $flops] [expr {2 * $offset}] [expr {2 * $offset + 1}]]
+    set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$chain]
+    lassign [pin_centre $port] port_x port_y
+    $buffer setLocation [expr {[[$block getCoreArea] xMax] - 4 * [$port_buffer getWidth]}] $port_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+    puts [format "Chain %d: [$partition getName] chains %d and %d, then %4d top flops" $chain \
+      [expr {2 * $offset}] [expr {2 * $offset + 1}] [llength $flops]]
     incr total [llength $flops]
   }
 }
