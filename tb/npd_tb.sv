@@ -1447,9 +1447,13 @@ module npd_tb;
   // main domain runs on test_clk from here on, so the report checks stop.
   localparam int SHIFT_PERIODS = 32;
 
+  // The design's own assertions describe functional operation. On a
+  // scan-inserted netlist the shifting registers feed the partitions scan
+  // data, so the assertions are switched off first.
   task automatic shift_clocks();
     tone_quiet();
     checks_armed = 1'b0;
+    $assertoff;
     test_mode    = 1'b1;
     scan_en      = 1'b1;
     @(posedge test_clk);
