@@ -197,9 +197,27 @@ $(STAMPS)/7_route: $(BUILD_DIR)/6_cts.odb FORCE | settings
 $(BUILD_DIR)/7_route.odb: $(STAMPS)/7_route
 	CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/7_route.log $(COMMON)/route.tcl
 
+# ECO on the routed database, for a level that has one
+# The plan chooses the edits from the extracted routes, with the typical
+# corner loaded for the clock slew limit. The ECO makes them on a fresh copy
+# of the routed database and routes the changes again.
+ROUTED := $(if $(wildcard $(LEVEL_DIR)/eco.tcl),7_eco.odb,7_route.odb)
+export ROUTED ECO_HOLD_TARGET ECO_CLOCK_SLEW_TARGET ECO_CLOCK_BUFFER
+
+$(STAMPS)/7_eco: $(BUILD_DIR)/7_route.odb FORCE | settings
+	@$(STAMP) $@ $(BUILD_DIR)/7_route.odb $(SDC_FILE) $(REPAIR_SESSION) $(LIBS_typ) \
+	  $(LEVEL_DIR)/eco_plan.tcl $(LEVEL_DIR)/eco.tcl \
+	  $(wildcard $(LEVEL_DIR)/wire_rc.tcl) "ANTENNA_CELL=$(ANTENNA_CELL)" "ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS)" \
+	  "ROUTE_ADJUSTMENTS=$(ROUTE_ADJUSTMENTS)" "ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)" \
+	  "ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET)" "ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER)"
+
+$(BUILD_DIR)/7_eco.odb: $(STAMPS)/7_eco
+	CORNERS="slow typ fast" $(OPENROAD) -log $(BUILD_DIR)/7_eco_plan.log $(LEVEL_DIR)/eco_plan.tcl
+	CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/7_eco.log $(LEVEL_DIR)/eco.tcl
+
 # Fill, final database, netlist and DEF, extracted timing
-$(STAMPS)/8_final: $(BUILD_DIR)/7_route.odb FORCE | settings
-	@$(STAMP) $@ $(BUILD_DIR)/7_route.odb $(SDC_FILE) $(REPAIR_SESSION) $(COMMON)/finish.tcl \
+$(STAMPS)/8_final: $(BUILD_DIR)/$(ROUTED) FORCE | settings
+	@$(STAMP) $@ $(BUILD_DIR)/$(ROUTED) $(SDC_FILE) $(REPAIR_SESSION) $(COMMON)/finish.tcl \
 	  "FILL_CELLS=$(FILL_CELLS)"
 
 $(BUILD_DIR)/8_final.odb: $(STAMPS)/8_final

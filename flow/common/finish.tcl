@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/open.tcl
 
-open_checkpoint $build/7_route.odb
+open_checkpoint $build/[flow_setting ROUTED 7_route.odb]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 

@@ -77,6 +77,14 @@ ANTENNA_ITERATIONS = 5
 # channel, which carries the traffic between the bands.
 ROUTE_ADJUSTMENTS  = Metal2 0.45 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 
+# ECO on the routed database
+# Hold to 0.1 ns at the fast corner on extraction, since sign-off read the
+# PLL pins 30 ps worse than the flow, and register clock slew to 140 ps at
+# the typical corner, against sign-off's 150 ps.
+ECO_HOLD_TARGET       = 0.10
+ECO_CLOCK_SLEW_TARGET = 0.140
+ECO_CLOCK_BUFFER      = sg13g2_buf_8
+
 # Finish
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
