@@ -99,10 +99,43 @@ foreach partition {u_corr0 u_corr1 u_corr2 u_corr3} {
   read_spef -path $partition $corr_spef
 }
 
-# Drivers left without a parasitic network would be timed as ideal wires
-with_output_to_variable annotation {report_parasitic_annotation}
+# Drivers left without a parasitic network would be timed as ideal wires.
+# An output pin with no load, such as the grid SRAMs' unused port A data
+# outputs, drives nothing and is not counted.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+  cannot_run "report_parasitic_annotation gave no count of unannotated drivers"
+}
+set unconnected 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    cannot_run "unannotated driver $name is not found"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads 0
+  if {$net ne ""} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$loads == 0} {
+    incr unconnected
+  } else {
+    incr unannotated
+  }
+}
+if {$unannotated + $unconnected != $listed} {
+  cannot_run "read $unannotated + $unconnected unannotated drivers of the $listed listed"
+}
+puts "FLAT unconnected outputs without parasitics: $unconnected"
 set partial 0
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 puts "FLAT annotation $mode $corner: $unannotated unannotated, $partial partially annotated drivers"

@@ -6,13 +6,14 @@
 # Usage: scripts/scan_shift.sh npd_corr|npd_top [STIMULUS]
 # Netlists: CORR_NETLIST and TOP_NETLIST, else sign-off's final netlist of
 # the level, else the flow's 8_final.v. SCAN_MAX_CHAIN is the longest chain
-# allowed (1,100: the specification's "about 1,000" flip-flops).
+# allowed: 1,100 in a partition, the plan's "about 1,000" flip-flops, and
+# 1,300 at the top, where each main-domain chain joins two partition chains
+# and an eighth of the top's flops (the specification's test section).
 
 cd "$(dirname "$0")/.." || exit 2
 
 level=$1
 stimulus=$2
-max_chain=${SCAN_MAX_CHAIN:-1100}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
 fail() {
@@ -21,8 +22,8 @@ fail() {
 }
 
 case "$level" in
-  npd_corr) chains=4 ;;
-  npd_top)  chains=9 ;;
+  npd_corr) chains=4 max_chain=${SCAN_MAX_CHAIN:-1100} ;;
+  npd_top)  chains=9 max_chain=${SCAN_MAX_CHAIN:-1300} ;;
   *)        fail "level must be npd_corr or npd_top, not '$level'" ;;
 esac
 
