@@ -30,6 +30,13 @@ proc inst_location {inst} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+# Centre in um of an instance pin
+proc pin_location {pin} {
+  global dbu
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 set plan [open $build/7_eco_plan.tcl.partial w]
 puts $plan "# ECO edits chosen by eco_plan.tcl from the extracted routes"
 
@@ -39,9 +46,11 @@ puts $plan "# ECO edits chosen by eco_plan.tcl from the extracted routes"
 # Extraction shows hold misses that repair on the global routes did not see,
 # on the PLL control pins (0.8 ns hold to REF_CLK) and the tone input
 # registers. Sign-off read the PLL pins 30 ps worse than the flow, so each
-# endpoint under the target gets a delay cell of its own in front of its pin,
-# placed at its driver. The cell is tried here and grows until the target is
-# met, with the other nets as extracted.
+# endpoint under the target gets a delay cell of its own in front of its pin.
+# The cell is placed at the endpoint, because a delay cell at the driver
+# drove a tone buffer data pin through the whole wire at 613 ps of slew,
+# against the SRAM's 595 ps. The cell is tried here and grows until the
+# target is met, with the other nets as extracted.
 set hold_target [flow_setting ECO_HOLD_TARGET 0.10]
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set trials {}
@@ -59,7 +68,7 @@ foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_cou
     puts [format "Hold %-40s %7.3f ns, driven by a port, left alone" $name $slack]
     continue
   }
-  set location [inst_location [sta::sta_to_db_inst [get_cells -of_objects $driver]]]
+  set location [pin_location $pin]
   set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $pin] \
     -location $location -buffer_name eco_trial_[llength $trials]]
   lappend trials [list $name $slack [get_full_name $buffer] $location]
