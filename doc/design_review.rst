@@ -214,19 +214,22 @@ R2     bench run ``scale128`` passes (hypothesis 56, no saturation)
 R3     bench run ``fullscale`` passes, including the windows at DSHIFT 0
 R4     bench run ``antenna0`` passes, and the four-state reset run shows no unknown
        control output
-R5     bench runs with ``rpt_ready`` held high and random pass; the top's timing
-       with its routed clock tree is not yet measured
+R5     bench runs with ``rpt_ready`` held high and random pass; at sign-off of the
+       routed top the ``rpt_ready`` path has 0.795 ns of setup slack at the slow
+       corner in ``func`` (run R13)
 R6     bench runs ``soft_reset``, ``lock_loss`` and ``commit`` pass
-R7     the scan flush passed on the placed partition; the top's chains are not yet
-       flushed
-R8     inside the partition the SRAMs lie within 0.07 ns of the registers and skew
-       is 0.13 ns (run R05); the flat figures need the routed top
+R7     the scan flush passed through all nine chains of the routed top with the
+       four partitions (10,366 flops, run R13's netlists)
+R8     on the routed flat design insertion is 3.314 ns and skew 0.513 ns at the
+       slow corner, over 10,125 flop and 34 SRAM clock pins (run R13)
 R9     synthesis gave 22,610 cells per partition, ``LANES`` stays 2, and the routed
        partition fills 51.3% (run R06)
-R10    open: the first global route of the top overflowed in the channels
+R10    the top routes globally without overflow (run R10, 10.2% usage), with
+       its congestion map in that run's record
 R11    ``LANES`` is 2 and the workload run measures 4,876 cycles
-S1     ``fe_clk`` and ``ctl_clk`` are generated clocks in the top's constraints; their
-       balance to the registers needs the routed top
+S1     on the routed flat design ``fe_clk`` leaves 0.165 ns and ``ctl_clk`` 0.113 ns
+       before the registers' mean arrival, and the port budgets pass at sign-off
+       (run R13)
 S2     bench run ``silent`` passes
 S3     bench runs ``soft_reset`` and ``lock_loss`` pass, with a report in flight
 S4     bench run ``commit`` passes

@@ -41,8 +41,8 @@ those ends, so the drop of the chip's own grid up to the ring comes on top of
 it.
 
 ``avdd`` and ``avss`` must come from a quiet 1.2 V source that is not tied to
-the core supply inside the block. The block's straps drop about 0.7 mV at
-3 mA, against its limit of 12 mV on the pair.
+the core supply inside the block. The routed block's straps drop 0.68 mV at
+3 mA (run R13), against its limit of 12 mV on the pair.
 
 3 Clocks
 ========

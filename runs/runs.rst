@@ -26,4 +26,8 @@ R06   npd_corr   route        +0.286    0         +0.024    0          0     357
 R07   npd_corr   sign-off     +0.522    0         +0.024    0          0     357,555       r06_corr_route_signoff.rst
 R08   npd_top    global route +0.112    0         +0.068    1,416      --    --            r08_top_clock_route.rst
 R09   both       bench        --        --        --        --         --    --            r09_mutants_coverage.rst
+R10   npd_top    route        +0.229    0         -0.072    0          0     312,850       r10_top_route_signoff.rst
+R11   npd_top    sign-off     +0.240    0         -0.102    0          0     312,850       r10_top_route_signoff.rst
+R12   npd_top    ECO          +0.226    0         +0.094    0          0     313,499       r11_top_eco_signoff.rst
+R13   npd_top    sign-off     +0.236    0         +0.106    0          0     313,499       r11_top_eco_signoff.rst
 ===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================

@@ -15,42 +15,53 @@ each) in a 2x2 array, a ping-pong tone buffer of two single-port SRAMs, the
 sequencer, collector, report queue, register file and the PLL `pll_122m88` as
 a black box.
 
-![Routed npd_corr partition](runs/npd_corr_final.png)
+![Routed npd_top](runs/npd_top_final.png)
 
-The picture shows the routed partition (lane 0 green, lane 1 yellow), run R06.
+The picture shows the routed top (run R13): the four partitions hatched, the
+TopMetal2 straps, the tone buffer SRAMs and the PLL on the south edge, and the
+top's units by colour in the bands and channels.
 
-**Status: not signed off.** The partition `npd_corr` gives `SIGNOFF PASS`
-(run R07, its figures in `runs/signoff.csv`). The top `npd_top` is placed with
-its clock tree built but is not yet routed, so the top's sign-off and the flat
-figures are open. Open items stand in `signoff/pending`. The RTL is frozen at
-commit 1fae46a, the last change to `rtl/`; later RTL changes need a reason from
-a report, a review or a failing test.
+**Status: both levels give `SIGNOFF PASS`, and the project's own checks pass.**
+The partition `npd_corr` passes 29 checks (run R07, repeated on this commit's
+bench) and the top `npd_top` 30 (run R13), each with its figures in
+`runs/signoff.csv`, and `signoff/pending` is empty. These runs were made stage
+by stage on one build folder. A `make signoff` run from a clean checkout, which
+the definition of signed off asks for, has not yet completed, so the design is
+not yet declared signed off. The RTL is frozen at commit 1fae46a, the last
+change to `rtl/`; later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
 The targets come from the requirements. Each figure names the run that made it
-(records in `runs/`).
+(records in `runs/`). Runs R10 to R13 were made from the flow and RTL of
+commit 871e72f.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Repetition of both antennas | at most 5,000 cycles | 4,876 cycles | bench `test=workload` |
 | Partition size (estimate) | about 17,000 cells | 22,610 cells | R01, sign-off `synth_cells` |
-| Top's own logic (estimate) | about 10,000 cells | 10,822 cells | R01 |
+| Top's own logic (estimate) | about 10,000 cells | 10,694 cells | R13, sign-off `synth_cells` |
 | Partition utilization | 52% | 51.3% | R06 |
 | Partition setup, slow corner, 5% OCV, 3% uncertainty | slack >= 0 | +0.522 ns | R07 |
 | Partition hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.024 ns | R07 |
-| Partition static IR drop | 2.0% (its share of 3%) | 0.09% | R07 |
-| Partition DRC and LVS | clean | clean | R07 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | R07 |
-| Partition scan chains | about 1,000 flops | 485, 485, 485 and 482, all 1,937 flops chained | scan flush on R07's netlist |
-| Partition clock insertion inside it | 2.4 ns (budget) | 1.88 ns | R07 |
-| Top setup and hold, port budgets (3.3 / 4.4 / 16 ns) | slack >= 0 | not routed; +0.112 ns setup and +0.068 ns hold after its clock tree, estimated wires | R08 |
-| Main-clock insertion, flat | at most 5.1 ns | not measured (top not routed) | |
-| Main-clock skew, flat | at most 0.6 ns | not measured; 1.67 ns after the top's tree, estimated wires | R08 |
-| Top static IR drop | 1.0% | not measured | |
-| Analog pair drop | at most 12 mV at 3 mA | not measured on a routed top; 0.67 mV estimate for the planned straps | |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 17 of 20 (partition), 29 of 30 and 16 of 20 (top) | sign-off `mutants` |
+| Top setup, slow corner, port budgets (3.3 / 4.4 / 16 ns) | slack >= 0 | +0.236 ns | R13 |
+| Top hold, fast corner | slack >= 0 | +0.106 ns | R13 |
+| Flat setup and hold, both levels with extracted parasitics | slack >= 0 | +0.201 ns setup (slow), +0.008 ns hold (fast) | flat timing on R13 |
+| PLL control pins to REF_CLK, flat | 1.5 ns setup, 0.8 ns hold | met with 26.9 ns and 0.109 ns to spare | flat timing on R13 |
+| Main-clock insertion, flat | at most 5.1 ns | 3.314 ns | clock insertion on R13 |
+| Main-clock skew, flat | at most 0.6 ns | 0.513 ns | clock insertion on R13 |
+| Static IR drop | 2.0% partition, 1.0% top (shares of 3%) | 0.09% partition, 0.97% top (VSS) | R07, R13 |
+| Analog pair | at most 12 mV at 3 mA, LEF current limits | 0.68 mV, 3% of the current limit | analog pair on R13 |
+| DRC and LVS | clean | clean at both levels | R07, R13 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels | R07, R13 |
+| Scan chains | about 1,000 flops (partition), 1,300 (top, derived) | 485 most in a partition, 1,266 most at the top; all 10,366 flops flushed | scan flush on R13's netlists |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 at both levels | sign-off `mutants` |
 | Line and branch coverage | 90% | 100% and 98.4% (partition), 100% and 99.2% (top) | sign-off `coverage` |
+
+The top's hold after extraction needed the ECO stage of run R12. The flat hold
+margin inside the partitions (+0.008 ns) and the top's VSS drop beside the PLL
+(0.97% of 1.0%) are the thinnest figures.
 
 ## Use
 
@@ -63,7 +74,7 @@ the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 |---|---|
 | `make ci` | the test command: sources, bench and mutants at both levels, the partition flow through placement, early constraint checks, the floorplan check and the own checks' bad inputs |
 | `make LEVEL=npd_corr gds` | the partition from RTL to GDS, one checkpoint per stage in `build/npd_corr/` |
-| `make LEVEL=npd_top place` | the top through placement (later stages as they land) |
+| `make LEVEL=npd_top gds` | the top from RTL to GDS, with the ECO stage on the routed database |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` on each and the own checks |
 | `make handoff` | collects GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff/` |
 | `bash tb/run.sh` | the bench's twelve runs in Verilator |
@@ -93,6 +104,6 @@ The sign-off command does not trace scan chains, time the levels flat or
 measure the analog pair, so short scripts of the project's own cover these.
 Each prints PASS or FAIL with its figure and fails on a bad input kept in
 `tests/cases/`. The four-state reset simulation passes on the RTL and runs in
-CI. The scan flush passed on the partition's final netlist (chains of 485,
-485, 485 and 482 flops). Flat timing, clock insertion and the analog pair need the routed
-top and have not run on it.
+CI. On the netlists and extraction of run R13 the scan flush, flat timing with
+the PLL pins, clock insertion and the analog pair all pass, with the figures in
+the table above (`make own-checks`).
