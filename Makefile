@@ -15,6 +15,22 @@ STAMP     := sh $(COMMON)/stamp.sh
 
 .DEFAULT_GOAL := place
 
+# A level's settings never come from the environment, where the make of
+# another level, or of the other level's targets, has exported its own.
+# Without this the top's clock tree was judged against the partition's
+# insertion limit when the top was built from a target of the partition's
+# make. RTL_FILES and SDC_FILE are handled below.
+LEVEL_SETTINGS := DESIGN TOP_PARAMETERS MACROS EXTRA_LEFS EXTRA_LIBS_SLOW EXTRA_LIBS_TYP \
+  EXTRA_LIBS_FAST EXTRA_GDS GDS_ALLOW_EMPTY DONT_USE_EXTRA ABC_SCRIPT SYNTH_OPTIONS \
+  TARGET_UTILIZATION AREA_GROWTH SRAM_HALO_PINS SRAM_HALO_SIDES SCAN_CHAINS SCAN_STITCH \
+  SIGNAL_LAYERS PLACE_DENSITY PLACE_TIMING_DRIVEN VIEW_SOURCE IMAGE_GROUPS CHECK_SETUP_EXCUSED \
+  BUFFER_PORTS PORT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
+  CTS_ROOT_BUFFER CTS_BUFFERS CLOCK_GROUP_EXTENT CLOCKS_REPORTED CLOCK_INSERTION_LIMIT \
+  CLOCK_SKEW_LIMIT MACRO_CLOCK_ADVANCE_LIMIT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN \
+  INPUT_DIODES ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS FILL_CELLS CORR_VIEWS \
+  ECO_HOLD_TARGET ECO_CLOCK_SLEW_TARGET ECO_CLOCK_BUFFER ROUTED
+$(foreach name,$(LEVEL_SETTINGS),$(if $(filter environment,$(origin $(name))),$(eval undefine $(name))))
+
 -include $(LEVEL_DIR)/config.mk
 
 # RTL as the level's design file lists it, and the flow SDC of the level,
