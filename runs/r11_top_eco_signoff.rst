@@ -104,6 +104,18 @@ The scan flush found all 10,366 scan flops of the top and its four partitions
 in the nine chains. The top's chains are longer than the plan's "about
 1,000"; the specification's test section derives their length.
 
+A stricter copy of the kit's antenna deck, in which a diode reached only
+through a higher metal protects nothing, found no marker on the top's GDS with
+the partitions merged. The sign-off command reads no antenna values for the
+partition's inputs, so this run stands in for that part of the rule.
+
+``make handoff`` then wrote the hand-off views of both levels and the PLL. Its
+first attempt rebuilt the top's clock tree from the partition's make, which
+had exported the partition's settings, and the tree was judged against the
+partition's 2.4 ns insertion limit and failed. The Makefile now drops every
+level setting that comes from the environment, and the databases of runs R12
+and R13 were checked unchanged.
+
 The mutant checks of the whole runs caught 29 of 30 mutants and 16 of 20 in
 control logic at both levels. The survivors are of the kinds listed in run
 R09, except one at the partition: bit 1 of ``doppler_count`` inverted in
