@@ -34,8 +34,9 @@ failing test.
 ## Targets and results
 
 The targets come from the requirements. Each figure names the run that made it
-(records in `runs/`). Runs R10 to R13 were made from the flow and RTL of
-commit 871e72f.
+(records in `runs/`). Runs R12 and R13, and the own checks on them, were made
+from the flow and RTL of commit 871e72f, and R07's figures were repeated by a
+whole run of the partition at commit 2859b71.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
