@@ -20,8 +20,10 @@ npd_top     10,822 (own)   2,635      10,000     20,000
 =========== ============== ========== ========== =======================
 
 ``LANES = 2`` gives 22,614 cells per partition and ``LANES = 1`` gives 11,622.
-The first lies nearer 17,000, so ``LANES`` stays at 2 and the throughput limit
-of 5,000 cycles stands as written.
+By difference the second lies nearer 17,000 (5,378 cells against 5,614), and by
+ratio the first (1.33 times the estimate, against 1.46 times below it). The
+ratio was taken, since a cell estimate errs in proportion, so ``LANES`` stays
+at 2 and the throughput limit of 5,000 cycles stands as written.
 
 Three mapping scripts were tried on one RTL snapshot of the partition. The
 ripple carry of the fold's 32-bit saturating add bound the default script, so
