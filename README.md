@@ -22,8 +22,8 @@ TopMetal2 straps, the tone buffer SRAMs and the PLL on the south edge, and the
 top's units by colour in the bands and channels.
 
 **Status: both levels give `SIGNOFF PASS`, and the project's own checks pass.**
-The partition `npd_corr` passes 29 checks (run R07, repeated on this commit's
-bench) and the top `npd_top` 30 (run R13), each with its figures in
+The partition `npd_corr` passes 29 checks (run R07, repeated at commit 2859b71)
+and the top `npd_top` 30 (run R13), each with its figures in
 `runs/signoff.csv`, and `signoff/pending` is empty. These runs were made stage
 by stage on one build folder. A `make signoff` run from a clean checkout, which
 the definition of signed off asks for, has not yet completed, so the design is
