@@ -671,6 +671,11 @@ power straps and vias. The channel is then about 73% full. The horizontal
 channel holds the collector and the threshold and carries little other
 traffic.
 
+Soft placement blockages keep the top's logic out of the central channel,
+except level with the partitions' pins, where the boundary registers lie,
+and at the cross. Without them the placer filled the channel with logic from
+the bands, and global routing overflowed there.
+
 9.4 Routing layers
 ------------------
 
