@@ -21,13 +21,12 @@ The picture shows the routed top (run R13): the four partitions hatched, the
 TopMetal2 straps, the tone buffer SRAMs and the PLL on the south edge, and the
 top's units by colour in the bands and channels.
 
-**Status: both levels give `SIGNOFF PASS`, and the project's own checks pass.**
-The partition `npd_corr` passes 29 checks (run R07, repeated at commit 2859b71)
-and the top `npd_top` 30 (run R13), each with its figures in
-`runs/signoff.csv`, and `signoff/pending` is empty. These runs were made stage
-by stage on one build folder. A `make signoff` run from a clean checkout, which
-the definition of signed off asks for, has not yet completed, so the design is
-not yet declared signed off. The RTL is frozen at commit 1fae46a, the last
+**Status: signed off.** One `make signoff` run from a clean checkout of commit
+8ef5081 (137 minutes at 8 threads) rebuilt both levels to GDS and gave
+`SIGNOFF PASS npd_corr` (28 passed) and `SIGNOFF PASS npd_top` (30 passed),
+and every own check passed, with the figures below. The stage-by-stage runs
+R07 and R13 gave the same figures, recorded in `runs/signoff.csv`, and
+`signoff/pending` is empty. The RTL is frozen at commit 1fae46a, the last
 change to `rtl/`; later RTL changes need a reason from a report, a review or a
 failing test.
 
