@@ -28,7 +28,7 @@ LEVEL_SETTINGS := DESIGN TOP_PARAMETERS MACROS EXTRA_LEFS EXTRA_LIBS_SLOW EXTRA_
   CTS_ROOT_BUFFER CTS_BUFFERS CLOCK_GROUP_EXTENT CLOCKS_REPORTED CLOCK_INSERTION_LIMIT \
   CLOCK_SKEW_LIMIT MACRO_CLOCK_ADVANCE_LIMIT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN \
   INPUT_DIODES ROUTE_ADJUSTMENTS ANTENNA_CELL ANTENNA_ITERATIONS FILL_CELLS CORR_VIEWS \
-  ECO_HOLD_TARGET ECO_CLOCK_SLEW_TARGET ECO_CLOCK_BUFFER ROUTED
+  ECO_HOLD_TARGET ECO_CLOCK_SLEW_TARGET ECO_CLOCK_BUFFER ROUTED SPARE_SHARE SPARE_CLOCK
 $(foreach name,$(LEVEL_SETTINGS),$(if $(filter environment,$(origin $(name))),$(eval undefine $(name))))
 
 -include $(LEVEL_DIR)/config.mk
@@ -52,7 +52,7 @@ export RTL_FILES TOP_PARAMETERS SDC_FILE MACROS EXTRA_LEFS
 export EXTRA_LIBS_SLOW EXTRA_LIBS_TYP EXTRA_LIBS_FAST DONT_USE_EXTRA
 export ABC_SCRIPT SYNTH_OPTIONS TARGET_UTILIZATION AREA_GROWTH
 export SRAM_HALO_PINS SRAM_HALO_SIDES SCAN_CHAINS SCAN_STITCH SIGNAL_LAYERS
-export PLACE_DENSITY PLACE_TIMING_DRIVEN VIEW_SOURCE IMAGE_GROUPS
+export PLACE_DENSITY PLACE_TIMING_DRIVEN VIEW_SOURCE IMAGE_GROUPS SPARE_SHARE SPARE_CLOCK
 
 # ----------------------------------------------------------------------------
 # Kit views, for the stamps
@@ -145,8 +145,9 @@ $(BUILD_DIR)/4_pdn.odb: $(STAMPS)/4_pdn
 # Global and detailed placement
 $(STAMPS)/5_place: $(BUILD_DIR)/4_pdn.odb FORCE | settings
 	@$(STAMP) $@ $(BUILD_DIR)/4_pdn.odb $(SDC_FILE) $(LIBS_slow) $(SESSION) \
-	  $(COMMON)/place.tcl "PLACE_DENSITY=$(PLACE_DENSITY)" "PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)" \
-	  "SCAN_CHAINS=$(SCAN_CHAINS)" "SCAN_STITCH=$(SCAN_STITCH)" "SIGNAL_LAYERS=$(SIGNAL_LAYERS)"
+	  $(COMMON)/place.tcl $(COMMON)/spares.tcl "PLACE_DENSITY=$(PLACE_DENSITY)" \
+	  "PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)" "SCAN_CHAINS=$(SCAN_CHAINS)" "SCAN_STITCH=$(SCAN_STITCH)" \
+	  "SIGNAL_LAYERS=$(SIGNAL_LAYERS)" "SPARE_SHARE=$(SPARE_SHARE)" "SPARE_CLOCK=$(SPARE_CLOCK)"
 
 $(BUILD_DIR)/5_place.odb: $(STAMPS)/5_place
 	$(OPENROAD) -log $(BUILD_DIR)/5_place.log $(COMMON)/place.tcl
@@ -213,23 +214,23 @@ $(STAMPS)/7_route: $(BUILD_DIR)/6_cts.odb FORCE | settings
 $(BUILD_DIR)/7_route.odb: $(STAMPS)/7_route
 	CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/7_route.log $(COMMON)/route.tcl
 
-# ECO on the routed database, for a level that has one
+# ECO on the routed database, for a level that sets a hold target
 # The plan chooses the edits from the extracted routes, with the typical
 # corner loaded for the clock slew limit. The ECO makes them on a fresh copy
 # of the routed database and routes the changes again.
-ROUTED := $(if $(wildcard $(LEVEL_DIR)/eco.tcl),7_eco.odb,7_route.odb)
+ROUTED := $(if $(ECO_HOLD_TARGET),7_eco.odb,7_route.odb)
 export ROUTED ECO_HOLD_TARGET ECO_CLOCK_SLEW_TARGET ECO_CLOCK_BUFFER
 
 $(STAMPS)/7_eco: $(BUILD_DIR)/7_route.odb FORCE | settings
 	@$(STAMP) $@ $(BUILD_DIR)/7_route.odb $(SDC_FILE) $(REPAIR_SESSION) $(LIBS_typ) \
-	  $(LEVEL_DIR)/eco_plan.tcl $(LEVEL_DIR)/eco.tcl \
+	  $(COMMON)/eco_plan.tcl $(COMMON)/eco.tcl \
 	  $(wildcard $(LEVEL_DIR)/wire_rc.tcl) "ANTENNA_CELL=$(ANTENNA_CELL)" "ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS)" \
 	  "ROUTE_ADJUSTMENTS=$(ROUTE_ADJUSTMENTS)" "ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)" \
 	  "ECO_CLOCK_SLEW_TARGET=$(ECO_CLOCK_SLEW_TARGET)" "ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER)"
 
 $(BUILD_DIR)/7_eco.odb: $(STAMPS)/7_eco
-	CORNERS="slow typ fast" $(OPENROAD) -log $(BUILD_DIR)/7_eco_plan.log $(LEVEL_DIR)/eco_plan.tcl
-	CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/7_eco.log $(LEVEL_DIR)/eco.tcl
+	CORNERS="slow typ fast" $(OPENROAD) -log $(BUILD_DIR)/7_eco_plan.log $(COMMON)/eco_plan.tcl
+	CORNERS="slow fast" $(OPENROAD) -log $(BUILD_DIR)/7_eco.log $(COMMON)/eco.tcl
 
 # Fill, final database, netlist and DEF, extracted timing
 $(STAMPS)/8_final: $(BUILD_DIR)/$(ROUTED) FORCE | settings

@@ -36,6 +36,9 @@ if {[flow_setting SCAN_STITCH 1]} {
   source $level_dir/scan_stitch.tcl
 }
 
+# Spare cells, after the chains so that none joins one
+source [file dirname [info script]]/spares.tcl
+
 # Slew, capacitance and fanout repair
 estimate_parasitics -placement
 report_design_area

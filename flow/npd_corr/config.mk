@@ -20,6 +20,8 @@ TOP_PARAMETERS =
 DONT_USE_EXTRA =
 
 # Floorplan
+# Scan, the clock tree and repair grew the synthesized cell area by 1.24 up
+# to routing (run R06), and the spare cells add about 1% more.
 TARGET_UTILIZATION = 0.52
 AREA_GROWTH        = 1.25
 SRAM_HALO_PINS     = 10
@@ -28,6 +30,10 @@ SRAM_HALO_SIDES    = 20
 # Scan, stitched after global placement
 SCAN_CHAINS = 4
 SCAN_STITCH = 1
+
+# Spare cells, about 1% of the cell area, clocked from the partition's clock
+SPARE_SHARE = 0.01
+SPARE_CLOCK = clk
 
 # Placement
 # Metal1 holds the rails and cell pins and is reached only for pin access.
@@ -70,6 +76,14 @@ INPUT_DIODES       = 1
 ANTENNA_CELL       = sg13g2_antennanp
 ANTENNA_ITERATIONS = 5
 ROUTE_ADJUSTMENTS  = Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
+
+# ECO on the routed database
+# Hold to 0.06 ns at the fast corner on extraction. The flat design read a
+# grid SRAM's write enable 16 ps worse than the partition alone, and the
+# router's repair on global routes left +0.024 ns.
+ECO_HOLD_TARGET       = 0.06
+ECO_CLOCK_SLEW_TARGET = 0.140
+ECO_CLOCK_BUFFER      = sg13g2_buf_8
 
 # Finish
 # Plain fill cells only: the kit's decap cells break Metal1 spacing.

@@ -51,24 +51,30 @@ set core_width  [snap_up [expr {$east_sram_x + $sram_width}] $site_width]
 # Height: logic band for the target utilization after growth
 # ----------------------------------------------------------------------------
 
-# Scan flops, the clock tree and timing repair grow the synthesized area
-# before routing, so the band is sized for the grown area.
+# Scan flops, spare cells, the clock tree and timing repair grow the
+# synthesized area before routing, so the core is sized for the grown area.
+# The free area is the core less the SRAM rows, and the row count is the
+# largest that keeps the routed partition at or above the target.
 set synth_area  [logic_area]
 set growth      [flow_setting AREA_GROWTH 1.25]
 set target      [flow_setting TARGET_UTILIZATION 0.52]
 set grown_area  [expr {$synth_area * $growth}]
-set band_area   [expr {$grown_area / $target}]
-set band_rows   [expr {int(ceil($band_area / $core_width / $row_height))}]
+set free_area   [expr {$grown_area / $target}]
 
-# Rows lost to the SRAM rows. The south SRAMs sit on the core edge and lose
-# their height and halo in whole rows. The north SRAMs have their pin edge on
-# a row boundary, so they lose their own rows and then the halo's.
-set sram_rows   [expr {int(ceil($sram_height / $row_height))}]
-set halo_rows   [expr {int(ceil($halo_pins / $row_height))}]
-set south_rows  [expr {int(ceil(($sram_height + $halo_pins) / $row_height))}]
-set north_rows  [expr {$sram_rows + $halo_rows}]
-set core_rows   [expr {$band_rows + $south_rows + $north_rows}]
-set core_height [expr {$core_rows * $row_height}]
+# Height the SRAM rows take from the core. The south SRAMs sit on the core
+# edge and lose their height and the pin-edge halo. The north SRAMs have
+# their pin edge on a row boundary, so they lose their own rows and the halo
+# below them, and their halo above ends at the core edge.
+set sram_rows    [expr {int(ceil($sram_height / $row_height))}]
+set halo_rows    [expr {int(ceil($halo_pins / $row_height))}]
+set south_rows   [expr {int(ceil(($sram_height + $halo_pins) / $row_height))}]
+set north_rows   [expr {$sram_rows + $halo_rows}]
+set south_block  [expr {$sram_height + $halo_pins}]
+set north_block  [expr {$sram_rows * $row_height + $halo_pins}]
+set core_rows    [expr {int(floor(($free_area / $core_width + $south_block + $north_block) / $row_height))}]
+set band_rows    [expr {$core_rows - $south_rows - $north_rows}]
+set core_height  [expr {$core_rows * $row_height}]
+set core_free    [expr {$core_width * ($core_height - $south_block - $north_block)}]
 
 set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -83,13 +89,17 @@ puts [format "  %-40s %10.0f um2" "synthesized standard-cell area" $synth_area]
 puts [format "  %-40s %10.2f" "growth to routing" $growth]
 puts [format "  %-40s %10.0f um2" "grown standard-cell area" $grown_area]
 puts [format "  %-40s %10.2f" "target partition utilization" $target]
-puts [format "  %-40s %10.0f um2" "logic band area needed" $band_area]
-puts [format "  %-40s %10d (%.2f um)" "logic band rows" $band_rows [expr {$band_rows * $row_height}]]
+puts [format "  %-40s %10.0f um2" "free area needed" $free_area]
+puts [format "  %-40s %10.0f um2" "SRAM rows, south and north, with halos" \
+  [expr {$core_width * ($south_block + $north_block)}]]
 puts [format "  %-40s %10d (%.2f um)" "rows under the south SRAMs and halo" $south_rows \
   [expr {$south_rows * $row_height}]]
 puts [format "  %-40s %10d (%.2f um)" "rows under the north SRAMs and halo" $north_rows \
   [expr {$north_rows * $row_height}]]
 puts [format "  %-40s %10d (%.2f um)" "core rows" $core_rows $core_height]
+puts [format "  %-40s %10d (%.2f um)" "logic band rows" $band_rows [expr {$band_rows * $row_height}]]
+puts [format "  %-40s %10.0f um2" "free area of the core" $core_free]
+puts [format "  %-40s %10.1f %%" "utilization of the grown area" [expr {100.0 * $grown_area / $core_free}]]
 puts [format "  %-40s %10.2f x %.2f um" "core" $core_width $core_height]
 puts [format "  %-40s %10.2f x %.2f um" "die" $die_width $die_height]
 

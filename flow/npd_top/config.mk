@@ -27,6 +27,10 @@ SYNTH_OPTIONS =
 SCAN_CHAINS        = 9
 export SCAN_STITCH = 0
 
+# Spare cells, about 1% of the cell area, clocked from the main clock's root
+SPARE_SHARE = 0.01
+SPARE_CLOCK = u_pll/CLK_OUT
+
 # Placement
 # The top routes signals up to TopMetal1 and keeps TopMetal2 for power.
 # Timing-driven global placement stops in its buffering of the main reset

@@ -1,8 +1,8 @@
 # ============================================================================
-# eco.tcl : npd_top hold and clock slew edits on the routed database
+# eco.tcl : hold and clock slew edits on the routed database
 # ============================================================================
 
-source [file join [file dirname [info script]] .. common open.tcl]
+source [file dirname [info script]]/open.tcl
 
 open_checkpoint $build/7_route.odb
 set ::clock_tree_built 1

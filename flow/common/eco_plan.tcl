@@ -1,8 +1,8 @@
 # ============================================================================
-# eco_plan.tcl : npd_top ECO edits chosen from the extracted routes
+# eco_plan.tcl : ECO edits chosen from the extracted routes
 # ============================================================================
 
-source [file join [file dirname [info script]] .. common open.tcl]
+source [file dirname [info script]]/open.tcl
 
 open_checkpoint $build/7_route.odb
 set ::clock_tree_built 1
@@ -44,8 +44,8 @@ puts $plan "# ECO edits chosen by eco_plan.tcl from the extracted routes"
 # Hold
 # ----------------------------------------------------------------------------
 # Extraction shows hold misses that repair on the global routes did not see,
-# on the PLL control pins (0.8 ns hold to REF_CLK) and the tone input
-# registers. Sign-off read the PLL pins 30 ps worse than the flow, so each
+# at the top on the PLL control pins (0.8 ns hold to REF_CLK) and the tone
+# input registers, in a partition on the grid SRAMs' write pins. Each
 # endpoint under the target gets a delay cell of its own in front of its pin.
 # The cell is placed at the endpoint, because a delay cell at the driver
 # drove a tone buffer data pin through the whole wire at 613 ps of slew,
@@ -101,9 +101,10 @@ set hold_repairs [llength $trials]
 # ----------------------------------------------------------------------------
 # Clock slew
 # ----------------------------------------------------------------------------
-# A few clk_ref leaf nets reach registers some 400 um apart, and sign-off's
-# clock slew limit of 150 ps at the typical corner fails at the far ones.
-# The far registers of such a net get a buffer of their own at their centre.
+# A clock leaf net that reaches registers far apart breaks sign-off's clock
+# slew limit of 150 ps at the typical corner at the far ones (at the top, a
+# few clk_ref nets over some 400 um). The far registers of such a net get a
+# buffer of their own at their centre.
 set slew_target [flow_setting ECO_CLOCK_SLEW_TARGET 0.140]
 
 # Slew of a pin at the typical corner, the worse edge
