@@ -175,7 +175,13 @@ foreach site $sites {
   incr index
 }
 
+# Supply pins are joined here, because global_connect passes over cells that
+# must not be touched.
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
 foreach inst $spare_cells {
+  [$inst findITerm VDD] connect $vdd
+  [$inst findITerm VSS] connect $vss
   if {![string match *_flop_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
