@@ -59,17 +59,19 @@ export PLACE_DENSITY PLACE_TIMING_DRIVEN VIEW_SOURCE IMAGE_GROUPS SPARE_SHARE SP
 # ----------------------------------------------------------------------------
 
 KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Cell Liberty from the flow platform, as sign-off reads it
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 KIT_LEFS  := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
              $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
              $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) \
              $(EXTRA_LEFS)
-LIBS_slow := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+LIBS_slow := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
              $(EXTRA_LIBS_SLOW)
-LIBS_typ  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+LIBS_typ  := $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
              $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib) \
              $(EXTRA_LIBS_TYP)
-LIBS_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+LIBS_fast := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib) \
              $(EXTRA_LIBS_FAST)
 RC_FILE   := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -266,7 +268,7 @@ $(BUILD_DIR)/$(DESIGN).gds: $(STAMPS)/gds
 # Views for the level above, one session for each corner
 $(STAMPS)/view_%: $(BUILD_DIR)/$(VIEW_SOURCE) FORCE | settings
 	@$(STAMP) $@ $(BUILD_DIR)/$(VIEW_SOURCE) $(SDC_FILE) $(LIBS_$*) $(SESSION) $(COMMON)/views.tcl \
-	  $(wildcard $(BUILD_DIR)/$(basename $(VIEW_SOURCE)).spef)
+	  $(wildcard $(BUILD_DIR)/$(basename $(VIEW_SOURCE))_$*.spef)
 
 $(BUILD_DIR)/$(DESIGN)_%.lib: $(STAMPS)/view_%
 	CORNER=$* $(OPENROAD) -log $(BUILD_DIR)/view_$*.log $(COMMON)/views.tcl

@@ -18,10 +18,3 @@ set_input_delay -clock clk_main -min 0.0              [get_ports {scan_en test_m
 # Both hold one value in each mode, so they have no hold check of their own.
 # The shift paths that scan_en opens keep theirs.
 set_false_path -hold -from [get_ports {scan_en test_mode}]
-
-# PLL LOCK has no arc, so the timer takes it as a start point only with an
-# input delay. The flow gives it one, so that the bound on the LOCK wires,
-# which sign-off applies to the black box's pin as written, holds here too.
-set_input_delay 0.0 -clock clk_ref [get_pins u_pll/LOCK]
-set_max_delay $main_period -ignore_clock_latency -through [get_pins u_pll/LOCK]
-set_false_path -hold -through [get_pins u_pll/LOCK]

@@ -17,10 +17,12 @@ create_clock -name clk_main -period $main_period [get_pins u_pll/CLK_OUT]
 # fe_clk and ctl_clk carry clk_main to the front end and the controller. They
 # are generated clocks on their ports, so that the tree, slew and pulse width
 # checks see them as clocks. The tone and report budgets count from the mean
-# arrival at the registers, to which the flow balances both ports. An output
-# delay against that mean is not used: a clock timed as data gets no credit
-# for the shared trunk, so over about 4 ns of insertion the 5% derate alone
-# takes 0.4 ns, more than the 0.3 ns that port registers may lie from the mean.
+# arrival at the registers, to which the flow balances both ports within the
+# tolerance below. An output delay against that mean is not used: a clock
+# timed as data gets no credit for the shared trunk, so over about 4 ns of
+# insertion the 5% derate alone takes 0.4 ns, more than the 0.3 ns that port
+# registers may lie from the mean.
+set forwarded_clock_tolerance 0.20
 create_generated_clock -name fe_clk  -source [get_pins u_pll/CLK_OUT] -divide_by 1 [get_ports fe_clk]
 create_generated_clock -name ctl_clk -source [get_pins u_pll/CLK_OUT] -divide_by 1 [get_ports ctl_clk]
 
@@ -66,18 +68,22 @@ set ref  [at_mean_arrival clk_ref]
 # ----------------------------------------------------------------------------
 set tone_inputs [get_ports {tone_valid tone_first tone_window tone_data[*]}]
 
-set_input_delay {*}$main -max 3.3 $tone_inputs
-set_input_delay {*}$main -min 0.0 $tone_inputs
+# The front end times the tones from fe_clk, which may lead or trail the
+# registers' mean arrival by the tolerance, so the window widens by it.
+set_input_delay {*}$main -max [expr {3.3 + $forwarded_clock_tolerance}] $tone_inputs
+set_input_delay {*}$main -min [expr {0.0 - $forwarded_clock_tolerance}] $tone_inputs
 
 # ----------------------------------------------------------------------------
 # Reports, distant controller
 # ----------------------------------------------------------------------------
 set report_outputs [get_ports {rpt_valid rpt_data[*]}]
 
-set_output_delay {*}$main -max 4.4 $report_outputs
-set_output_delay {*}$main -min 0.0 $report_outputs
-set_input_delay  {*}$main -max 4.4 [get_ports rpt_ready]
-set_input_delay  {*}$main -min 0.0 [get_ports rpt_ready]
+# The controller samples the reports on ctl_clk, which may lead or trail the
+# registers' mean arrival by the tolerance, so the window widens by it.
+set_output_delay {*}$main -max [expr {4.4 + $forwarded_clock_tolerance}] $report_outputs
+set_output_delay {*}$main -min [expr {0.0 - $forwarded_clock_tolerance}] $report_outputs
+set_input_delay  {*}$main -max [expr {4.4 + $forwarded_clock_tolerance}] [get_ports rpt_ready]
+set_input_delay  {*}$main -min [expr {0.0 - $forwarded_clock_tolerance}] [get_ports rpt_ready]
 
 # ----------------------------------------------------------------------------
 # Register port
@@ -130,9 +136,14 @@ set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_main]
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 # PLL LOCK has no arc and is synchronized in both domains, so its delay to
-# the first stages is bounded to one main-clock period.
+# the first stages is bounded to one main-clock period. The timer warns that
+# a pin without an arc is no start point (STA-1554), yet takes the -from pin
+# of a path delay as an internal start point and applies the bound to both
+# synchronizers, so the warning is held off for these two lines only.
+suppress_msg 1554
 set_max_delay $main_period -ignore_clock_latency -from [get_pins u_pll/LOCK]
 set_false_path -hold -from [get_pins u_pll/LOCK]
+unsuppress_msg 1554
 
 # The chip reset asserts asynchronously and is released through a
 # synchronizer in each domain. Its delay to them is bounded to one

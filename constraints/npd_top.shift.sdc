@@ -103,9 +103,14 @@ set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_test]
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
-# PLL LOCK has no arc and is synchronized in both domains.
+# PLL LOCK has no arc and is synchronized in both domains. The timer warns
+# that a pin without an arc is no start point (STA-1554), yet takes the -from
+# pin of a path delay as an internal start point and applies the bound, so
+# the warning is held off for these two lines only.
+suppress_msg 1554
 set_max_delay $period -ignore_clock_latency -from [get_pins u_pll/LOCK]
 set_false_path -hold -from [get_pins u_pll/LOCK]
+unsuppress_msg 1554
 
 # rst_n reaches every main-domain and partition reset pin through the test
 # multiplexer. It must stay high while the chains shift, so its delay is only

@@ -10,17 +10,11 @@ read_constraints $::env(SDC_FILE)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Extraction drops the router's patches from the database in memory, so this
 # session only chooses the edits and writes them to a plan. The ECO stage
 # makes them on a fresh copy of the routed database.
-define_process_corner -ext_model_index 0 $rules
-extract_parasitics -ext_model_file $rules
-write_spef $build/7_eco_plan.spef
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $build/7_eco_plan.spef
-}
+extract_corner_parasitics $build/7_eco_plan
 puts "Timing on the routes, extracted"
 report_corner_slacks
 
@@ -143,5 +137,7 @@ foreach net $nets {
 
 close $plan
 file rename -force $build/7_eco_plan.tcl.partial $build/7_eco_plan.tcl
-file delete $build/7_eco_plan.spef
+foreach name {"" _slow _typ _fast} {
+  file delete $build/7_eco_plan$name.spef
+}
 puts [format "ECO plan: %d hold delay cells, %d clock nets split" $hold_repairs [llength $nets]]

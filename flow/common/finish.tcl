@@ -61,12 +61,7 @@ write_db $build/8_final.odb.partial
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $build/8_final.spef
-foreach name [sta::scenes] {
-  read_spef -corner $name $build/8_final.spef
-}
+extract_corner_parasitics $build/8_final
 
 puts "Timing on extracted parasitics"
 report_corner_slacks

@@ -6,8 +6,12 @@
 set kit_root  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef  $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef  $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set cell_lib_dir  $kit_root/sg13g2_stdcell/lib
 set sram_dir      $kit_root/sg13g2_sram
+
+# Cell timing from the flow platform's Liberty (revision 0.1.3), which
+# sign-off reads, in place of the kit's 0.1.4. The two differ by 16 to 50 ps
+# on the partition's hold endpoints at the fast corner.
+set cell_lib_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 # Corner names as the Liberty files end
 set cell_corner(slow)  slow_1p08V_125C
@@ -16,6 +20,13 @@ set cell_corner(fast)  fast_1p32V_m40C
 set sram_corner(slow)  slow_1p08V_125C
 set sram_corner(typ)   typ_1p20V_25C
 set sram_corner(fast)  fast_1p32V_m55C
+
+# Wire capacitance of each corner against the nominal extraction. Sign-off
+# extracts once and reads the capacitance 12% higher at the slow corner and
+# 12% lower at the fast one.
+set capacitance_scale(slow) 1.12
+set capacitance_scale(typ)  1.00
+set capacitance_scale(fast) 0.88
 
 # Settings from the make environment, with their defaults
 proc flow_setting {name {default ""}} {

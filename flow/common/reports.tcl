@@ -502,3 +502,44 @@ proc check_clock_budget {clock corner} {
       $clock $advance $limit]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Extracts the routed wires once, writes the nominal SPEF and one copy for
+# each corner with its capacitance scale, and reads each copy into its
+# corner. The database keeps no wires of the router's patches afterwards.
+proc extract_corner_parasitics {base} {
+  set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  define_process_corner -ext_model_index 0 $rules
+  extract_parasitics -ext_model_file $rules
+  write_spef $base.spef
+  set handle [open $base.spef]
+  set nominal [read $handle]
+  close $handle
+  foreach name {slow typ fast} {
+    set scaled $nominal
+    if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $::capacitance_scale($name) PF" scaled]} {
+      error "$base.spef has no *C_UNIT 1 PF line"
+    }
+    set handle [open ${base}_$name.spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+  }
+  read_corner_parasitics $base
+}
+
+# Reads each loaded corner's SPEF copy, or the one corner's in a session of
+# one corner
+proc read_corner_parasitics {base} {
+  set scenes [sta::scenes]
+  if {[llength $scenes] > 1} {
+    foreach name $scenes {
+      read_spef -corner $name ${base}_$name.spef
+    }
+  } else {
+    read_spef ${base}_$::corner.spef
+  }
+}
+

@@ -21,13 +21,13 @@ if {[flow_setting VIEW] eq "lef"} {
 # A source with extracted parasitics beside it is routed, and is timed on
 # them with its clock tree propagated.
 proc set_driving_cell {args} {}
-set parasitics $build/[file rootname [flow_setting VIEW_SOURCE 5_place.odb]].spef
-if {[file exists $parasitics]} {
+set parasitics $build/[file rootname [flow_setting VIEW_SOURCE 5_place.odb]]
+if {[file exists ${parasitics}_$corner.spef]} {
   set ::clock_tree_built 1
 }
 read_constraints $::env(SDC_FILE)
-if {[file exists $parasitics]} {
-  read_spef $parasitics
+if {[file exists ${parasitics}_$corner.spef]} {
+  read_corner_parasitics $parasitics
 } else {
   set_wire_parasitics
   estimate_parasitics -placement

@@ -165,12 +165,18 @@ add_pdn_connect -grid bank -layers {Metal5 TopMetal1}
 # ----------------------------------------------------------------------------
 # VDD and VSS leave the PLL's north edge on Metal2 and run north through the
 # keep-out to the TopMetal2 pair that crosses it, where the grid drops a via
-# stack onto them.
+# stack onto them. Fed at the pin's 2 um width, the 3 mA of the PLL dropped
+# 11.6 mV on VSS, most of it in the via stack, so past the PLL's edge each
+# feed widens to 8 um, which gives the stack four times the cuts.
+set feed_width 8.0
 set feed_top(VDD) [expr {$pll_north + $pll_gap + $top_width}]
 set feed_top(VSS) [expr {$pll_north + $pll_gap + 2 * $top_width + $top_spacing}]
 foreach net_name {VDD VSS} {
   lassign [pin_box $pll $net_name] x0 y0 x1 y1
-  add_strap $net_name Metal2 $x0 $y0 $x1 $feed_top($net_name)
+  set centre [expr {($x0 + $x1) / 2}]
+  add_strap $net_name Metal2 $x0 $y0 $x1 $pll_north
+  add_strap $net_name Metal2 [expr {$centre - $feed_width / 2}] $pll_north \
+    [expr {$centre + $feed_width / 2}] $feed_top($net_name)
 }
 pdngen
 
