@@ -44,10 +44,17 @@ on ``clk_test``.
 
 ``fe_clk`` and ``ctl_clk`` carry ``clk_main`` from the block's clock tree, with
 their edges at the pins balanced to the mean arrival at the block's
-main-domain registers. The front end launches ``tone_*`` on ``fe_clk`` and the
-controller launches ``rpt_ready`` and takes ``rpt_valid`` and ``rpt_data`` on
-``ctl_clk``. Both clocks stop low while the PLL is disabled, and both carry
-``test_clk`` in shift mode.
+main-domain registers within 0.20 ns, early or late, at every corner. The
+front end launches ``tone_*`` on ``fe_clk`` and the controller launches
+``rpt_ready`` and takes ``rpt_valid`` and ``rpt_data`` on ``ctl_clk``. Both
+clocks stop low while the PLL is disabled, and both carry ``test_clk`` in
+shift mode.
+
+The block's constraints count the port timing below from the mean arrival
+and widen each window by that 0.20 ns, so that it holds at the pins of
+``fe_clk`` and ``ctl_clk`` wherever they lie within it. A tone may then
+change at the ``fe_clk`` edge itself, and a report is valid 3.738 ns after the
+``ctl_clk`` edge, as the table states.
 
 The port timing at the pins is given below in ns, counted from the rising
 edge of the reference. For ``reg_*`` the reference is ``clk_ref`` at the

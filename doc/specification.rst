@@ -573,11 +573,21 @@ height changes to keep 52% and the width stays. Counted with the macros, as
 ``signoff`` counts it, the same partition is about 72% full (963,930 of
 1,343,270 um2).
 
-The synthesized partition has 287,542 um2 of cells (22,610 cells). With a
-growth of 1.25 for scan, the tree and repair, 52% needs a logic band of
-130 rows (491.40 um), which with the SRAM rows gives a core of
-1,411.68 x 956.34 um and a die of 1,421.28 x 963.90 um. The routed partition
-fills 51.3% of it by the definition above (run R06).
+The synthesized partition has 287,542 um2 of cells (22,610 cells). Up to
+routing the cell area grew by 1.24 for scan, the tree and repair (run R06),
+and the spare cells of Section 9.5 add about 1%, so the core is sized for a
+growth of 1.25, or 359,428 um2. At 52% that needs 691,208 um2 of free core.
+The SRAM rows take 229.77 um at the south edge (the SRAM and its pin-edge
+halo) and 233.02 um at the north edge (the SRAM's 59 rows and its halo), so
+the core height is the largest whole number of 3.78 um rows that leaves at
+most that free area:
+
+``floor((691,208 / 1,411.68 + 229.77 + 233.02) / 3.78) = 251`` rows
+
+This gives a core of 1,411.68 x 948.78 um with 686,062 um2 of free area, a
+logic band of 128 rows (483.84 um) and a die of 1,421.28 x 956.34 um
+(1,359,218 um2). The routed partition's utilization by the definition above
+is given with the run that routed it in the table of runs.
 
 9.2 Top
 -------
@@ -600,10 +610,11 @@ west and east edges. The south band is set by the PLL with its keep-out
 (240 um) and holds the tone buffer's SRAMs (191.34 um tall, 833.28 um for the
 two side by side) with room for their pin-side logic.
 
-With the partition die of 1,421.28 x 963.90 um, margins of 20.16 um east and
+With the partition die of 1,421.28 x 956.34 um, margins of 20.16 um east and
 west and 22.68 um north and south, the height is
-``300 + 2 x 963.90 + 100 + 100 + 2 x 22.68 = 2,473.38`` um and the width at
-1.3:1 is 3,215.04 um, so the top's die is 7.95 mm2.
+``300 + 2 x 956.34 + 100 + 100 + 2 x 22.68 = 2,458.04`` um, which the 0.42 um
+track grid rounds up to 2,458.26 um. The width at 1.3:1 on the 0.96 um grid
+is 3,195.84 um, so the top's die is 7,856,206 um2 (7.86 mm2).
 
 The instances are placed as below.
 
@@ -683,6 +694,36 @@ The partitions route signals on Metal1 to Metal5, and their grid uses Metal5
 and TopMetal1. The top routes signals on Metal1 to TopMetal1 outside the
 partitions and uses TopMetal2 for power only. Over a partition the top places
 only its TopMetal2 straps.
+
+9.5 Spare cells
+---------------
+
+Each level holds spare cells for metal-only changes, about 1% of its cell
+area, in clusters spread over its logic. The placed cells are split into
+columns of equal cell count and each column into rows of equal count, and a
+cluster sits at the median of each group, so the clusters follow the logic's
+density. A cluster holds the cells below.
+
+==================== ===== ===========================================================
+Cell                 Count Inputs
+==================== ===== ===========================================================
+``sg13g2_inv_1``     1     tied low
+``sg13g2_inv_2``     1     tied low
+``sg13g2_nand2_1``   2     tied low
+``sg13g2_nor2_1``    2     tied low
+``sg13g2_mux2_1``    1     tied low
+``sg13g2_buf_2``     2     tied low
+``sg13g2_sdfrbpq_1`` 2     D, SCD and SCE low, RESET_B high, CLK on the root clock net
+``sg13g2_tielo``     3     drives at most 8 pins
+``sg13g2_tiehi``     1     drives the flops' RESET_B
+==================== ===== ===========================================================
+
+The flops' clock pins join the level's root clock net (``clk`` in a
+partition, ``u_pll/CLK_OUT`` at the top), because a register with a tied
+clock is unclocked and fails the constraint check. They are balanced by the
+tree with the other registers and stay out of the scan chains. Spare cells
+are named ``spare_N_ROLE`` and count in the utilization. Their locations are
+listed in the integration notes.
 
 10 Power
 ========

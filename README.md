@@ -21,14 +21,16 @@ The picture shows the routed top (run R13): the four partitions hatched, the
 TopMetal2 straps, the tone buffer SRAMs and the PLL on the south edge, and the
 top's units by colour in the bands and channels.
 
-**Status: signed off.** One `make signoff` run from a clean checkout of commit
-8ef5081 (137 minutes at 8 threads) rebuilt both levels to GDS and gave
-`SIGNOFF PASS npd_corr` (28 passed) and `SIGNOFF PASS npd_top` (30 passed),
-and every own check passed, with the figures below. The stage-by-stage runs
-R07 and R13 gave the same figures, recorded in `runs/signoff.csv`, and
-`signoff/pending` is empty. The RTL is frozen at commit 1fae46a, the last
-change to `rtl/`; later RTL changes need a reason from a report, a review or a
-failing test.
+**Status: not signed off.** The partition's outline was reduced to the
+1,421.28 x 956.34 um die at which the routed partition meets the 52%
+utilization target, and the top's die follows it at 3,195.84 x 2,458.26 um.
+Both levels are being rebuilt on that outline, and the design is signed off
+again only when one `make signoff` run from a clean checkout gives
+`SIGNOFF PASS` at both levels and every own check passes. The figures below
+are those of the previous outline (runs R07, R13 and the clean run R14 of
+commit 8ef5081). The RTL is frozen at commit 1fae46a, the last change to
+`rtl/`; later RTL changes need a reason from a report, a review or a failing
+test.
 
 ## Targets and results
 
