@@ -13,7 +13,7 @@ they could show with a failing case. The plan was corrected, and the
 Ingalls-NPD preamble detector specification and the Ingalls-NPD interface hold
 the corrected rules.
 
-The last column names the test or run that covers each case. Section 3 gives
+The last column names the test or run that covers each case. Section 4 gives
 what those runs have shown so far.
 
 1 First review
@@ -200,7 +200,158 @@ A second review of the corrected plan found the five cases below.
      - Bench runs ``soft_reset`` and ``lock_loss``.
 
 
-3 Status of the covering runs
+3 Review of the signed-off design
+=================================
+
+A review of the design as first signed off found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - medium
+     - The routed partition filled 51.3% of its core (run R06), under the 52%
+       target, because the logic band was sized from its own area alone and
+       the rows beside the SRAM rows were not counted, so the die was about
+       two rows too tall.
+     - The row count is derived from the free area of the whole core (core
+       less the SRAM rows and halos) and is the largest that keeps the grown
+       cell area at or above 52%. The die is 1,421.28 x 956.34 um, and the
+       top follows at 3,195.84 x 2,458.26 um.
+     - Partition utilization in the floorplan check on the routed partition;
+       sign-off goals ``die_area_um2`` at both levels.
+   * - T2
+     - high
+     - ``fe_clk`` led the registers' mean arrival by 0.165 ns and ``ctl_clk``
+       by 0.113 ns (run R13). A tone that changes at the ``fe_clk`` edge then
+       changes 0.165 ns before the mean edge, so the tone hold at sign-off
+       was kinder than the interface, and a report valid 3.738 ns after the
+       mean edge was 3.851 ns after ``ctl_clk``.
+     - The interface states that both clocks lie within 0.20 ns of the mean
+       arrival. The SDC widens the tone, report and ready windows by that
+       tolerance on both sides, and the clock insertion check fails when
+       either clock lies further from the mean.
+     - Sign-off timing in ``func``; the clock insertion check; the flat
+       report of tone hold and report setup counted from the ``fe_clk`` and
+       ``ctl_clk`` pins.
+   * - T3
+     - medium
+     - Flat hold inside a partition was +0.008 ns at the fast corner, 16 ps
+       worse than the partition alone (+0.024 ns). The flat check read the
+       kit's cell Liberty (revision 0.1.4) and sign-off the flow platform's
+       (0.1.3), which differ by 16 to 50 ps on the partition's hold
+       endpoints. The flow also extracted the fast corner without sign-off's
+       12% lower capacitance, so its repair stopped 16 ps short.
+     - The flow and the flat check read the Liberty that sign-off reads, and
+       the flow extracts with sign-off's capacitance scale at each corner.
+       The partition gets an ECO stage that repairs hold to 0.06 ns on
+       extraction. The clock slew at the partition pin (145 ps alone, 77 ps
+       flat) lies on the shared path and changed nothing.
+     - Partition and flat hold side by side in the run records; flat timing
+       check.
+   * - T4
+     - medium
+     - The top's static VSS drop was 11.6 mV (0.97% of its 1.0% share), at
+       the PLL's own VSS pin. The 3 mA of the PLL ran through a 2 um Metal2
+       feed and its via stack to the TopMetal2 strap north of the keep-out.
+     - Past the PLL's edge each core supply feed widens to 8 um, which gives
+       its via stack four times the cuts. No strap crosses the PLL.
+     - Sign-off ``ir`` at the top, with the drop map in the run record.
+   * - T5
+     - low
+     - ``u_pll/LOCK`` gave STA-1554 in the sign-off SDCs, so it was not plain
+       that the bound on its wires to the two synchronizers held where the
+       design is judged.
+     - The timer applies a path delay ``-from`` the pin as an internal start
+       point, and the sign-off timing reports list both paths (7.009 and
+       7.014 ns of slack at the slow corner). The warning is held off around
+       those two lines. The flow SDC's input delay on the pin, which sign-off
+       rejects, is removed.
+     - Sign-off timing; the LOCK paths in the top's run record.
+   * - T6
+     - medium
+     - The flow's extraction read the PLL control pins up to 64 ps kinder
+       than sign-off at the fast corner, so the ECO plan aimed at figures
+       that sign-off did not see.
+     - As for T3: same Liberty and capacitance scale. On the routed top the
+       flow's figures then equalled sign-off's to 0.1 ps.
+     - The ECO plan's and sign-off's hold on the PLL pins, in the top's run
+       record.
+   * - T7
+     - medium
+     - Neither level had spare cells, so a metal-only change had nothing to
+       take over.
+     - Clusters of inverters, NAND and NOR gates, a multiplexer, buffers and
+       two scan flops, about 1% of each level's cell area, spread over the
+       logic, tied off and outside the chains.
+     - Sign-off LVS and DRC at both levels; the scan flush counts them apart.
+   * - T8
+     - medium
+     - No bench case drove a tone without ``tone_first`` after the 384th
+       while both banks were full, which the interface says is dropped and
+       counted.
+     - Bench run ``overflow`` drives 2,800 such tones, 2,700 of them while
+       both banks are full, and checks ``DROP_TONES`` (3,468 with two dropped
+       repetitions), ``LOST_WINDOWS`` and the reports of the windows around
+       them.
+     - Bench run ``overflow`` on RTL and the final netlists.
+   * - T9
+     - medium
+     - The clean ``make signoff`` of commit 8ef5081 had no record, and its
+       clone had no lock beside it, so each level passed one item fewer than
+       its stage-by-stage run.
+     - Run R14 is recorded. The run that declares sign-off is made from a
+       clean clone with the lock beside it.
+     - Run records R14 and the release run.
+   * - T10
+     - medium
+     - The top took any partition views that existed, and CI wrote the
+       partition's views from its placed database into the same folder, so a
+       top could be rebuilt or handed off against placed-partition views.
+     - CI's views go to a folder of their own. The top's partition views are
+       always made by the partition's make and depend on its final database
+       by content, and the hand-off refuses views other than those the last
+       passing run judged.
+     - CI; ``make handoff``.
+   * - T11
+     - medium
+     - The scan flush counted the scan flops but never compared the count
+       with the flops found in the chains, so an unstitched flop passed.
+     - The check fails on any difference, with the spare flops counted apart.
+     - Scan flush at both levels; its bad-input case with one unstitched
+       flop.
+   * - T12
+     - medium
+     - The floorplan check held only the partition to its rules, so nothing
+       proved the PLL keep-out on the top's final layout after the ECO's
+       delay cells and the route preparation.
+     - The check runs on both levels' final databases as an own check.
+     - Own check ``check-floorplan``.
+   * - T13
+     - low
+     - The clock insertion check skipped registers that ``clk_main`` does not
+       reach without saying so.
+     - Clock pins are counted by clock, and the check fails on any main-
+       domain register that ``clk_main`` does not reach.
+     - Clock insertion check.
+   * - T14
+     - low
+     - The tone input registers lie beside the tone buffer, not at their
+       west-edge pins as planned.
+     - Kept. They have +2.85 ns of setup slack and their hold (+0.125 ns) is
+       the tighter figure, which registers at the pins would reduce further,
+       and they would need a new clock branch 520 um west of the nearest
+       leaf.
+     - Top run record, with the figures.
+
+
+4 Status of the covering runs
 =============================
 
 The status of each case is given below. A bench run counts as passing when

@@ -103,6 +103,12 @@ repetition starting while both banks are full           every tone dropped and c
                                                         ``tone_first`` finds a free bank
 ======================================================= ==================================================================
 
+A tone without ``tone_first`` after the 384th that meets both banks full
+starts the drop, and from then on every tone is dropped and counted until the
+next ``tone_first``, even if a bank is freed in the meantime. Such tones are
+not a repetition. They leave ``t`` and the window that is being formed as
+they are, so the window still completes and reports.
+
 A repetition that starts at least 5,000 ``clk_main`` cycles after the previous
 one is never dropped. Windows are formed from the stored banks as given in the
 specification, Section 4.2. A window that loses a repetition gives no reports,

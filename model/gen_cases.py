@@ -90,6 +90,11 @@ class Case:
             self.op(OP_TONE, ((int(window and first)) << 33) | (int(first) << 32) | int(word))
         self.cycles += count
 
+    def stray(self, words, count):
+        for word in np.resize(np.asarray(words), count):
+            self.op(OP_TONE, int(word))
+        self.cycles += count
+
     def occasion(self, occasion, gap=GAP):
         for t, words in enumerate(occasion.words()):
             self.tones(words, window=t == 0)
@@ -207,11 +212,22 @@ def case_framing():
     return case, verify
 
 
+STRAY_FREE = 100
+STRAY_FULL = 2000
+STRAY_BEFORE = 500
+STRAY_AFTER = 200
+
+
 def case_overflow():
-    case = Case("overflow", "third repetition dropped with both banks full")
+    case = Case("overflow", "repetitions and tones without tone_first dropped with both banks full")
     rng = np.random.default_rng(1003)
+    case.stim_notes = [
+        "Every run of tones without tone_first starts on the edge after a 384th tone.",
+        "The runs that meet two full banks end over 2,000 cycles before a bank can be freed.",
+    ]
     case.configure(repetitions=4, dshift=3, pshift=2, cell_id=77, threshold=0x30)
 
+    # Third repetition dropped
     lost = Occasion(77, 4, rng).add_noise(NOISE_POWER).add_preamble(30, 2, 1, 2500)
     words = lost.words()
     case.tones(words[0], window=True)
@@ -225,14 +241,61 @@ def case_overflow():
     good.add_preamble(3, 9, 0, 1800).add_preamble(35, 1, 2, 1800)
     case.occasion(good)
     case.drain_check()
+
+    # Stray tones with both banks full
+    rng = np.random.default_rng(1013)
+    case.configure(repetitions=3, dshift=3, pshift=2, cell_id=188, threshold=0x30)
+
+    # Stray tones carry a strong preamble of their own, so a stray tone that
+    # reached a bank would change that window's reports.
+    stray = Occasion(188, 1, rng).add_noise(NOISE_POWER).add_preamble(26, 9, -1, 20000).words()[0]
+
+    # Window kept: the stray tones after its second repetition are dropped,
+    # and its third repetition arrives once a bank is free
+    kept = Occasion(188, 3, rng).add_noise(NOISE_POWER).add_preamble(14, 7, 1, 2500).add_preamble(43, 2, -1, 2500)
+    words = kept.words()
+    case.tones(words[0], window=True)
+    case.stray(stray, STRAY_FREE)
+    case.tones(words[1])
+    case.stray(stray, STRAY_FULL)
+    case.idle(GAP)
+    case.tones(words[2])
+    case.idle(2 * GAP)
+
+    # Window lost: its third repetition starts while both banks are still
+    # full, so the fourth (t = 3) closes it on reaching the sequencer
+    lost = Occasion(188, 4, rng).add_noise(NOISE_POWER).add_preamble(14, 7, 1, 2500)
+    words = lost.words()
+    case.tones(words[0], window=True)
+    case.tones(words[1])
+    case.stray(stray, STRAY_BEFORE)
+    case.tones(words[2])
+    case.stray(stray, STRAY_AFTER)
+    case.idle(2 * GAP)
+    case.tones(words[3])
+    case.idle(2 * GAP)
+
+    good = Occasion(188, 3, rng).add_noise(NOISE_POWER).add_preamble(8, 11, 0, 2500).add_preamble(31, 5, 2, 2500)
+    case.occasion(good)
+    case.drain_check()
     case.end()
 
     def verify(detector):
-        assert detector.counters[REG_DROP_TONES] == TONES
-        assert detector.counters[REG_LOST_WINDOWS] == 1
-        assert detector.windows[0]["seq"] == 1
+        dropped = TONES + STRAY_FULL + STRAY_BEFORE + TONES + STRAY_AFTER
+        assert detector.counters[REG_DROP_TONES] == dropped
+        assert detector.counters[REG_FRAMING_ERRORS] == 0
+        assert detector.counters[REG_LOST_WINDOWS] == 2
+        assert detector.counters[REG_WINDOWS_DONE] == 3
+        assert [w["seq"] for w in detector.windows] == [1, 2, 4]
+        assert sum("t=3, expected t=2" in line for line in detector.log) == 2
+        assert [len(reports) for _, reports in detector.groups] == [2, 4]
         expect_on_grid(detector, 0, 3, 9, 0, exact=False)
         expect_on_grid(detector, 0, 35, 1, 2, exact=False)
+        expect_on_grid(detector, 1, 14, 7, 1, exact=False)
+        expect_on_grid(detector, 1, 43, 2, -1, exact=False)
+        assert 26 not in detected_starts(detector, 1)
+        expect_on_grid(detector, 2, 8, 11, 0, exact=False)
+        expect_on_grid(detector, 2, 31, 5, 2, exact=False)
     return case, verify
 
 

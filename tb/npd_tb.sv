@@ -1453,7 +1453,10 @@ module npd_tb;
   task automatic shift_clocks();
     tone_quiet();
     checks_armed = 1'b0;
+    // Icarus does not know $assertoff, so its build leaves the call out.
+`ifndef __ICARUS__
     $assertoff;
+`endif
     test_mode    = 1'b1;
     scan_en      = 1'b1;
     @(posedge test_clk);
