@@ -2,9 +2,13 @@
 # release.mk : full sign-off run and hand-off views
 # ============================================================================
 
-.PHONY: signoff signoff-corr signoff-top handoff
+.PHONY: signoff signoff-corr signoff-top signoff-record handoff handoff-views
 
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR  ?= build/handoff
+HANDOFF_JOBS ?= 4
+JUDGED_DIR   ?= build/signoff
+JUDGED       := $(JUDGED_DIR)/npd_corr.judged $(JUDGED_DIR)/npd_top.judged
+RUN          ?=
 
 # ----------------------------------------------------------------------------
 # Sign-off, partition first
@@ -12,6 +16,8 @@ HANDOFF_DIR := build/handoff
 # Each level is rebuilt to GDS, then judged by the sign-off command, then by
 # the project's own checks. A failing level does not stop the next one, so one
 # run shows every open item; the target fails at the end if any step failed.
+# After SIGNOFF PASS the views that were judged are recorded for the hand-off.
+# The old record goes first, so that a failed run leaves none.
 
 signoff:
 	@status=0; \
@@ -21,33 +27,96 @@ signoff:
 	exit $$status
 
 signoff-corr:
-	$(MAKE) LEVEL=npd_corr gds views
+	rm -f $(JUDGED_DIR)/npd_corr.judged
+	$(MAKE) LEVEL=npd_corr VIEW_SOURCE=8_final.odb gds views
 	signoff run signoff/npd_corr.toml
+	$(MAKE) LEVEL=npd_corr signoff-record
 
 signoff-top:
+	rm -f $(JUDGED_DIR)/npd_top.judged
 	$(MAKE) LEVEL=npd_top gds
 	signoff run signoff/npd_top.toml
+	$(MAKE) LEVEL=npd_top signoff-record
+
+signoff-record:
+	sh $(COMMON)/judged.sh record $(DESIGN) $(JUDGED_DIR)/$(DESIGN).judged
 
 # ----------------------------------------------------------------------------
 # Hand-off views for chip integration
 # ----------------------------------------------------------------------------
-# The netlists and parasitics are the ones the sign-off run extracted, so they
-# match what was judged.
+# Everything comes from the databases, netlists and extractions of the last
+# passing sign-off of each level, and the hand-off is refused when any of
+# them differs from what that run judged. The Liberty views and SDCs are
+# written for each mode and corner, one session each, HANDOFF_JOBS at a time.
+
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_LEVEL   := $(HANDOFF_DIR)/$(DESIGN)
+HANDOFF_LOGS    := $(HANDOFF_DIR).logs
+
+level_files = $(1)/$(1).gds $(1)/$(1).lef $(1)/$(1).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(1)/$(1)_$(mode)_$(corner).lib $(1)/$(1)_$(mode)_$(corner).sdc))
+HANDOFF_FILES := $(call level_files,npd_top) $(call level_files,npd_corr) \
+  pll_122m88/pll_122m88.lef pll_122m88/pll_122m88_model.sv \
+  $(foreach corner,$(HANDOFF_CORNERS),pll_122m88/pll_122m88_$(corner).lib)
 
 handoff:
-	$(MAKE) LEVEL=npd_top views VIEW_SOURCE=8_final.odb
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/npd_top $(HANDOFF_DIR)/npd_corr $(HANDOFF_DIR)/pll_122m88
-	cp build/npd_top/8_final.gds $(HANDOFF_DIR)/npd_top/npd_top.gds
-	cp build/npd_top/npd_top.lef $(HANDOFF_DIR)/npd_top/npd_top.lef
-	cp build/npd_top/npd_top_slow.lib build/npd_top/npd_top_typ.lib build/npd_top/npd_top_fast.lib $(HANDOFF_DIR)/npd_top/
-	cp build/signoff/npd_top/layout/final.v $(HANDOFF_DIR)/npd_top/npd_top.v
-	cp build/signoff/npd_top/parasitics/*.spef $(HANDOFF_DIR)/npd_top/
-	cp constraints/npd_top.func.sdc constraints/npd_top.shift.sdc $(HANDOFF_DIR)/npd_top/
-	cp build/npd_corr/8_final.gds $(HANDOFF_DIR)/npd_corr/npd_corr.gds
-	cp build/npd_corr/npd_corr.lef build/npd_corr/npd_corr_slow.lib build/npd_corr/npd_corr_typ.lib build/npd_corr/npd_corr_fast.lib $(HANDOFF_DIR)/npd_corr/
-	cp build/signoff/npd_corr/layout/final.v $(HANDOFF_DIR)/npd_corr/npd_corr.v
-	cp build/signoff/npd_corr/parasitics/*.spef $(HANDOFF_DIR)/npd_corr/
-	cp constraints/npd_corr.func.sdc constraints/npd_corr.shift.sdc $(HANDOFF_DIR)/npd_corr/
-	cp views/pll_122m88.lef views/pll_122m88_slow.lib views/pll_122m88_typ.lib views/pll_122m88_fast.lib views/pll_122m88_model.sv $(HANDOFF_DIR)/pll_122m88/
-	cd $(HANDOFF_DIR) && find . -type f | sort > MANIFEST
+	@test -n "$(RUN)" || { echo "handoff: name the run that made the views, as in make handoff RUN=R20"; exit 1; }
+	@test -n "$(HANDOFF_DIR)" || { echo "handoff: HANDOFF_DIR is empty"; exit 1; }
+	sh $(COMMON)/judged.sh compare $(JUDGED)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_DIR)/npd_top $(HANDOFF_DIR)/npd_corr $(HANDOFF_DIR)/pll_122m88 $(HANDOFF_LOGS)
+	$(MAKE) -j$(HANDOFF_JOBS) LEVEL=npd_corr NUM_THREADS=1 handoff-views
+	$(MAKE) -j$(HANDOFF_JOBS) LEVEL=npd_top NUM_THREADS=1 handoff-views
+	cp views/pll_122m88.lef views/pll_122m88_model.sv $(foreach corner,$(HANDOFF_CORNERS),views/pll_122m88_$(corner).lib) \
+	  $(HANDOFF_DIR)/pll_122m88/
+	sh $(COMMON)/judged.sh compare $(JUDGED)
+	sh $(COMMON)/handoff_manifest.sh $(HANDOFF_DIR) $(RUN) $(HANDOFF_FILES)
+	VIEWS_DIR=$(HANDOFF_DIR) $(MAKE) check-views
+
+# One level, from its judged files
+# No file here depends on a flow target, so that a hand-off never starts a
+# stage. The comparison with the judged record stands in for that.
+SIGNOFF_DIR   := build/signoff/$(DESIGN)
+SPEF_NAME_slow := slow_1p08V_125C
+SPEF_NAME_typ  := typ_1p20V_25C
+SPEF_NAME_fast := fast_1p32V_m40C
+mode_of   = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+
+handoff-views: $(addprefix $(HANDOFF_DIR)/,$(call level_files,$(DESIGN)))
+
+$(HANDOFF_LEVEL)/$(DESIGN).gds:
+	cp $(BUILD_DIR)/8_final.gds $@
+
+$(HANDOFF_LEVEL)/$(DESIGN).v:
+	cp $(SIGNOFF_DIR)/layout/final.v $@
+
+$(HANDOFF_LEVEL)/$(DESIGN)_%.spef:
+	cp $(SIGNOFF_DIR)/parasitics/$(SPEF_NAME_$*).spef $@
+
+# The partition's abstract is the one the top was built and judged with.
+ifeq ($(DESIGN),npd_corr)
+$(HANDOFF_LEVEL)/$(DESIGN).lef:
+	cp $(BUILD_DIR)/$(DESIGN).lef $@
+else
+$(HANDOFF_LEVEL)/$(DESIGN).lef:
+	CORNER=slow VIEW=lef HANDOFF_OUT=$@ $(OPENROAD) -log $(HANDOFF_LOGS)/$(DESIGN)_lef.log \
+	  $(COMMON)/handoff_views.tcl
+endif
+
+$(HANDOFF_LEVEL)/$(DESIGN)_%.lib:
+	CORNER=$(call corner_of,$*) HANDOFF_MODE=$(call mode_of,$*) \
+	  HANDOFF_SPEF=$(SIGNOFF_DIR)/parasitics/$(SPEF_NAME_$(call corner_of,$*)).spef HANDOFF_OUT=$@ \
+	  $(OPENROAD) -log $(HANDOFF_LOGS)/$(DESIGN)_$*_lib.log $(COMMON)/handoff_views.tcl
+
+$(HANDOFF_LEVEL)/$(DESIGN)_%.sdc:
+	SDC_LEVEL=$(DESIGN) SDC_MODE=$(call mode_of,$*) SDC_CORNER=$(call corner_of,$*) \
+	  SDC_NETLIST=$(SIGNOFF_DIR)/layout/final.v \
+	  SDC_SPEF=$(SIGNOFF_DIR)/parasitics/$(SPEF_NAME_$(call corner_of,$*)).spef \
+	  SDC_LIBS="$(LIBS_$(call corner_of,$*))" SDC_OUT=$@ \
+	  sta -no_init -no_splash -exit $(COMMON)/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(DESIGN)_$*_sdc.log 2>&1 \
+	  || { tail -3 $(HANDOFF_LOGS)/$(DESIGN)_$*_sdc.log; exit 1; }
+	@grep '^HANDOFF SDC PASS' $(HANDOFF_LOGS)/$(DESIGN)_$*_sdc.log

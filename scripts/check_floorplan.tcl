@@ -14,14 +14,17 @@ set channel_limit_um      100.0
 set keepout_um            30.0
 set south_band_um         300.0
 
-# The plan keeps chains to about 1,000 flops, and 10% over that fails.
-set chain_limit           1100
-
+# The plan keeps a partition's chains to about 1,000 flops, and 10% over
+# that fails. A top chain joins two partition chains and an eighth of the
+# top's flops, which the specification's test section puts at 1,300. The
+# scan flush reads its chain counts and limits from this table.
 array set plan {
   npd_corr,chains       4
+  npd_corr,chain_limit  1100
   npd_corr,signal_layer Metal5
   npd_corr,supply_layer TopMetal1
   npd_top,chains        9
+  npd_top,chain_limit   1300
   npd_top,signal_layer  TopMetal1
   npd_top,supply_layer  TopMetal2
 }
@@ -31,6 +34,8 @@ if {$level ni {npd_corr npd_top}} {
   puts "FAIL  setup       LEVEL must be npd_corr or npd_top, not $level"
   exit 1
 }
+set chain_limit $plan($level,chain_limit)
+
 # Database, the level's placed one unless CHECK_INPUT names an .odb or .def
 set input "build/$level/5_place.odb"
 if {[info exists ::env(CHECK_INPUT)] && $::env(CHECK_INPUT) ne ""} {
@@ -85,6 +90,18 @@ if {[file extension $input] eq ".odb"} {
     read_lef build/npd_corr/npd_corr.lef
   }
   read_def $input
+}
+
+# Edit of a deliberately bad input, applied to the database in memory
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+  if {![file exists $::env(CHECK_EDIT)]} {
+    puts "FAIL  setup       $::env(CHECK_EDIT) does not exist"
+    exit 1
+  }
+  if {[catch {source $::env(CHECK_EDIT)} message]} {
+    puts "FAIL  setup       $::env(CHECK_EDIT) did not apply: $message"
+    exit 1
+  }
 }
 
 set block [ord::get_db_block]
@@ -218,6 +235,29 @@ proc masters_of {insts pattern} {
   return $found
 }
 
+# Spare cells carry names that start with spare_. A spare scan flop has its
+# data tied off, is clocked with the other registers and stays out of the
+# chains.
+proc is_spare {inst} {
+  return [string match spare_* [clean_name [$inst getName]]]
+}
+
+proc tie_driven {iterm} {
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return 0
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc run_item {item} {
   global only
   return [expr {$item in $only}]
@@ -273,6 +313,7 @@ if {[run_item settings]} {
 if {[run_item utilization] && $level eq "npd_corr"} {
   set cell_area 0.0
   set counted 0
+  set spares 0
   foreach inst $cells {
     set master [$inst getMaster]
     set type [$master getType]
@@ -280,6 +321,9 @@ if {[run_item utilization] && $level eq "npd_corr"} {
     if {[string match -nocase "*decap*" [$master getName]] || [string match -nocase "*fill*" [$master getName]]} continue
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     incr counted
+    if {[is_spare $inst]} {
+      incr spares
+    }
   }
   set blocked {}
   foreach inst $macros {
@@ -302,8 +346,8 @@ if {[run_item utilization] && $level eq "npd_corr"} {
     report utilization fail "no standard cells or no free core area ($counted cells)"
   } else {
     set figure [expr {100.0 * $cell_area / $free_area}]
-    set text [format "%.1f%% (%d cells, %.0f um2 over %.0f um2 of core less %d macros and halos), %s window %.1f to %.1f%%" \
-      $figure $counted [expr {$cell_area / $dbu / $dbu}] [expr {$free_area / $dbu / $dbu}] \
+    set text [format "%.1f%% (%d cells with %d spare, %.0f um2 over %.0f um2 of core less %d macros and halos), %s window %.1f to %.1f%%" \
+      $figure $counted $spares [expr {$cell_area / $dbu / $dbu}] [expr {$free_area / $dbu / $dbu}] \
       [llength $macros] $stage $low $high]
     if {$figure >= $low && $figure <= $high} {
       report utilization pass $text
@@ -428,6 +472,66 @@ if {[run_item keepout] && $level eq "npd_top"} {
       report keepout pass "no wire or strap crosses the PLL"
     } else {
       report keepout fail "wires or straps of [llength $crossing] nets cross the PLL: [lrange $crossing 0 4]"
+    }
+
+    # Only the nets that end on the PLL's pins enter the keep-out. A signal
+    # wire stays within its pin's corridor (the flow leaves 4 um each side of
+    # the pin), and a segment counts with half its layer's width.
+    set corridor [expr {round(4.0 * $dbu)}]
+    array set pll_pins {}
+    foreach iterm [$pll getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $net ne ""} {
+        lappend pll_pins([$net getName]) [box_list [$iterm getBBox]]
+      }
+    }
+    set strangers {}
+    set astray {}
+    set entering 0
+    foreach net [$block getNets] {
+      set name [$net getName]
+      set inside 0
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[overlap [box_list $sbox] $zone]} {
+            set inside 1
+          }
+        }
+      }
+      foreach segment [wire_segments $net] {
+        lassign $segment layer x0 y0 x1 y1
+        set half [expr {($layer eq "NULL" || $layer eq "") ? 0 : [$layer getWidth] / 2}]
+        set box [list [expr {$x0 - $half}] [expr {$y0 - $half}] [expr {$x1 + $half}] [expr {$y1 + $half}]]
+        if {![overlap $box $zone]} continue
+        set inside 1
+        if {![info exists pll_pins($name)]} break
+        set within 0
+        foreach pin $pll_pins($name) {
+          lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
+          if {[lindex $box 0] >= $pin_x0 - $corridor && [lindex $box 2] <= $pin_x1 + $corridor} {
+            set within 1
+          }
+        }
+        if {!$within} {
+          lappend astray [format "%s (%s at %.2f um, %.2f um)" [clean_name $name] [$layer getName] [um $x0] [um $y0]]
+          break
+        }
+      }
+      if {!$inside} continue
+      if {[info exists pll_pins($name)]} {
+        incr entering
+      } else {
+        lappend strangers [clean_name $name]
+      }
+    }
+    if {[llength $strangers] == 0 && [llength $astray] == 0} {
+      report keepout pass "$entering nets enter the keep-out, all on PLL pins, signal wires within the pin corridors"
+    }
+    if {[llength $strangers] > 0} {
+      report keepout fail "[llength $strangers] nets without a PLL pin have wires or straps in the keep-out: [lrange $strangers 0 4]"
+    }
+    if {[llength $astray] > 0} {
+      report keepout fail "[llength $astray] PLL nets leave their pin corridor in the keep-out: [lrange $astray 0 2]"
     }
   }
 }
@@ -783,15 +887,30 @@ proc next_element {net depth} {
   return {}
 }
 
+# Driver of a net. getFirstOutput skips a macro's output whose LEF use is
+# CLOCK (u_pll/CLK_OUT), so the pins' directions are read as well.
+proc net_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && $driver ne ""} {
+    return $driver
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # Clock root of a flop: a port's name, or INSTANCE/PIN of the clock's source,
-# traced back through buffers, inverters and clock gates
+# traced back through buffers, inverters, delay cells and clock gates
 proc clock_root {inst} {
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL" || $iterm eq ""} {
     return none
   }
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 64} {incr depth} {
+  for {set depth 0} {$depth < 256} {incr depth} {
     if {$net eq "NULL" || $net eq ""} {
       return none
     }
@@ -800,22 +919,25 @@ proc clock_root {inst} {
         return [clean_name [$bterm getName]]
       }
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
       return none
     }
     set source [$driver getInst]
     set master [[$source getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} $master]} {
+      return [clean_name [$source getName]]/[[$driver getMTerm] getName]
+    }
     set next ""
     foreach pin {A CLK} {
       set input [$source findITerm $pin]
-      if {$input ne "NULL" && $input ne "" && [regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} $master]} {
+      if {$input ne "NULL" && $input ne ""} {
         set next $input
         break
       }
     }
     if {$next eq ""} {
-      return [clean_name [$source getName]]/[[$driver getMTerm] getName]
+      return none
     }
     set net [$next getNet]
   }
@@ -827,14 +949,21 @@ proc clock_root {inst} {
 # from its own lengths.
 proc trace_chains {block count partition_lengths label expected_roots} {
   set scan_flops 0
+  set spares 0
+  set faults {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isCore] && [is_scan_flop $inst]} {
+    if {![[$inst getMaster] isCore] || ![is_scan_flop $inst]} continue
+    if {![is_spare $inst]} {
       incr scan_flops
+    } elseif {[tie_driven [$inst findITerm D]]} {
+      incr spares
+    } else {
+      lappend faults "spare flop [clean_name [$inst getName]] has its data input driven, not tied off"
     }
   }
+  note chains "${label}spare scan flops with tied data, left out: $spares"
   set visited [dict create]
   set lengths {}
-  set faults {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || $port eq ""} {
@@ -896,7 +1025,7 @@ proc trace_chains {block count partition_lengths label expected_roots} {
       note chains $text
     }
   }
-  return [list $lengths $faults [dict size $visited] $scan_flops]
+  return [list $lengths $faults [dict size $visited] $scan_flops $spares]
 }
 
 # The partition shifts on its clk port. At the top chains 0 to 7 shift on the
@@ -916,17 +1045,41 @@ proc chain_roots {level} {
   return $roots
 }
 
+# Chain lengths against the limit, and every scan flop but the spares on a
+# chain
+proc chain_faults {lengths on_chains scan_flops limit} {
+  set faults {}
+  dict for {chain length} $lengths {
+    if {$length > $limit} {
+      lappend faults "chain $chain holds $length flops, over $limit"
+    }
+  }
+  if {$on_chains != $scan_flops} {
+    lappend faults "$on_chains flops on the chains, $scan_flops scan flops in the design less spares"
+  }
+  return $faults
+}
+
 if {[run_item chains]} {
-  # The partition's own chains, from its placed database
+  # The partition's own chains, from its database of the same stage as the
+  # input when there is one, else its placed database
   set partition_lengths {}
   if {$level eq "npd_top"} {
-    set partition_db [expr {[info exists ::env(CHECK_PARTITION)] ? $::env(CHECK_PARTITION) : "build/npd_corr/5_place.odb"}]
+    set partition_db build/npd_corr/5_place.odb
+    if {[file extension $input] eq ".odb" && [file exists build/npd_corr/[file tail $input]]} {
+      set partition_db build/npd_corr/[file tail $input]
+    }
+    if {[info exists ::env(CHECK_PARTITION)] && $::env(CHECK_PARTITION) ne ""} {
+      set partition_db $::env(CHECK_PARTITION)
+    }
     if {[file exists $partition_db]} {
       set second [odb::dbDatabase_create]
       odb::read_db $second $partition_db
-      lassign [trace_chains [[$second getChip] getBlock] $plan(npd_corr,chains) {} "npd_corr " [chain_roots npd_corr]] partition_lengths partition_faults
+      lassign [trace_chains [[$second getChip] getBlock] $plan(npd_corr,chains) {} "npd_corr " [chain_roots npd_corr]] \
+        partition_lengths partition_faults partition_on_chains partition_flops
       note chains "npd_corr chains read from $partition_db"
-      foreach fault $partition_faults {
+      foreach fault [concat $partition_faults \
+                       [chain_faults $partition_lengths $partition_on_chains $partition_flops $plan(npd_corr,chain_limit)]] {
         report chains fail "npd_corr: $fault"
       }
     } else {
@@ -934,20 +1087,13 @@ if {[run_item chains]} {
     }
   }
 
-  lassign [trace_chains $block $plan($level,chains) $partition_lengths "" [chain_roots $level]] lengths faults on_chains scan_flops
+  lassign [trace_chains $block $plan($level,chains) $partition_lengths "" [chain_roots $level]] lengths faults on_chains scan_flops spares
   if {$scan_flops == 0} {
     report chains fail "the design holds no scan flop"
   } else {
-    dict for {chain length} $lengths {
-      if {$length > $chain_limit} {
-        lappend faults "chain $chain holds $length flops, over $chain_limit"
-      }
-    }
-    if {$on_chains < $scan_flops} {
-      lappend faults "[expr {$scan_flops - $on_chains}] of $scan_flops scan flops are on no chain"
-    }
+    set faults [concat $faults [chain_faults $lengths $on_chains $scan_flops $chain_limit]]
     if {[llength $faults] == 0} {
-      report chains pass "$plan($level,chains) chains hold all $scan_flops scan flops, none over $chain_limit"
+      report chains pass "$plan($level,chains) chains hold all $scan_flops scan flops, $spares spares left out, none over $chain_limit"
     } else {
       foreach fault $faults {
         report chains fail $fault

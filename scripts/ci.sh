@@ -68,9 +68,12 @@ fi
 step npd_corr-early signoff run signoff/npd_corr.toml --early build/npd_corr/5_place.odb --out "$out/npd_corr-early"
 # The top reads the partition through its views. In CI they come from the
 # placed partition, since routing it would take most of the time budget.
-step npd_corr-views make LEVEL=npd_corr views VIEW_SOURCE=5_place.odb
-step npd_top-synth make LEVEL=npd_top synth
-step npd_top-early signoff run signoff/npd_top.toml --early build/npd_top/1_synth.v --out "$out/npd_top-early"
+# They go to a folder of their own, so that a shared build folder never
+# takes them for the final partition's views.
+step npd_corr-views make LEVEL=npd_corr placed-views
+step npd_top-synth make LEVEL=npd_top synth CORR_VIEWS=build/npd_corr/placed-views
+step npd_top-early signoff run signoff/npd_top.toml -D corr_views=build/npd_corr/placed-views \
+  --early build/npd_top/1_synth.v --out "$out/npd_top-early"
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan plan

@@ -8,6 +8,27 @@ source [file join [file dirname [info script]] flat_timing_load.tcl]
 
 set insertion_limit [setting INSERTION_LIMIT_NS 5.1]
 set skew_limit      [setting SKEW_LIMIT_NS 0.6]
+
+# Forwarded clock tolerance from the SDC, or from an extra SDC that restates it
+set tolerance ""
+foreach path [concat [list $sdc] $extra_sdc] {
+  set handle [open $path]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*set\s+forwarded_clock_tolerance\M\s*([^;]*?)\s*(;.*)?$} $line -> value]} {
+      if {![string is double -strict $value] || $value <= 0} {
+        cannot_run "forwarded_clock_tolerance in $path is '$value', not a positive number of ns"
+      }
+      set tolerance $value
+      set tolerance_source $path
+    }
+  }
+  close $handle
+}
+if {$tolerance eq ""} {
+  cannot_run "no 'set forwarded_clock_tolerance' line in $sdc"
+}
+puts "INSERTION forwarded clock tolerance $tolerance ns ($tolerance_source)"
+
 set clock           [sta::find_clock clk_main]
 if {$clock eq "NULL"} {
   cannot_run "no clock clk_main in $sdc"
@@ -68,29 +89,61 @@ if {$source eq ""} {
 }
 
 # ----------------------------------------------------------------------------
-# Sinks: flop and SRAM clock pins on clk_main
+# Sinks: flop and SRAM clock pins by clock
 # ----------------------------------------------------------------------------
+# A register that neither clock reaches belongs to the main domain unless it
+# is a spare cell (name spare_*). The flow's spare flops are clocked, so they
+# count with clk_main.
 set sinks {}
 set flops 0
 set sram_pins 0
 array set srams {}
 set unreached {}
+set stray_flops {}
+array set by_clock {}
+foreach kind {flop sram} {
+  foreach name {clk_main clk_ref both none spare} {
+    set by_clock($kind,$name) 0
+  }
+}
 foreach pin [all_registers -clock_pins] {
   set cell [get_name [get_lib_cells -of_objects [$pin instance]]]
-  set time [arrival $pin]
-  if {$time eq ""} {
-    if {[string match RM_IHPSG13_* $cell]} {
+  set kind [expr {[string match RM_IHPSG13_* $cell] ? "sram" : "flop"}]
+  set main_time [arrival $pin]
+  set ref_time [arrival $pin clk_ref]
+  if {$main_time ne "" && $ref_time ne ""} {
+    set domain both
+  } elseif {$main_time ne ""} {
+    set domain clk_main
+  } elseif {$ref_time ne ""} {
+    set domain clk_ref
+  } elseif {[string match spare_* [get_name [$pin instance]]]} {
+    set domain spare
+  } else {
+    set domain none
+  }
+  incr by_clock($kind,$domain)
+  if {$domain eq "none"} {
+    if {$kind eq "sram"} {
       lappend unreached [get_full_name $pin]
+    } else {
+      lappend stray_flops [get_full_name $pin]
     }
+  }
+  if {$main_time eq ""} {
     continue
   }
   lappend sinks $pin
-  if {[string match RM_IHPSG13_* $cell]} {
+  if {$kind eq "sram"} {
     incr sram_pins
     set srams([get_full_name [$pin instance]]) 1
   } else {
     incr flops
   }
+}
+foreach kind {flop sram} {
+  puts [format "INSERTION %-4s clock pins: clk_main %d, clk_ref %d, both %d, none %d, spare %d" $kind \
+          $by_clock($kind,clk_main) $by_clock($kind,clk_ref) $by_clock($kind,both) $by_clock($kind,none) $by_clock($kind,spare)]
 }
 set sram_count [array size srams]
 puts "INSERTION sinks: $flops flop clock pins, $sram_pins clock pins of $sram_count SRAMs"
@@ -148,7 +201,10 @@ foreach port {fe_clk ctl_clk} {
   }
   set time [expr {$time - $source}]
   set offset($port) [expr {$time - $mean}]
-  puts [format "INSERTION port %-8s %.3f ns, %+.3f ns from the mean" $port $time $offset($port)]
+  puts [format "INSERTION port %-8s %.3f ns, %+.3f ns from the mean, tolerance %.3f ns" $port $time $offset($port) $tolerance]
+  if {abs($offset($port)) > $tolerance} {
+    lappend outputs_fail [format "%s %+.3f ns from the mean, over the %.3f ns tolerance" $port $offset($port) $tolerance]
+  }
   if {$time < $earliest || $time > $nominal_latest} {
     lappend outputs_fail [format "%s at %.3f ns outside the registers' %.3f to %.3f ns" $port $time $earliest $nominal_latest]
   }
@@ -169,6 +225,9 @@ if {$sram_count != $srams_expected} {
 if {$unreached ne ""} {
   lappend faults "[llength $unreached] SRAM clock pins not reached ([lindex $unreached 0])"
 }
+if {$stray_flops ne ""} {
+  lappend faults "[llength $stray_flops] main-domain flops not reached by clk_main ([lindex $stray_flops 0])"
+}
 if {$latest > $insertion_limit} {
   lappend faults [format "insertion %.3f ns over %.1f" $latest $insertion_limit]
 }
@@ -177,10 +236,10 @@ if {$skew > $skew_limit} {
 }
 set faults [concat $faults $outputs_fail]
 
-set figure [format "insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f), fe_clk %+.3f, ctl_clk %+.3f ns from the mean %.3f ns, %d sinks" \
+set figure [format "insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f), fe_clk %+.3f, ctl_clk %+.3f ns from the mean %.3f ns (tolerance %.3f), %d sinks" \
               $latest $insertion_limit $skew $skew_limit \
               [expr {[info exists offset(fe_clk)] ? $offset(fe_clk) : 0}] \
-              [expr {[info exists offset(ctl_clk)] ? $offset(ctl_clk) : 0}] $mean [llength $sinks]]
+              [expr {[info exists offset(ctl_clk)] ? $offset(ctl_clk) : 0}] $mean $tolerance [llength $sinks]]
 if {$faults ne ""} {
   puts "CLOCK INSERTION FAIL: [join $faults {; }] ($figure)"
 } else {

@@ -6,7 +6,8 @@
 # Usage: scripts/flat_timing.sh [EXTRA_SDC]
 # Inputs as in scripts/flat_timing_load.tcl (FLAT_* variables). Setup is
 # judged at the slow corner and hold at both. The PLL control pins get their
-# own verdict line. FLAT_ALLOW_UNANNOTATED drivers may lack parasitics (0).
+# own verdict line, and so do the tone and report ports timed from fe_clk and
+# ctl_clk. FLAT_ALLOW_UNANNOTATED drivers may lack parasitics (0).
 
 cd "$(dirname "$0")/.." || exit 2
 
@@ -19,6 +20,7 @@ export FLAT_REPORT_DIR=$build
 fail() {
   echo "FLAT TIMING FAIL: cannot run: $*"
   echo "PLL PINS FAIL: cannot run: $*"
+  echo "FORWARDED CLOCKS FAIL: cannot run: $*"
   exit 1
 }
 
@@ -88,6 +90,22 @@ for kind in setup hold; do
   grep -h "^PLL_PINS pin .* $kind slack " "$build"/*.log 2>/dev/null | sort -k8 -g | head -1 | cut -d' ' -f3-
 done
 
+# Tone hold from fe_clk at fast, report setup to ctl_clk at slow
+forwarded_fail=
+for check in fast:tone_hold slow:report_setup; do
+  corner=${check%%:*}
+  name=${check#*:}
+  result=$(grep "^FORWARDED result func $corner $name " "$build/func_$corner.log")
+  if [ -z "$result" ]; then
+    reason="$reason func/$corner: no $name result, see $build/func_$corner.log;"
+    continue
+  fi
+  grep "^FORWARDED path $name " "$build/func_$corner.log" | cut -d' ' -f3-
+  slack=$(field "$result" $name)
+  eval "forwarded_$name=\$slack"
+  negative "$slack" && forwarded_fail="$forwarded_fail $name $slack ns at $corner;"
+done
+
 # ----------------------------------------------------------------------------
 # Verdicts
 # ----------------------------------------------------------------------------
@@ -108,5 +126,12 @@ if [ -n "$pll_fail" ]; then
   status=1
 else
   echo "PLL PINS PASS: $pll_figure"
+fi
+forwarded_figure="tone hold $forwarded_tone_hold ns at fast from fe_clk, report setup $forwarded_report_setup ns at slow to ctl_clk"
+if [ -n "$forwarded_fail" ]; then
+  echo "FORWARDED CLOCKS FAIL:$forwarded_fail ($forwarded_figure)"
+  status=1
+else
+  echo "FORWARDED CLOCKS PASS: $forwarded_figure"
 fi
 exit $status

@@ -55,9 +55,12 @@ set top_spef     [level_spef npd_top FLAT_TOP_SPEF]
 set sdc          [setting FLAT_SDC constraints/npd_top.$mode.sdc]
 set extra_sdc    [setting FLAT_EXTRA_SDC ""]
 
+# Cell timing from the flow platform's Liberty, the revision that sign-off
+# reads. The kit's newer revision read a partition's hold 16 ps worse.
 set kit [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
+set platform_lib [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib
 set libraries [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib \
+  $platform_lib/sg13g2_stdcell_$cell_corner($corner).lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner($corner).lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner($corner).lib \
   views/pll_122m88_$corner.lib]

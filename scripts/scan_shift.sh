@@ -5,10 +5,8 @@
 #
 # Usage: scripts/scan_shift.sh npd_corr|npd_top [STIMULUS]
 # Netlists: CORR_NETLIST and TOP_NETLIST, else sign-off's final netlist of
-# the level, else the flow's 8_final.v. SCAN_MAX_CHAIN is the longest chain
-# allowed: 1,100 in a partition, the plan's "about 1,000" flip-flops, and
-# 1,300 at the top, where each main-domain chain joins two partition chains
-# and an eighth of the top's flops (the specification's test section).
+# the level, else the flow's 8_final.v. The chain count and the longest
+# chain allowed come from the plan table of scripts/check_floorplan.tcl.
 
 cd "$(dirname "$0")/.." || exit 2
 
@@ -22,10 +20,15 @@ fail() {
 }
 
 case "$level" in
-  npd_corr) chains=4 max_chain=${SCAN_MAX_CHAIN:-1100} ;;
-  npd_top)  chains=9 max_chain=${SCAN_MAX_CHAIN:-1300} ;;
-  *)        fail "level must be npd_corr or npd_top, not '$level'" ;;
+  npd_corr|npd_top) ;;
+  *)                fail "level must be npd_corr or npd_top, not '$level'" ;;
 esac
+plan_figure() {
+  sed -n "s/^ *$level,$1 *\([0-9][0-9]*\) *\$/\1/p" scripts/check_floorplan.tcl
+}
+chains=$(plan_figure chains)
+max_chain=$(plan_figure chain_limit)
+[ -n "$chains" ] && [ -n "$max_chain" ] || fail "no $level chains or chain_limit in the plan table of scripts/check_floorplan.tcl"
 
 netlist_of() {
   if [ -n "$2" ]; then
@@ -50,15 +53,20 @@ fi
 
 name=$level
 [ -n "$stimulus" ] && name=$level-$(basename "$stimulus" .stim)
-build=build/checks/scan/$name
+build=${SCAN_BUILD_DIR:-build/checks/scan}/$name
 mkdir -p "$build" || fail "no build folder $build"
 
 # ----------------------------------------------------------------------------
-# Stimulus: scan_en, test_mode and cut (the scan data pin of the Nth scan flop
-# of the level's netlist tied low)
+# Stimulus
 # ----------------------------------------------------------------------------
+# scan_en and test_mode set the ports. Edits of the level's netlist: cut N
+# ties the scan data pin of its Nth scan flop low, unstitch N takes the first
+# scan flop from the Nth on out of its chain and joins its neighbours, and
+# spare N renames the Nth scan flop to spare_N with its data left on.
 plusargs=
 cut=0
+unstitch=0
+spare=0
 if [ -n "$stimulus" ]; then
   [ -f "$stimulus" ] || fail "stimulus $stimulus is missing"
   while read -r key value extra; do
@@ -69,6 +77,8 @@ if [ -n "$stimulus" ]; then
     case "$key" in
       scan_en|test_mode) plusargs="$plusargs +$key=$value" ;;
       cut)               cut=$value ;;
+      unstitch)          unstitch=$value ;;
+      spare)             spare=$value ;;
       *)                 fail "unknown stimulus key: $key" ;;
     esac
   done < "$stimulus"
@@ -83,6 +93,55 @@ if [ "$cut" != 0 ]; then
     { print }
     END { if (!done) exit 1 }' "$edited" > "$build/cut.v" || fail "no scan flop $cut in $edited"
   edited=$build/cut.v
+fi
+if [ "$unstitch" != 0 ]; then
+  # First pass: scan data and output nets of every scan flop. Second pass:
+  # the flop fed by the chosen one's output takes the chosen one's scan input.
+  awk -v target="$unstitch" '
+    function pin(text, name,   start, rest) {
+      start = index(text, "." name "(")
+      if (!start) return ""
+      rest = substr(text, start + length(name) + 2)
+      rest = substr(rest, 1, index(rest, ")") - 1)
+      gsub(/^ +| +$/, "", rest)
+      return rest
+    }
+    NR == FNR {
+      if ($0 ~ /^ *sg13g2_sdf[a-z0-9_]* /) { count++; text = ""; open = 1 }
+      if (open) {
+        text = text $0
+        if ($0 ~ /;/) {
+          open = 0
+          output[count] = pin(text, "Q")
+          scan_in[count] = pin(text, "SCD")
+          feeds[scan_in[count]]++
+        }
+      }
+      next
+    }
+    FNR == 1 {
+      for (flop = target; flop <= count && !chosen; flop++)
+        if (feeds[output[flop]] == 1) chosen = flop
+      if (!chosen) exit 1
+    }
+    !done && /\.SCD\(/ && pin($0, "SCD") == output[chosen] {
+      start = index($0, ".SCD(")
+      rest = substr($0, start)
+      $0 = substr($0, 1, start - 1) ".SCD(" scan_in[chosen] " )" substr(rest, index(rest, ")") + 1)
+      done = 1
+    }
+    { print }
+    END { if (!done) exit 1 }' "$edited" "$edited" > "$build/unstitched.v" \
+    || fail "no scan flop from the ${unstitch}th on feeds exactly one other in $edited"
+  edited=$build/unstitched.v
+fi
+if [ "$spare" != 0 ]; then
+  awk -v target="$spare" '
+    /^ *sg13g2_sdf[a-z0-9_]* / { count++ }
+    count == target && !done { $2 = "spare_" target; $0 = " " $0; done = 1 }
+    { print }
+    END { if (!done) exit 1 }' "$edited" > "$build/spare.v" || fail "no scan flop $spare in $edited"
+  edited=$build/spare.v
 fi
 if [ "$level" = npd_top ]; then
   top_netlist=$edited
@@ -113,8 +172,8 @@ awk '$1 ~ /^sg13g2_(fill|decap)/ { print $1 }' $netlists | sort -u \
 # ----------------------------------------------------------------------------
 # Build and run
 # ----------------------------------------------------------------------------
-define=
-[ "$level" = npd_top ] && define=+define+SCAN_TOP
+define=+define+SCAN_CHAINS=$chains
+[ "$level" = npd_top ] && define="$define +define+SCAN_TOP"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps \
   $define --top-module scan_shift_tb -Mdir "$build/obj" -o scan_shift_tb \
   $models "$build/physical.v" $netlists scripts/scan_shift_tb.sv > "$build/build.log" 2>&1 \
@@ -144,18 +203,87 @@ flops=$7
 longest=$9
 measured=$(grep -c '^SCAN chain [0-9]* length ' "$build/run.log")
 
-# Scan flops in the netlists, each partition counted four times at the top
-scan_flops() { grep -c '^ *sg13g2_sdf[a-z0-9_]* ' "$1"; }
-present=$(scan_flops "$corr_netlist")
-[ "$level" = npd_top ] && present=$(( $(scan_flops "$top_netlist") + 4 * present ))
-echo "SCAN $level: $flops of $present scan flops chained, netlists $netlists"
+# ----------------------------------------------------------------------------
+# Scan flops in the netlists
+# ----------------------------------------------------------------------------
+# Prints "scan N spare S" for a netlist, then one "untied NAME" line for
+# every spare_ scan flop whose data pin is not driven by a tie cell. Spare
+# flops are clocked with the other registers and tied off at their data.
+census() {
+  awk '
+    function pin(text, name,   start, rest) {
+      start = index(text, "." name "(")
+      if (!start) return ""
+      rest = substr(text, start + length(name) + 2)
+      rest = substr(rest, 1, index(rest, ")") - 1)
+      gsub(/^ +| +$/, "", rest)
+      return rest
+    }
+    /^ *module / { delete tied; flops = 0 }
+    /^ *sg13g2_[a-z0-9_]* / { cell = $1; name = $2; text = ""; open = 1 }
+    open {
+      text = text $0
+      if ($0 !~ /;/) next
+      open = 0
+      if (cell ~ /^sg13g2_tie/) {
+        tied[pin(text, "L_LO")] = 1
+        tied[pin(text, "L_HI")] = 1
+      } else if (cell ~ /^sg13g2_sdf/) {
+        sub(/^\\/, "", name)
+        flops++
+        flop_name[flops] = name
+        flop_data[flops] = pin(text, "D")
+      }
+      next
+    }
+    /^ *endmodule/ {
+      delete tied[""]
+      for (flop = 1; flop <= flops; flop++) {
+        if (flop_name[flop] !~ /^spare_/) scan++
+        else if (flop_data[flop] in tied) spare++
+        else untied[++untied_count] = flop_name[flop] " (" flop_data[flop] ")"
+      }
+      flops = 0
+    }
+    END {
+      printf "scan %d spare %d\n", scan, spare
+      for (flop = 1; flop <= untied_count; flop++) print "untied " untied[flop]
+    }' "$1"
+}
+
+corr_census=$(census "$corr_netlist")
+set -- $corr_census
+corr_flops=$2
+corr_spares=$4
+[ -n "$corr_flops" ] || fail "no scan flop count from $corr_netlist"
+untied_spares=$(printf '%s\n' "$corr_census" | sed -n 's/^untied /npd_corr /p')
+echo "SCAN npd_corr netlist: $corr_flops scan flops, $corr_spares spare scan flops with tied data left out ($corr_netlist)"
+expected=$corr_flops
+if [ "$level" = npd_top ]; then
+  top_census=$(census "$top_netlist")
+  set -- $top_census
+  top_flops=$2
+  top_spares=$4
+  [ -n "$top_flops" ] || fail "no scan flop count from $top_netlist"
+  untied_spares=$(printf '%s\n%s\n' "$untied_spares" "$(printf '%s\n' "$top_census" | sed -n 's/^untied /npd_top /p')" | sed '/^$/d')
+  echo "SCAN npd_top netlist: $top_flops scan flops, $top_spares spare scan flops with tied data left out ($top_netlist)"
+  expected=$((top_flops + 4 * corr_flops))
+fi
+echo "SCAN $level: $flops flops on the chains, $expected scan flops in the netlists less spares"
 
 figure="$chains chains, lengths $(grep '^SCAN chain [0-9]* length ' "$build/run.log" | awk '{ printf "%s%s", sep, $5; sep = "/" }'), longest $longest of $max_chain"
-if [ -n "$multiple" ]; then
+if [ -n "$untied_spares" ]; then
+  # printf, since dash's echo reads the backslash of an escaped name
+  printf '%s\n' "SCAN FAIL: $(printf '%s\n' "$untied_spares" | wc -l) spare scan flops have data not driven by a tie cell: $(printf '%s ' $untied_spares | cut -c1-200)($level)"
+  exit 1
+elif [ -n "$multiple" ]; then
   echo "SCAN FAIL: several drivers on $(echo $multiple | wc -w) nets of the netlists: $(echo $multiple | cut -c1-200) ($level)"
   exit 1
 elif [ "$failed" != 0 ] || [ "$measured" != "$chains" ]; then
   echo "SCAN FAIL: $failed of $chains chains broken ($level)"
+  exit 1
+elif [ "$flops" != "$expected" ]; then
+  echo "SCAN FAIL: $flops flops on the chains, $expected scan flops in the netlists less spares ($level)"
   exit 1
 elif [ "$longest" -gt "$max_chain" ]; then
   echo "SCAN FAIL: $figure ($level)"

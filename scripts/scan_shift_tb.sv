@@ -6,11 +6,7 @@ module scan_shift_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-`ifdef SCAN_TOP
-  localparam int CHAINS = 9;
-`else
-  localparam int CHAINS = 4;
-`endif
+  localparam int CHAINS = `SCAN_CHAINS;
 `ifndef SCAN_MAX_LENGTH
   `define SCAN_MAX_LENGTH 3000
 `endif

@@ -11,9 +11,9 @@
 cd "$(dirname "$0")/.." || exit 2
 
 [ $# -gt 0 ] || set -- tests/cases/xprop_* tests/cases/scan_shift_* tests/cases/flat_timing_* \
-  tests/cases/clock_insertion_* tests/cases/analog_pair_*
+  tests/cases/clock_insertion_* tests/cases/analog_pair_* tests/cases/floorplan_*.tcl
 
-build=build/checks/cases
+build=${CASES_BUILD_DIR:-build/checks/cases}
 mkdir -p "$build" || { echo "CASES FAIL: cannot run: no build folder $build"; exit 1; }
 
 total=0
@@ -29,6 +29,9 @@ for case_file in "$@"; do
     flat_timing_*)     command="scripts/flat_timing.sh $case_file" ;;
     clock_insertion_*) command="scripts/clock_insertion.sh $case_file" ;;
     analog_pair_*)     command="scripts/analog_pair.sh $case_file" ;;
+    check_views_*)     command="scripts/check_views.sh $case_file" ;;
+    floorplan_*.tcl)   command="env LEVEL=npd_top CHECK_INPUT=build/npd_top/8_final.odb CHECK_EDIT=$case_file"
+                       command="$command CHECK_ONLY=keepout openroad -threads 4 -no_init -exit scripts/check_floorplan.tcl" ;;
     *)                 command= ;;
   esac
   if [ -z "$expect" ] || [ -z "$command" ]; then
@@ -39,15 +42,15 @@ for case_file in "$@"; do
 
   $command > "$build/$name.log" 2>&1
   status=$?
-  verdict=$(grep -E '(PASS|FAIL):' "$build/$name.log" | tail -2 | tr '\n' ' ')
+  verdict=$(grep -E '(PASS|FAIL):|^floorplan check ' "$build/$name.log" | tail -2 | tr '\n' ' ')
   case "$expect" in
     *PASS*) agrees=$([ $status -eq 0 ] && echo yes) ;;
     *)      agrees=$([ $status -ne 0 ] && echo yes) ;;
   esac
   if [ "$agrees" = yes ] && grep -q -E "$expect" "$build/$name.log"; then
-    echo "CASE $name: as expected: $verdict"
+    printf '%s\n' "CASE $name: as expected: $verdict"
   else
-    echo "CASE $name: NOT as expected (status $status, wanted /$expect/): $verdict"
+    printf '%s\n' "CASE $name: NOT as expected (status $status, wanted /$expect/): $verdict"
     failed=$((failed + 1))
   fi
 done

@@ -21,3 +21,7 @@ name = "clk_test"
 modes = ["shift"]
 period_ns = 40.0                # 25 MHz through the PLL bypass
 uncertainty_ns = [0.05, 1.2]
+
+[[goal]]
+figure = "die_area_um2"         # the die at which the routed partition is 52% utilized:
+max = 1360000                   # 1,421.28 x 956.34 um, two cell rows below the 51.3% die of 963.90 um

@@ -59,3 +59,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_repetition_cycles"   # FIGURE repetition_cycles from the workload run
 max = 5000
+
+[[goal]]
+figure = "die_area_um2"         # the 1.3:1 die around four partitions of that outline,
+max = 7860000                   # with the same channels and bands: 3,195.74 x 2,458.26 um

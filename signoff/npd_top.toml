@@ -4,6 +4,11 @@
 include = "signoff/npd_top.limits.toml"
 design = "designs/npd_top.json"
 
+# Folder of the partition's abstract and timing views. CI's early check of
+# the synthesized top reads the views of the placed partition instead.
+[vars]
+corr_views = "build/npd_corr"
+
 [files]
 synth = "build/npd_top/1_synth.v"
 odb   = "build/npd_top/8_final.odb"
@@ -68,9 +73,9 @@ model = ["views/pll_122m88_model.sv"]
 
 [[macro]]
 name = "npd_corr"
-lef  = "build/npd_corr/npd_corr.lef"
+lef  = "$corr_views/npd_corr.lef"
 gds  = "build/npd_corr/8_final.gds"
-lib  = { slow = "build/npd_corr/npd_corr_slow.lib", typical = "build/npd_corr/npd_corr_typ.lib", fast = "build/npd_corr/npd_corr_fast.lib" }
+lib  = { slow = "$corr_views/npd_corr_slow.lib", typical = "$corr_views/npd_corr_typ.lib", fast = "$corr_views/npd_corr_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -7,23 +7,62 @@
 npd_top-%:
 	$(MAKE) LEVEL=npd_top $*
 
+# Placed partition views for CI's top synthesis
+# They are written from the placed database into a folder of their own,
+# never over the final views beside it. Each corner gets its own session.
+PLACED_VIEWS ?= build/npd_corr/placed-views
+
+.PHONY: placed-views
+ifeq ($(LEVEL),npd_corr)
+placed-views: $(BUILD_DIR)/5_place.odb
+	mkdir -p $(PLACED_VIEWS)
+	cp $(BUILD_DIR)/5_place.odb $(PLACED_VIEWS)/5_place.odb
+	for corner in slow typ fast; do \
+	  CORNER=$$corner BUILD_DIR=$(PLACED_VIEWS) VIEW_SOURCE=5_place.odb \
+	    $(OPENROAD) -log $(PLACED_VIEWS)/view_$$corner.log $(COMMON)/views.tcl || exit 1; \
+	done
+	CORNER=slow VIEW=lef BUILD_DIR=$(PLACED_VIEWS) VIEW_SOURCE=5_place.odb \
+	  $(OPENROAD) -log $(PLACED_VIEWS)/view_lef.log $(COMMON)/views.tcl
+endif
+
 ifeq ($(LEVEL),npd_top)
 
 # Partition views
-# A missing view is built by the partition's own flow. Views that exist are
-# taken as they are, and their content enters the top's stamps. The top's
-# exported settings are removed first, or the partition would inherit them.
+# The views in the partition's own build folder always go through its make,
+# whose stamps rebuild them when the content of its final database changes
+# and leave them alone otherwise. Their content enters the top's stamps, so
+# the top is redone only when a view really changed. Views in another
+# folder (CORR_VIEWS on the command line, such as CI's placed views) are
+# taken as they are and must exist. The top's exported settings are removed
+# first, or the partition would inherit them.
 TOP_CORR_VIEWS := $(CORR_VIEWS)/npd_corr.lef \
                   $(foreach corner,slow typ fast,$(CORR_VIEWS)/npd_corr_$(corner).lib)
 TOP_SETTINGS   := DESIGN LEVEL_DIR BUILD_DIR RTL_FILES TOP_PARAMETERS SDC_FILE MACROS \
                   EXTRA_LEFS EXTRA_LIBS_SLOW EXTRA_LIBS_TYP EXTRA_LIBS_FAST DONT_USE_EXTRA \
                   ABC_SCRIPT SYNTH_OPTIONS TARGET_UTILIZATION AREA_GROWTH SRAM_HALO_PINS \
                   SRAM_HALO_SIDES SCAN_CHAINS PLACE_DENSITY VIEW_SOURCE SIGNAL_LAYERS
+CORR_ENV       := env $(addprefix -u ,$(TOP_SETTINGS))
 
-$(TOP_CORR_VIEWS):
-	env $(addprefix -u ,$(TOP_SETTINGS)) $(MAKE) LEVEL=npd_corr views
+.PHONY: corr-views corr-gds
+
+ifeq ($(CORR_VIEWS),build/npd_corr)
+corr-views:
+	$(CORR_ENV) $(MAKE) LEVEL=npd_corr VIEW_SOURCE=8_final.odb views
+
+corr-gds:
+	$(CORR_ENV) $(MAKE) LEVEL=npd_corr VIEW_SOURCE=8_final.odb gds
+
+$(TOP_CORR_VIEWS): corr-views ;
+$(CORR_VIEWS)/npd_corr.gds: corr-gds ;
+else
+corr-views corr-gds:
+
+$(TOP_CORR_VIEWS) $(CORR_VIEWS)/npd_corr.gds:
+	@echo "no partition view $@ in CORR_VIEWS=$(CORR_VIEWS)"; exit 1
+endif
 
 $(STAMPS)/1_synth: $(TOP_CORR_VIEWS)
+$(STAMPS)/gds: $(CORR_VIEWS)/npd_corr.gds
 
 # Level scripts that the shared stages source
 # Their content enters stamps of their own, which the stage's checkpoint
