@@ -20,10 +20,13 @@ TOP_PARAMETERS =
 DONT_USE_EXTRA =
 
 # Floorplan
-# Scan, the clock tree and repair grew the synthesized cell area by 1.24 up
-# to routing (run R06), and the spare cells add about 1% more.
+# Scan, spare cells, the clock tree and repair grew the synthesized cell
+# area by 1.256 up to routing (run R15). At 52% that asks for 252 rows, a die
+# of 1,364,580 um2, so the specification's die-area goal of 1,360,000 um2
+# caps the core at 251 rows.
 TARGET_UTILIZATION = 0.52
-AREA_GROWTH        = 1.25
+AREA_GROWTH        = 1.256
+DIE_AREA_LIMIT     = 1360000
 SRAM_HALO_PINS     = 10
 SRAM_HALO_SIDES    = 20
 

@@ -71,7 +71,16 @@ set south_rows   [expr {int(ceil(($sram_height + $halo_pins) / $row_height))}]
 set north_rows   [expr {$sram_rows + $halo_rows}]
 set south_block  [expr {$sram_height + $halo_pins}]
 set north_block  [expr {$sram_rows * $row_height + $halo_pins}]
-set core_rows    [expr {int(floor(($free_area / $core_width + $south_block + $north_block) / $row_height))}]
+set target_rows  [expr {int(floor(($free_area / $core_width + $south_block + $north_block) / $row_height))}]
+
+# The specification's die-area goal caps the row count. Where the cap binds,
+# the routed partition lies a little over the target.
+set die_limit    [flow_setting DIE_AREA_LIMIT 0]
+set limit_rows   $target_rows
+if {$die_limit > 0} {
+  set limit_rows [expr {int(floor(($die_limit / ($core_width + 2 * $margin_x) - 2 * $margin_y) / $row_height))}]
+}
+set core_rows    [expr {min($target_rows, $limit_rows)}]
 set band_rows    [expr {$core_rows - $south_rows - $north_rows}]
 set core_height  [expr {$core_rows * $row_height}]
 set core_free    [expr {$core_width * ($core_height - $south_block - $north_block)}]
@@ -96,6 +105,9 @@ puts [format "  %-40s %10d (%.2f um)" "rows under the south SRAMs and halo" $sou
   [expr {$south_rows * $row_height}]]
 puts [format "  %-40s %10d (%.2f um)" "rows under the north SRAMs and halo" $north_rows \
   [expr {$north_rows * $row_height}]]
+puts [format "  %-40s %10d" "rows at the target utilization" $target_rows]
+puts [format "  %-40s %10.0f um2" "die-area goal" $die_limit]
+puts [format "  %-40s %10d" "rows within the die-area goal" $limit_rows]
 puts [format "  %-40s %10d (%.2f um)" "core rows" $core_rows $core_height]
 puts [format "  %-40s %10d (%.2f um)" "logic band rows" $band_rows [expr {$band_rows * $row_height}]]
 puts [format "  %-40s %10.0f um2" "free area of the core" $core_free]
