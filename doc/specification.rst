@@ -573,21 +573,24 @@ height changes to keep 52% and the width stays. Counted with the macros, as
 ``signoff`` counts it, the same partition is about 72% full (963,930 of
 1,343,270 um2).
 
-The synthesized partition has 287,542 um2 of cells (22,610 cells). Up to
-routing the cell area grew by 1.24 for scan, the tree and repair (run R06),
-and the spare cells of Section 9.5 add about 1%, so the core is sized for a
-growth of 1.25, or 359,428 um2. At 52% that needs 691,208 um2 of free core.
-The SRAM rows take 229.77 um at the south edge (the SRAM and its pin-edge
-halo) and 233.02 um at the north edge (the SRAM's 59 rows and its halo), so
-the core height is the largest whole number of 3.78 um rows that leaves at
-most that free area:
+The synthesized partition has 287,650 um2 of cells (22,610 cells). Up to
+routing, scan, the spare cells of Section 9.5, the clock tree and repair
+grew the cell area by 1.256 (run R15), to 361,288 um2, and at 52% that needs
+694,785 um2 of free core. The SRAM rows take 229.77 um at the south edge
+(the SRAM and its pin-edge halo) and 233.02 um at the north edge (the SRAM's
+59 rows and its halo). The largest whole number of 3.78 um rows that leaves
+at most that free area is
 
-``floor((691,208 / 1,411.68 + 229.77 + 233.02) / 3.78) = 251`` rows
+``floor((694,785 / 1,411.68 + 229.77 + 233.02) / 3.78) = 252``
 
-This gives a core of 1,411.68 x 948.78 um with 686,062 um2 of free area, a
-logic band of 128 rows (483.84 um) and a die of 1,421.28 x 956.34 um
-(1,359,218 um2). The routed partition's utilization by the definition above
-is given with the run that routed it in the table of runs.
+which gives a die of 1,421.28 x 960.12 um (1,364,580 um2), over the die-area
+goal of 1,360,000 um2. Run R15 routed that outline at 52.2%. The goal allows
+``floor((1,360,000 / 1,421.28 - 2 x 3.78) / 3.78) = 251`` rows, so the core
+is 1,411.68 x 948.78 um with 686,062 um2 of free area, the logic band is
+128 rows (483.84 um) and the die is 1,421.28 x 956.34 um (1,359,218 um2). The
+grown area then fills 52.7% of the free core, a little over the target,
+which the goal does not allow to be met more closely. The routed figure is
+given with its run in the table of runs.
 
 9.2 Top
 -------
