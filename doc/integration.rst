@@ -2,166 +2,625 @@
 .. integration.rst : Ingalls-NPD notes for chip integration
 .. ============================================================================
 
-=================================
+=============================
 Ingalls-NPD integration notes
-=================================
+=============================
 
 1 Block
 =======
 
-``npd_top`` is the NPRACH preamble detector of the uplink baseband, a hard
-block of about 3,200 x 2,460 um in IHP SG13G2 at 1.2 V. It holds four copies
-of the partition ``npd_corr``, 18 SRAMs, about 78,000 cells and the PLL
-``pll_122m88`` as a black box. It takes FFT tones from the front end on its
-west edge, sends detection reports to the controller on its north edge and is
-programmed through a register port on the reference clock. Its function, ports
-and registers are given in the Ingalls-NPD preamble detector specification and
-the Ingalls-NPD interface.
+``npd_top`` is the NB-IoT NPRACH preamble detector of the uplink baseband, in
+IHP SG13G2 at 1.2 V. It is delivered as a hard block (LEF class BLOCK) with a
+complete layout. It holds four copies of the hardened partition ``npd_corr``,
+18 SRAMs, the top's own logic, spare cells and the PLL ``pll_122m88`` as a
+black box. Its function, ports and registers are given in the Ingalls-NPD
+preamble detector specification and the Ingalls-NPD interface.
 
-The block routes signals on Metal1 to TopMetal1 and uses TopMetal2 for its
-power straps over the whole die except the PLL and its keep-out, so the chip
-routes nothing over it.
+The outline is given below, from the Ingalls-NPD preamble detector
+specification, Section 9.
 
-2 Supplies
-==========
+===================== ======================= ==============
+Item                  Size (um)               Area
+===================== ======================= ==============
+die, ``npd_top``      3,195.84 x 2,458.26     7.86 mm2
+``npd_corr``, each    1,421.28 x 956.34       1.36 mm2
+PLL ``u_pll``         240 x 180               0.043 mm2
+PLL with keep-out     300 x 240               0.072 mm2
+===================== ======================= ==============
 
-The supplies are listed below.
+The chip places the block as one macro and makes no change inside it. Edges
+and coordinates in these notes are those of the block in R0, with the origin
+at its south-west corner. The GDS refers to the cell ``pll_122m88`` but holds
+no layout for it, so the layout from the PLL's owners is merged into that cell
+at the chip.
 
-===================== ======= ================================== ==================================
-Supply                Volts   Where                              Use
-===================== ======= ================================== ==================================
-VDD, VSS              1.2     TopMetal2 strap ends, east and     core, partitions and SRAMs
-                              west edges
-``avdd``, ``avss``    1.2     TopMetal1 pins on the south edge   PLL analog supply only, 3 mA
-===================== ======= ================================== ==================================
+The figures in these notes come from runs on the previous outline, a die of
+3,215.04 x 2,473.38 um around partitions of 1,421.28 x 963.90 um. They are
+those of run R07 for the partition and R13 for the top, which run R14
+repeated from a clean checkout, and they stand until the rebuild on the
+outline above replaces them.
 
-The chip's ring must join the ends of the TopMetal2 straps on both the east
-and the west edge. The block's static drop budget of 3% per rail counts from
-those ends, so the drop of the chip's own grid up to the ring comes on top of
-it.
+2 Pins
+======
 
-``avdd`` and ``avss`` must come from a quiet 1.2 V source that is not tied to
-the core supply inside the block. The routed block's straps drop 0.68 mV at
-3 mA (run R13), against its limit of 12 mV on the pair.
+2.1 Signal pins
+---------------
+
+The signal pins are placed by edge as listed below. Each group keeps its
+listed order along its edge, with at least 4 um between pins. The spans are
+those that the pin placement allows on this outline, and the delivered LEF
+gives the place of every pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 10 42 7 19
+
+   * - Group
+     - Edge
+     - Layer
+     - Pins
+     - Count
+     - Span (um)
+   * - tone input
+     - west
+     - Metal3
+     - ``tone_valid``, ``tone_first``, ``tone_window``, ``tone_data[31:0]``,
+       ``fe_clk``
+     - 36
+     - y 42.68 to 302.68
+   * - reports
+     - north
+     - Metal4
+     - ``ctl_clk``, ``rpt_valid``, ``rpt_ready``, ``rpt_data[47:0]``
+     - 51
+     - x 897.92 to 1,577.92
+   * - register port
+     - north
+     - Metal4
+     - ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[15:0]``,
+       ``reg_ack``, ``reg_rdata[15:0]``
+     - 43
+     - x 1,617.92 to 2,297.92
+   * - clocks and reset
+     - south
+     - Metal4
+     - ``ref_clk``, ``test_clk``, ``rst_n``
+     - 3
+     - x 1,547.92 to 1,647.92
+   * - test
+     - east
+     - Metal3
+     - ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - 20
+     - y 42.68 to 302.68
+
+The supply pins are described in Sections 2.4 and 2.5.
+
+2.2 PLL and keep-out
+--------------------
+
+The PLL ``u_pll`` (240 x 180 um, R0) lies in the south band east of the
+mouth of the central channel. Its west edge is 30 um east of the channel and
+its south edge 30.24 um above the die's south edge, so its 30 um keep-out
+reaches the south edge. Its place on this outline is given below.
+
+=================== ======================= ======================
+Item                x (um)                  y (um)
+=================== ======================= ======================
+PLL body            1,678.08 to 1,918.08    30.24 to 210.24
+keep-out            1,648.08 to 1,948.08    0.24 to 240.24
+=================== ======================= ======================
+
+Nothing of the chip may be placed in the keep-out, and nothing may be routed
+over the PLL or its keep-out. Inside the block the keep-out holds no rows and
+no cells. It is blocked on every routing layer except for narrow corridors to
+the PLL's pins, which only the wires that end on them use, and the block's own
+supply straps and feeds to the PLL. The chip's only wires at the south edge
+below the PLL are its feeds to ``avdd`` and ``avss``.
+
+2.3 Routing layers and blockages
+--------------------------------
+
+The block routes signals on Metal1 to TopMetal1 and uses TopMetal2 for power
+only. Its LEF obstructs every layer from Metal1 to TopMetal2 over the whole
+outline, so the chip routes nothing over the block and reaches it only at
+its pins.
+
+2.4 Core supply
+---------------
+
+VDD and VSS are horizontal TopMetal2 straps, 10 um wide, in pairs 5 um apart
+at a pitch of 75.6 um, across the whole die except over the PLL. One pair runs
+through the north strip of the keep-out, where the PLL's core supply feeds
+join it. The last 10 um of every strap at the east and the west edge are the
+block's supply pins. The chip's ring must join every strap end on both edges,
+because sign-off measures the block's drop with each end held at the supply.
+
+The current that the ring must deliver is given below.
+
+=============================================== ============ ========
+Figure                                          Value        Run
+=============================================== ============ ========
+power at the workload, typical corner           115.5 mW     R13
+current per rail, ``I = P / V`` at 1.2 V        96.3 mA      R13
+=============================================== ============ ========
+
+The current is an estimate. It rests on the typical corner and on the SRAMs'
+Liberty models, counts each partition at its own run's figure (R07) and
+includes the PLL's 3.6 mW (Section 8). The block's static drop limit of 3% per
+rail is counted from the strap ends (the Ingalls-NPD preamble detector
+specification, Section 10.1), so the drop of the chip's grid up to the ring
+adds to it.
+
+2.5 Analog supply
+-----------------
+
+``avdd`` and ``avss`` feed the PLL alone and are not joined to VDD or VSS
+inside the block. They must come from a quiet 1.2 V supply of their own,
+kept off the chip's core grid, and carry 3 mA. Each is a TopMetal1 strap of
+the PLL pin's width that runs straight down from the pin across the keep-out
+to the south edge. The pins are given below.
+
+========== =========== ====================== ============ ============
+Pin        Layer       x (um)                 Width (um)   Length (um)
+========== =========== ====================== ============ ============
+``avdd``   TopMetal1   1,775.08 to 1,781.08   6            10
+``avss``   TopMetal1   1,815.08 to 1,821.08   6            10
+========== =========== ====================== ============ ============
+
+The drop in the block's straps is given below. The drop of the chip's feed up
+to the pins comes on top of it.
+
+============================================ ================ ============= ========
+Figure                                       Value            Limit         Run
+============================================ ================ ============= ========
+drop on the pair at 3.0 mA, own check        0.68 mV          12 mV         R13
+drop on each of ``avdd`` and ``avss``        0.29 mV          12 mV         R13
+worst current density                        3% of the limit  LEF DC limit  R13
+============================================ ================ ============= ========
 
 3 Clocks
 ========
 
 The clocks at the block's pins are listed below.
 
-============== ====== ============ =====================================================================
-Pin            Dir    Frequency    Source and use
-============== ====== ============ =====================================================================
-``ref_clk``    in     30.72 MHz    the chip's reference. Drives the PLL, the register port and the
-                                   register file. The tester drives it at 25 to 30.72 MHz in shift mode.
-``test_clk``   in     25 MHz       the tester, in shift mode only. It reaches the main domain through
-                                   the PLL bypass. Hold it low in functional mode.
-``fe_clk``     out    122.88 MHz   ``clk_main`` for the front end's ``tone_*`` registers
-``ctl_clk``    out    122.88 MHz   ``clk_main`` for the controller's ``rpt_*`` registers
-============== ====== ============ =====================================================================
+============== ===== ============ ================================================================
+Pin            Dir   Frequency    Use
+============== ===== ============ ================================================================
+``ref_clk``    in    30.72 MHz    PLL reference, register port and register file. In shift mode
+                                  it shifts the ref-domain chain, timed at 25 MHz.
+``test_clk``   in    25 MHz       shift mode only, into the main domain through the PLL bypass.
+                                  The chip must hold it low in functional mode.
+``fe_clk``     out   122.88 MHz   ``clk_main`` for the front end's tone registers
+``ctl_clk``    out   122.88 MHz   ``clk_main`` for the controller's report and ready registers
+============== ===== ============ ================================================================
 
-The main clock ``clk_main`` is made by the PLL inside the block and is
-asynchronous to ``ref_clk``. The front end must launch ``tone_*`` from
-``fe_clk`` and the controller must launch ``rpt_ready`` and take ``rpt_valid``
-and ``rpt_data`` on ``ctl_clk``, and neither may use another copy of the
-122.88 MHz clock for these ports. The edges of both outputs are balanced to
-the mean clock arrival at the block's registers, and the port budgets count
-from the edge at the block's pin. The front end's share of 3.3 ns and the
-controller's share of 4.4 ns must therefore include their own clock insertion
-from that pin. Each output is built for a load of 20 fF, so the neighbour
-buffers it at its own boundary. The outputs stop low while the PLL is
-disabled and carry ``test_clk`` in shift mode.
+The main clock ``clk_main`` starts at the PLL output ``u_pll/CLK_OUT`` and is
+asynchronous to ``ref_clk``. Its tree (the Ingalls-NPD preamble detector
+specification, Section 12) gave the figures below on the routed flat design
+at the slow corner.
 
-The register port is synchronous to ``ref_clk``, so the host must run on the
-same reference. Its 16 ns budgets count from ``clk_ref`` at the block's
-registers, and the block's Liberty views carry the insertion of its
-``clk_ref`` tree.
+============================================ ================== ================= ========
+Figure                                       Value              Limit             Run
+============================================ ================== ================= ========
+latest insertion from ``u_pll/CLK_OUT``      3.314 ns           5.1 ns            R13
+skew over flop and SRAM clock pins           0.513 ns           0.6 ns            R13
+mean arrival at the registers                2.842 ns                             R13
+``fe_clk`` against the mean arrival          0.165 ns early     0.20 ns           R13
+``ctl_clk`` against the mean arrival         0.113 ns early     0.20 ns           R13
+clock pins measured                          10,159                               R13
+============================================ ================== ================= ========
 
-4 Reset and modes
-=================
+The use of ``fe_clk`` and ``ctl_clk`` at the ports, and the tolerance of
+0.20 ns early or late against the registers' mean arrival, are given in the
+Ingalls-NPD interface, Section 1. The chip's front end and controller must
+also meet the rules below.
 
-``rst_n`` resets the whole block. It may fall at any time and must stay low
-for at least two ``ref_clk`` cycles with ``ref_clk`` running. Its release is
-synchronized inside the block. After the release the main domain stays in
-reset until PLL LOCK rises.
+* They clock the registers at these ports from ``fe_clk`` and ``ctl_clk``
+  only, never from another copy of the 122.88 MHz clock.
+* The insertion of their own tree from the block's pin counts within their
+  budgets, 3.3 ns for the front end and 4.4 ns for the controller.
+* Each output is built for a load of 20 fF, so the neighbour buffers it at its
+  own boundary.
 
-In functional mode ``test_mode`` and ``scan_en`` are held at 0 and
-``scan_in`` at 0. In shift mode both are 1, the PLL is bypassed, and ``rst_n``
-must be held high, because it then drives every main-domain reset pin
-directly. The nine chains are described in the specification, Section 13.
+The register port's budgets count from ``clk_ref`` at the block's registers,
+not from the ``ref_clk`` pin. The host must run on the same reference, and
+the delivered SDC gives that arrival (Section 4).
 
-5 Pins
-======
-
-The signal pins are listed by edge below.
-
-====== ================================================================================ =====
-Edge   Pins                                                                             Count
-====== ================================================================================ =====
-west   ``tone_valid``, ``tone_first``, ``tone_window``, ``tone_data[31:0]``,            36
-       ``fe_clk``, at the south end of the edge
-north  ``rpt_valid``, ``rpt_data[47:0]``, ``rpt_ready``, ``ctl_clk``, ``reg_req``,      94
-       ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[15:0]``, ``reg_ack``,
-       ``reg_rdata[15:0]``
-south  ``ref_clk``, ``test_clk``, ``rst_n``                                             3
-east   ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``                  20
-====== ================================================================================ =====
-
-The PLL sits on the south edge east of the centre. Its 30 um keep-out reaches
-the south edge, and only ``avdd`` and ``avss`` are placed there, directly
-below the PLL's own supply pins.
-
-6 Programming
+4 Port timing
 =============
 
-The host programs the block through the register port. The sequence after a
-chip reset is given below.
+The delivered SDCs state the port timing. ``make handoff`` writes one for each
+mode and corner from sign-off's SDC of that mode, with the mean clock arrival
+written as numbers. These are the late and the early arrival at a reference
+register of the clock, measured on the signed-off netlist and extraction at
+that corner. A ``-max`` delay counts from the late arrival and a ``-min``
+delay from the early one. Each delivered SDC is checked to give sign-off's
+port slacks within 2 ps. The same timing, seen at the pins, is given in the
+Ingalls-NPD interface, Section 1.
+
+The functional mode (``func``) constrains the ports as below, in ns. The tone,
+report and ready windows are the budgets of 3.3 and 4.4 ns, widened by the
+forwarded clocks' tolerance of 0.20 ns on both sides.
+
+=============== ============================================ ========== ============== ==============
+Interface       Ports                                        Clock      Input max/min  Output max/min
+=============== ============================================ ========== ============== ==============
+tone input      ``tone_valid``, ``tone_first``,              clk_main   3.5 / -0.2
+                ``tone_window``, ``tone_data``
+reports         ``rpt_valid``, ``rpt_data``                  clk_main                  4.6 / -0.2
+ready           ``rpt_ready``                                clk_main   4.6 / -0.2
+register port   ``reg_req``, ``reg_we``, ``reg_addr``,       clk_ref    16.0 / 0.0
+                ``reg_wdata``
+register port   ``reg_ack``, ``reg_rdata``                   clk_ref                   16.0 / 0.0
+scan, main      ``scan_in[7:0]``, ``scan_out[7:0]``          clk_main   2.0345 / 0.0   2.0345 / 0.0
+scan, ref       ``scan_in[8]``, ``scan_out[8]``              clk_ref    8.138 / 0.0    8.138 / 0.0
+=============== ============================================ ========== ============== ==============
+
+The shift mode (``shift``) constrains the ports as below, in ns. The tone and
+report ports keep their functional budgets against ``clk_test``.
+
+=============== ============================================ ========== ============== ==============
+Interface       Ports                                        Clock      Input max/min  Output max/min
+=============== ============================================ ========== ============== ==============
+tone input      ``tone_*``                                   clk_test   3.3 / 0.0
+reports         ``rpt_valid``, ``rpt_data``                  clk_test                  4.4 / 0.0
+ready           ``rpt_ready``                                clk_test   4.4 / 0.0
+register port   ``reg_req``, ``reg_we``, ``reg_addr``,       clk_ref    16.0 / 0.0
+                ``reg_wdata``
+register port   ``reg_ack``, ``reg_rdata``                   clk_ref                   16.0 / 0.0
+scan, main      ``scan_in[7:0]``, ``scan_out[7:0]``          clk_test   10.0 / 0.0     10.0 / 0.0
+scan, ref       ``scan_in[8]``, ``scan_out[8]``              clk_ref    10.0 / 0.0     10.0 / 0.0
+=============== ============================================ ========== ============== ==============
+
+The settings that both modes share are given below.
+
+==================================== ==========================================================
+Setting                              Value
+==================================== ==========================================================
+input driver                         ``sg13g2_buf_2`` on every input
+output load                          20 fF on every output
+on-chip variation                    5% late and early derate on cells and nets
+setup uncertainty                    0.245 ns on clk_main, 0.977 ns on clk_ref, 1.2 ns in shift
+hold uncertainty                     0.05 ns
+``rst_n``                            path delay bounded to 8.138 ns (func) or 40 ns (shift),
+                                     no hold check
+``test_mode``, ``scan_en``           0 in func and 1 in shift, by case analysis
+clock crossings, PLL LOCK            asynchronous, bounded to 8.138 ns (func) or 40 ns (shift),
+                                     no hold check
+==================================== ==========================================================
+
+5 Reset, lock and register port
+===============================
+
+``rst_n`` asserts asynchronously and is released through a synchronizer in
+each domain, so the clock of each domain must run for its release to take
+effect. The PLL control leaves reset with ``ENABLE`` = 1 and ``TRIM`` = 8, so
+the PLL starts without a register write, and the main domain leaves reset once
+PLL LOCK is high. What each reset does at the ports is given in the
+Ingalls-NPD interface, Section 6, and the sequence of a main-domain reset in
+the Ingalls-NPD preamble detector specification, Section 6.2.
+
+The host brings the block up after a chip reset as below.
+
+==== ==========================================================================================
+Step Action
+==== ==========================================================================================
+1    Poll ``STATUS`` (0x02) until ``PLL_LOCK`` is 1 and ``MAIN_RESET`` is 0.
+2    Write 1 to ``STATUS.RESET_SEEN`` to clear the mark of the reset.
+3    Write the staged set (``REPETITIONS``, ``SHIFTS``, ``CELL_ID``, ``THRESHOLD``).
+4    Write 1 to ``COMMIT`` before the first tone of the occasion that must use the set.
+==== ==========================================================================================
+
+The main domain needs ``clk_main`` to enter reset cleanly. Before the host
+clears ``PLL_CONTROL.ENABLE`` or changes ``PLL_CONTROL.TRIM``, it sets
+``CONTROL.SOFT_RESET`` and waits until ``STATUS.MAIN_RESET`` is 1. To resume
+it writes ``PLL_CONTROL``, waits for ``PLL_LOCK``, clears ``SOFT_RESET``,
+waits until ``MAIN_RESET`` is 0 and clears ``RESET_SEEN``. A ``RESET_SEEN``
+found set at any other time shows that a loss of lock reset the main domain.
+
+Every register access is one four-phase handshake on ``clk_ref``, as given in
+the Ingalls-NPD interface, Section 4. The register map is in Section 5 of the
+same document.
+
+6 Scan
+======
+
+The block has nine chains at the top. Chains 0 to 7 are in the main domain,
+and each passes through two chains of one partition and then through some of
+the top's flops. Chain 8 holds the ref-domain flops. The chains and their
+lengths from the last recorded scan flush (the netlists of run R13, repeated
+in run R14) are given below.
+
+====== ============= ========= ============================================== ==========
+Chain  Ports         Clock     Contents                                       Flops
+====== ============= ========= ============================================== ==========
+0      ``[0]``       test_clk  ``u_corr0`` chains 0 and 1, top flops          1,265
+1      ``[1]``       test_clk  ``u_corr0`` chains 2 and 3, top flops          1,263
+2      ``[2]``       test_clk  ``u_corr1`` chains 0 and 1, top flops          1,266
+3      ``[3]``       test_clk  ``u_corr1`` chains 2 and 3, top flops          1,263
+4      ``[4]``       test_clk  ``u_corr2`` chains 0 and 1, top flops          1,266
+5      ``[5]``       test_clk  ``u_corr2`` chains 2 and 3, top flops          1,263
+6      ``[6]``       test_clk  ``u_corr3`` chains 0 and 1, top flops          1,266
+7      ``[7]``       test_clk  ``u_corr3`` chains 2 and 3, top flops          1,263
+8      ``[8]``       ref_clk   ref-domain flops                               251
+====== ============= ========= ============================================== ==========
+
+The ports are ``scan_in`` and ``scan_out`` with the index given. The
+partition's chains hold 485, 485, 485 and 482 flops (R13). The flush found
+all 10,366 scan flops of the top and its four partitions in the chains. The
+reset control (reset synchronizers and stages, the soft-reset bit and the LOCK
+synchronizers) and the spare flops are kept out of the chains.
+
+The pins are set for shift as below.
+
+============== ======================================================================
+Pin            Shift mode
+============== ======================================================================
+``test_mode``  1 while shifting. It selects the PLL bypass and drives every
+               main-domain and partition reset pin from ``rst_n``.
+``scan_en``    1 while shifting. It also holds the lane clock gates open.
+``rst_n``      held high
+``test_clk``   25 MHz, shifts chains 0 to 7 and appears on ``fe_clk`` and ``ctl_clk``
+``ref_clk``    25 MHz, shifts chain 8
+``scan_in``    sampled on the rising edge of the chain's clock
+``scan_out``   changes after the rising edge of the chain's clock
+============== ======================================================================
+
+A load of the longest chain takes 1,266 cycles, or 50.6 us at 40 ns. Chain 8
+shifts on its own clock and is loaded in 251 cycles. Sign-off times shift at
+40 ns on both clocks, with the port budgets of Section 4. In functional mode
+``test_mode`` and ``scan_en`` are held at 0, and ``scan_in`` must not float.
+Sign-off times no capture mode.
+
+7 Spare cells
+=============
+
+7.1 Clusters
+------------
+
+Each level holds clusters of spare cells for metal-only changes, about 1% of
+its cell area, spread over its logic so that they follow its density. A
+cluster's cells and their tie-offs are given in the Ingalls-NPD preamble
+detector specification, Section 9.5.
+
+The partition's clusters are given below, from the placement of run R20.
+
+=================== ========= ====== =========== ====================== ======
+Level               Clusters  Cells  Spare area  Share of cell area     Run
+=================== ========= ====== =========== ====================== ======
+``npd_corr``, each  14        210    3,277 um2   0.98% of 332,933 um2   R20
+=================== ========= ====== =========== ====================== ======
+
+The top's own clusters lie over its logic in the bands and channels in the
+same way.
+
+The cluster sites in each partition are listed below, in the partition's own
+coordinates. Detailed placement legalizes the cells around each site, and each
+copy at the top follows its orientation (the Ingalls-NPD preamble detector
+specification, Section 9.2).
+
+============= =========== =========== ========
+Cluster       x (um)      y (um)      Run
+============= =========== =========== ========
+``spare_0``   286.8       380.5       R20
+``spare_1``   281.4       546.2       R20
+``spare_2``   192.2       666.7       R20
+``spare_3``   511.0       328.4       R20
+``spare_4``   519.7       488.0       R20
+``spare_5``   511.7       635.6       R20
+``spare_6``   767.3       316.8       R20
+``spare_7``   736.2       496.7       R20
+``spare_8``   766.1       652.6       R20
+``spare_9``   1,018.2     327.3       R20
+``spare_10``  1,040.2     495.1       R20
+``spare_11``  1,029.2     635.9       R20
+``spare_12``  1,262.6     400.7       R20
+``spare_13``  1,263.2     598.3       R20
+============= =========== =========== ========
+
+7.2 Metal-only ECO
+------------------
+
+A metal-only change is made by the block's owners on the routed database of
+the level, in the manner of the flow's ECO stage, and takes the steps below.
 
 ==== ========================================================================================
 Step Action
 ==== ========================================================================================
-1    Poll ``STATUS`` (0x02) until ``PLL_LOCK`` is 1 and ``MAIN_RESET`` is 0.
-2    Write 1 to ``STATUS.RESET_SEEN`` to clear the mark of the reset.
-3    Write the staged set: ``REPETITIONS`` (0x04), ``SHIFTS`` (0x05), ``CELL_ID`` (0x06) and
-     ``THRESHOLD`` (0x07).
-4    Write 1 to ``COMMIT`` (0x08) before the first tone of the occasion that must use the set.
+1    Choose the spare cells nearest the logic that changes, and write the edits to a plan in
+     a session that reads the extracted routes. The edits are made in a second session,
+     because extraction drops the router's patches from the database in memory.
+2    Open a fresh copy of the routed database, lock every placed cell and start incremental
+     global routing (``global_route -start_incremental``).
+3    Clear the dont-touch mark of each spare cell and tie net that the edit uses
+     (``unset_dont_touch``), since the database refuses to reconnect a dont-touch object.
+     Move the spare's inputs from its tie net to the nets of the change, connect its output
+     and disconnect the pins that it takes over from their old drivers. No cell is added or
+     moved.
+4    Destroy the wires of every touched net (``odb::dbWire_destroy``), end incremental global
+     routing (``global_route -end_incremental``) and route them in detail.
+5    Check antennas and repair them, then route again until the router reports no violation.
+     A metal-only change must add no diode, so its repair uses jumpers only
+     (``repair_antennas -jumper_only``).
+6    Run the final stage (fill, extraction and timing at every corner), write the GDS and run
+     sign-off as for any change, then the project's own checks and ``make handoff``.
 ==== ========================================================================================
 
-``REPETITIONS`` holds the number of repetitions ``R`` of a window minus 1.
-``PSHIFT`` should be ``log2(2R)`` rounded up (8 at 128 repetitions) and
-``DSHIFT`` 3. ``THRESHOLD`` is 16 times the peak-to-mean ratio that a
-detection needs. A new set is written in the same way at any time and is used
-from the next window start, and a window never takes part of a set.
+The frozen design's RTL and scripts stay as they are, so that make rebuilds
+the same routed database. An RTL change that goes with the ECO is kept as a
+patch that make applies to a copy, and the ECO is judged by a sign-off
+configuration of its own with the same limits.
 
-The main domain needs ``clk_main`` to enter reset cleanly. Before the host
-clears ``PLL_CONTROL.ENABLE`` (0x03), it must set ``CONTROL.SOFT_RESET``
-(0x01) and wait until ``STATUS.MAIN_RESET`` is 1. It should do the same before
-it changes ``PLL_CONTROL.TRIM``, which drops LOCK and resets the main domain
-in any case. To resume, it writes ``PLL_CONTROL``, waits until
-``STATUS.PLL_LOCK`` is 1, clears ``SOFT_RESET``, waits until ``MAIN_RESET`` is
-0 and clears ``RESET_SEEN``. A ``RESET_SEEN`` found set at any other time shows that a
-lock loss reset the main domain, which discards the window in progress and
-clears the counters.
+8 Power and IR drop
+===================
 
-7 Hand-off views
+The power at the workload (the bench's sustained run, typical corner) is
+given below.
+
+============================================== =========== ========
+Part                                           Power (mW)  Run
+============================================== =========== ========
+four partitions, 4 x 20.66                     82.6        R07
+of which the 16 grid SRAMs, 4 x 4.32           17.3        R07
+two tone buffer SRAMs                          0.26        R13
+PLL, from its timing view                      3.6         R13
+top's own cells                                29.0        R13
+total                                          115.5       R13
+============================================== =========== ========
+
+The SRAMs take 17.5 mW, or 15% of the total. The PLL's 3.6 mW is the figure
+of its view, equal to 3 mA at 1.2 V.
+
+The static IR drop at that power is given below for each rail and level. The
+limits are the shares of 3% per rail (the Ingalls-NPD preamble detector
+specification, Section 10.1).
+
+========= ============================ ============================ ==========
+Rail      ``npd_corr``, limit 2.0%     ``npd_top``, limit 1.0%      Sum
+========= ============================ ============================ ==========
+VDD       0.09% (1.10 mV), R07         0.64% (7.73 mV), R13         0.73%
+VSS       0.07% (0.84 mV), R07         0.97% (11.6 mV), R13         1.04%
+``avdd``                               0.024% (0.29 mV), R13
+``avss``                               0.024% (0.29 mV), R13
+========= ============================ ============================ ==========
+
+The top's worst drop on both core rails lies at the PLL's core supply pins.
+Run R13 predates the wider feeds to those pins (the Ingalls-NPD design review,
+Section 3, case T4).
+
+The figures below rest on an abstract or a typical-only model and are
+estimates.
+
+* Power, the supply current and every IR drop rest on the typical corner, the
+  bench's workload activity and the SRAMs' Liberty models, and the top counts
+  each partition at its own run's figure.
+* The PLL's figures (its keep-out, pin timing, 3 mA and 3.6 mW, the analog
+  pair's drop) rest on its abstract and views, which are written from its
+  stated figures and not from the PLL's own design.
+* The top's sign-off reads the partitions through their abstract and Liberty
+  views. Flat timing of both netlists with extraction confirms the figures
+  across the levels (run R13).
+
+9 Hand-off views
 ================
 
-The Makefile builds the views below from the routed top level, in the top
-level's build folder. The PLL is a black box in each of them, and its own
-views come from its owners.
+``make handoff`` delivers the views below for ``npd_top`` and ``npd_corr``
+(``LEVEL``) and for the PLL. The corners are slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C), and the modes are ``func`` and
+``shift``.
 
-========================= ======================================================================
-View                      Contents
-========================= ======================================================================
-GDS                       layout of ``npd_top`` with its partitions and SRAMs
-LEF                       abstract of ``npd_top``: outline, pins and routing obstructions
-Liberty                   timing model of the ports at the slow, typical and fast corners
-netlist                   gate-level Verilog of ``npd_top`` and ``npd_corr``
-SPEF                      extracted parasitics of the routed top and partitions
-SDC                       constraints of ``npd_top`` in ``func`` and ``shift``
-========================= ======================================================================
+=============== ======================================== ==========================================
+View            Files                                    Contents
+=============== ======================================== ==========================================
+GDS             ``LEVEL.gds``                            layout of the final database
+LEF             ``LEVEL.lef``                            abstract, the partition's as the top used it
+netlist         ``LEVEL.v``                              sign-off's final netlist
+SPEF            ``LEVEL_CORNER.spef``                    sign-off's extraction, one per corner
+Liberty         ``LEVEL_MODE_CORNER.lib``                timing model of one mode at one corner
+SDC             ``LEVEL_MODE_CORNER.sdc``                constraints of Section 4
+PLL             ``pll_122m88.lef``,                      abstract, behavioral model and timing
+                ``pll_122m88_model.sv``,                 views at the three corners
+                ``pll_122m88_CORNER.lib``
+manifest        ``MANIFEST``                             size and SHA-256 of every file, the commit
+                                                         and the state of its tree, the run
+=============== ======================================== ==========================================
 
-8 Status
-========
+Every file comes from the databases, netlists and extractions of the last
+passing sign-off of each level. The hand-off must be given the name of the run
+that made the views, and it compares every file with the record that sign-off
+wrote, before and after it writes the views. It refuses to deliver a file that
+differs from what that run judged. Each Liberty view is then timed against its
+netlist and extraction, arc by arc, at every mode and corner.
 
-Sign-off status is given in the README.
+10 Known limits
+===============
+
+10.1 Thinnest margins
+---------------------
+
+The thinnest margins are listed below.
+
+============================================== ================== ================ ========
+Figure                                         Value              Limit            Run
+============================================== ================== ================ ========
+flat hold inside a partition, fast corner      +0.008 ns          0                R13
+partition hold alone, fast corner              +0.024 ns          0                R07
+``fe_clk`` against the mean arrival            0.165 ns early     0.20 ns          R13
+top static drop, VSS                           0.97%              1.0%             R13
+flat skew of ``clk_main``                      0.513 ns           0.6 ns           R13
+top hold, fast corner                          +0.106 ns          0                R13
+PLL control pins, hold slack over 0.8 ns       0.109 ns           0                R13
+longest top chain                              1,266 flops        1,300            R13
+============================================== ================== ================ ========
+
+The flat hold margin is on a grid SRAM's ``A_WEN`` and is 16 ps worse than
+the partition alone.
+
+10.2 Surviving mutants
+----------------------
+
+The latest whole runs caught 29 of 30 mutants and 16 of 20 in control logic at
+both levels (R13). The survivors leave the behaviour at the ports unchanged,
+for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 50 15
+
+   * - Mutant
+     - Reason
+     - Run
+   * - Coherent write enable stuck at 1
+     - The extra writes land on fold steps or on address 480, outside the
+       grid, and every word written during a fold is rewritten in group 0
+       before it is read.
+     - R09
+   * - Lane clock gate test enable stuck at 1, ``busy`` stuck at 1
+     - The lane clock runs throughout, and every stage is still qualified by
+       its valid flag.
+     - R09
+   * - Lost resets of ``broadcast_valid``, ``product_valid``,
+       ``product_last``, ``product_first``, ``res_valid`` and ``delay_count``
+     - Each flop takes a 0 or is reloaded before use within the reset.
+     - R09
+   * - The peak picker's ``closing`` hold path stuck at 0
+     - Its valid runs for 480 consecutive steps, and ``closing`` clears on the
+       last.
+     - R09
+   * - Bit 1 of ``doppler_count`` inverted in ``doppler_count + 3'd1``
+     - The counter steps 0, 3, 2, 1, 4 instead of 0 to 4 and is only compared
+       with 4, while the Doppler phase advances on its own.
+     - R13
+   * - With the second seed only: a bit of ``delay_count + 1``,
+       ``!acknowledge`` in the status copy, ``LOST_WINDOWS`` saturation
+     - Words always arrive back to back, the same snapshot is reloaded, and
+       65,536 lost windows would be needed.
+     - R09
+
+10.3 Hand-off views
+-------------------
+
+The top's functional Liberty view cannot carry the ``tone_*`` and ``rpt_*``
+ports, because they are timed to ``clk_main``, which starts inside the block
+at the PLL output. The chip must time those ports from the delivered SDC with
+the block's netlist and extraction.
+
+The Liberty views leave out the OCV derates, so their setup and hold arcs are
+up to 0.16 ns optimistic at the slow corner against flat timing. The view
+check requires every arc to lie within 2% of its clock's period of the
+netlist's figure.
+
+The PLL's views are written from its stated figures and must be checked
+against the views of the PLL's owners before the chip is signed off.
+
+Sign-off times ``ref_clk`` in shift at 25 MHz only, although the Ingalls-NPD
+preamble detector specification, Section 6.3, lets the tester drive it at up
+to 30.72 MHz.
+
+10.4 Pending items
+------------------
+
+The sign-off list of pending items holds no row. The block is not signed off
+on the outline of Section 1 until the rebuild gives SIGNOFF PASS at both
+levels and the project's own checks pass.
