@@ -77,8 +77,13 @@ port skew, clk_main (ns)   0.194 (limit 0.5)
 clock slew, typ (ps)       127.2 (limit 150)
 static IR drop VDD / VSS   0.64% / 0.97% (limit 1.0%)
 analog pair drop           0.29 mV on each of avdd and avss
-power, workload, typ (mW)  115.5, of which SRAMs 86.5
+power, workload, typ (mW)  115.5, of which macros 86.5
 ========================== ===========================
+
+The macros' 86.5 mW are the four partitions as their views give them
+(20.66 mW each), the tone buffer SRAMs (0.26 mW) and the PLL's view
+(3.6 mW). An earlier version of this record called them the SRAMs' share,
+which is about 17.5 mW.
 
 The project's own checks on the netlists and extraction of run R13 gave the
 results below. The worst flat hold is inside a partition, on a grid SRAM's
