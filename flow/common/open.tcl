@@ -43,10 +43,32 @@ proc open_checkpoint {path} {
 }
 
 # Wire parasitics estimated from the kit's layer values
-# A level may correct them to its extracted wires in wire_rc.tcl.
+# Each corner's capacitance is scaled as sign-off scales its extraction, so
+# that repair sees the slow corner's wires 12% heavier and the fast corner's
+# 12% lighter. A level may correct the estimates further to its extracted
+# wires by setting wire_capacitance_scale in wire_rc.tcl.
 proc set_wire_parasitics {} {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $rc_file
+  set ::wire_capacitance_scale 1.0
   if {[file exists $::level_dir/wire_rc.tcl]} {
     source $::level_dir/wire_rc.tcl
+  }
+  set handle [open $rc_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach name $::corners {
+    set scale [expr {$::capacitance_scale($name) * $::wire_capacitance_scale}]
+    set corner_args {}
+    if {[llength $::corners] > 1} {
+      set corner_args [list -corner $name]
+    }
+    foreach line $lines {
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+        set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $scale}] {*}$corner_args
+      } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind r c]} {
+        set_wire_rc $kind -resistance $r -capacitance [expr {$c * $scale}] {*}$corner_args
+      }
+    }
   }
 }
