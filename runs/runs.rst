@@ -30,4 +30,8 @@ R10   npd_top    route        +0.229    0         -0.072    0          0     312
 R11   npd_top    sign-off     +0.240    0         -0.102    0          0     312,850       r10_top_route_signoff.rst
 R12   npd_top    ECO          +0.226    0         +0.094    0          0     313,499       r11_top_eco_signoff.rst
 R13   npd_top    sign-off     +0.236    0         +0.106    0          0     313,499       r11_top_eco_signoff.rst
+R14   both       sign-off     +0.236    0         +0.106    0          0     313,499       r14_release_signoff.rst
+R15   npd_corr   final        +0.098    0         +0.058    0          0     361,252       r15_corr_outline.rst
+R16   npd_corr   final        +0.009    0         +0.018    0          0     361,193       r16_corr_goal_outline.rst
+R17   npd_corr   sign-off     -0.009    -0.053    --        0          0     361,193       r16_corr_goal_outline.rst
 ===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================
