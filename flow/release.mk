@@ -16,7 +16,8 @@ RUN          ?=
 # Each level is rebuilt to GDS, then judged by the sign-off command, then by
 # the project's own checks. A failing level does not stop the next one, so one
 # run shows every open item; the target fails at the end if any step failed.
-# After SIGNOFF PASS the views that were judged are recorded for the hand-off.
+# Each level's figures are recorded in runs/signoff.csv. After SIGNOFF PASS
+# the views that were judged are recorded for the hand-off.
 # The old record goes first, so that a failed run leaves none.
 
 signoff:
@@ -29,13 +30,13 @@ signoff:
 signoff-corr:
 	rm -f $(JUDGED_DIR)/npd_corr.judged
 	$(MAKE) LEVEL=npd_corr VIEW_SOURCE=8_final.odb gds views
-	signoff run signoff/npd_corr.toml
+	signoff run signoff/npd_corr.toml --record
 	$(MAKE) LEVEL=npd_corr signoff-record
 
 signoff-top:
 	rm -f $(JUDGED_DIR)/npd_top.judged
 	$(MAKE) LEVEL=npd_top gds
-	signoff run signoff/npd_top.toml
+	signoff run signoff/npd_top.toml --record
 	$(MAKE) LEVEL=npd_top signoff-record
 
 signoff-record:

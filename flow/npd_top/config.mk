@@ -40,9 +40,11 @@ export SIGNAL_LAYERS       = Metal2-TopMetal1
 export PLACE_TIMING_DRIVEN = 0
 
 # Constraint check
-# check_setup lists rst_n, which is bounded by set_max_delay alone, and the
-# forwarded clocks fe_clk and ctl_clk, which carry no data.
-export CHECK_SETUP_EXCUSED = rst_n fe_clk ctl_clk
+# check_setup lists rst_n and the first stages of the two LOCK synchronizers,
+# which are bounded by set_max_delay alone, and the forwarded clocks fe_clk
+# and ctl_clk, which carry no data.
+export CHECK_SETUP_EXCUSED = rst_n fe_clk ctl_clk u_reset_ctl.u_lock_main_sync.sampled_reg/D \
+  u_reset_ctl.u_lock_ref_sync.sampled_reg/D
 
 # Port buffers, inserted ahead of the tree
 BUFFER_PORTS = 1
