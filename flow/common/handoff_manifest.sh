@@ -33,6 +33,7 @@ fi
 
 {
   echo "# Ingalls-NPD hand-off views"
+  echo "# Written by flow/common/handoff_manifest.sh (make handoff)"
   printf '%-8s %s\n' run "$run" commit "$commit" tree "$tree"
   echo
   printf '%-12s %-64s  %s\n' bytes sha256 file
