@@ -2,7 +2,7 @@
 # release.mk : full sign-off run and hand-off views
 # ============================================================================
 
-.PHONY: signoff signoff-corr signoff-top signoff-record handoff handoff-views
+.PHONY: signoff signoff-corr signoff-top judge-corr judge-top signoff-record handoff handoff-views
 
 HANDOFF_DIR  ?= build/handoff
 HANDOFF_JOBS ?= 4
@@ -20,22 +20,34 @@ RUN          ?=
 # the views that were judged are recorded for the hand-off.
 # The old record goes first, so that a failed run leaves none.
 
+# The partition is judged while the top is built from its views, since the
+# top needs only those.
 signoff:
 	@status=0; \
-	$(MAKE) signoff-corr || status=1; \
-	$(MAKE) signoff-top || status=1; \
+	rm -f $(JUDGED); \
+	$(MAKE) LEVEL=npd_corr VIEW_SOURCE=8_final.odb gds views || status=1; \
+	$(MAKE) judge-corr & partition=$$!; \
+	$(MAKE) LEVEL=npd_top gds || status=1; \
+	wait $$partition || status=1; \
+	$(MAKE) judge-top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 signoff-corr:
-	rm -f $(JUDGED_DIR)/npd_corr.judged
 	$(MAKE) LEVEL=npd_corr VIEW_SOURCE=8_final.odb gds views
+	$(MAKE) judge-corr
+
+signoff-top:
+	$(MAKE) LEVEL=npd_top gds
+	$(MAKE) judge-top
+
+judge-corr:
+	rm -f $(JUDGED_DIR)/npd_corr.judged
 	signoff run signoff/npd_corr.toml --record
 	$(MAKE) LEVEL=npd_corr signoff-record
 
-signoff-top:
+judge-top:
 	rm -f $(JUDGED_DIR)/npd_top.judged
-	$(MAKE) LEVEL=npd_top gds
 	signoff run signoff/npd_top.toml --record
 	$(MAKE) LEVEL=npd_top signoff-record
 
