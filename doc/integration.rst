@@ -34,11 +34,13 @@ at its south-west corner. The GDS refers to the cell ``pll_122m88`` but holds
 no layout for it, so the layout from the PLL's owners is merged into that cell
 at the chip.
 
-The figures in these notes come from runs on the previous outline, a die of
-3,215.04 x 2,473.38 um around partitions of 1,421.28 x 963.90 um. They are
-those of run R07 for the partition and R13 for the top, which run R14
-repeated from a clean checkout, and they stand until the rebuild on the
-outline above replaces them.
+The block is not signed off at this outline. The release run R18 signed off
+the partition on it and did not route the top (the Ingalls-NPD release 1.0
+notes give the status). Figures of the top's layout in these notes therefore
+come from runs on the previous outline, a die of 3,215.04 x 2,473.38 um
+around partitions of 1,421.28 x 963.90 um: run R07 for the partition and R13
+for the top, which run R14 repeated from a clean checkout. Each names its
+run.
 
 2 Pins
 ======
@@ -384,40 +386,41 @@ its cell area, spread over its logic so that they follow its density. A
 cluster's cells and their tie-offs are given in the Ingalls-NPD preamble
 detector specification, Section 9.5.
 
-The partition's clusters are given below, from the placement of run R20.
+The clusters of both levels are given below, from the placement of run R18.
 
 =================== ========= ====== =========== ====================== ======
 Level               Clusters  Cells  Spare area  Share of cell area     Run
 =================== ========= ====== =========== ====================== ======
-``npd_corr``, each  14        210    3,277 um2   0.98% of 332,933 um2   R20
+``npd_corr``, each  14        210    3,277 um2   0.98% of 333,302 um2   R18
+``npd_top``, own    11        165    2,575 um2   1.04% of 247,183 um2   R18
 =================== ========= ====== =========== ====================== ======
 
-The top's own clusters lie over its logic in the bands and channels in the
-same way.
-
 The cluster sites in each partition are listed below, in the partition's own
-coordinates. Detailed placement legalizes the cells around each site, and each
-copy at the top follows its orientation (the Ingalls-NPD preamble detector
-specification, Section 9.2).
+coordinates, and those of the top in the top's. Detailed placement legalizes
+the cells around each site, and each partition copy at the top follows its
+orientation (the Ingalls-NPD preamble detector specification, Section 9.2).
+The top's sites come from its placement in run R18, which did not route.
 
-============= =========== =========== ========
-Cluster       x (um)      y (um)      Run
-============= =========== =========== ========
-``spare_0``   286.8       380.5       R20
-``spare_1``   281.4       546.2       R20
-``spare_2``   192.2       666.7       R20
-``spare_3``   511.0       328.4       R20
-``spare_4``   519.7       488.0       R20
-``spare_5``   511.7       635.6       R20
-``spare_6``   767.3       316.8       R20
-``spare_7``   736.2       496.7       R20
-``spare_8``   766.1       652.6       R20
-``spare_9``   1,018.2     327.3       R20
-``spare_10``  1,040.2     495.1       R20
-``spare_11``  1,029.2     635.9       R20
-``spare_12``  1,262.6     400.7       R20
-``spare_13``  1,263.2     598.3       R20
-============= =========== =========== ========
+============= ============ ============ ============ ============
+Cluster       npd_corr x   npd_corr y   npd_top x    npd_top y
+============= ============ ============ ============ ============
+``spare_0``   277.1        379.4        932.5        1,316.0
+``spare_1``   271.3        553.3        745.8        2,366.0
+``spare_2``   194.4        659.7        757.6        2,407.4
+``spare_3``   509.5        328.3        1,369.6      281.7
+``spare_4``   510.2        479.5        1,386.8      1,353.8
+``spare_5``   521.3        622.7        1,321.9      2,394.4
+``spare_6``   765.6        317.1        1,613.9      852.2
+``spare_7``   733.8        498.5        1,635.2      1,357.0
+``spare_8``   760.3        648.2        1,784.6      2,385.3
+``spare_9``   1,020.6      326.8        2,383.7      1,312.8
+``spare_10``  1,035.5      494.1        2,197.8      2,363.9
+``spare_11``  1,033.3      635.2        --           --
+``spare_12``  1,264.8      397.3        --           --
+``spare_13``  1,265.0      593.7        --           --
+============= ============ ============ ============ ============
+
+Coordinates are in um.
 
 7.2 Metal-only ECO
 ------------------

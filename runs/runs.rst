@@ -34,4 +34,6 @@ R14   both       sign-off     +0.236    0         +0.106    0          0     313
 R15   npd_corr   final        +0.098    0         +0.058    0          0     361,252       r15_corr_outline.rst
 R16   npd_corr   final        +0.009    0         +0.018    0          0     361,193       r16_corr_goal_outline.rst
 R17   npd_corr   sign-off     -0.009    -0.053    --        0          0     361,193       r16_corr_goal_outline.rst
+R18   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r18_release_run.rst
+R18   npd_top    global route -0.333    --        --        0          --    --            r18_release_run.rst
 ===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================
