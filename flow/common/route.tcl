@@ -70,30 +70,16 @@ report_corner_slacks
 
 # Repair on the global routes
 repair_design -slew_margin [flow_setting SLEW_MARGIN 0] -cap_margin [flow_setting CAP_MARGIN 0]
-repair_timing -setup -setup_margin [flow_setting SETUP_MARGIN 0.0] -repair_tns 100
-
 # Setup repair can string dozens of buffers one after another on a path and
 # still miss it: at the top about 50 on one sequencer path, which then
-# missed by 1.05 ns. Buffers that drive only another such buffer are
-# removed, and the paths are repaired once more.
-proc chained_rebuffers {} {
-  set chained {}
-  foreach cell [get_cells -quiet rebuffer*] {
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-    if {[llength $loads] == 1 && [string match rebuffer* [get_full_name [get_cells -of_objects $loads]]]} {
-      lappend chained [get_full_name $cell]
-    }
-  }
-  return $chained
+# missed by 1.05 ns, and 78 of the 82 it inserted in run R18. Removing the
+# chains with remove_buffers crashed the global router, so a level may repair
+# setup here without new buffers (SETUP_REPAIR_BUFFERING = 0).
+set setup_options {}
+if {![flow_setting SETUP_REPAIR_BUFFERING 1]} {
+  lappend setup_options -skip_buffering
 }
-set chained [chained_rebuffers]
-puts "Chained repair buffers: [llength $chained]"
-if {[llength $chained] > 0} {
-  remove_buffers {*}$chained
-  repair_timing -setup -setup_margin [flow_setting SETUP_MARGIN 0.0] -repair_tns 100
-  puts "Chained repair buffers after the second repair: [llength [chained_rebuffers]]"
-}
+repair_timing -setup -setup_margin [flow_setting SETUP_MARGIN 0.0] -repair_tns 100 {*}$setup_options
 repair_timing -hold -hold_margin [flow_setting HOLD_MARGIN 0.08] -setup_margin [flow_setting SETUP_MARGIN 0.0]
 global_route -start_incremental
 detailed_placement

@@ -77,6 +77,9 @@ export CAP_MARGIN  = 25
 
 # Routing
 # The top routes signals up to TopMetal1 and keeps TopMetal2 for power.
+# Setup repair on the global routes adds no buffers, since it strung them in
+# chains here (run R18).
+SETUP_REPAIR_BUFFERING = 0
 ANTENNA_CELL       = sg13g2_antennanp
 ANTENNA_ITERATIONS = 5
 # Layer adjustments below the partition's keep more tracks for the central
