@@ -385,7 +385,7 @@ S2     bench run ``silent`` passes
 S3     bench runs ``soft_reset`` and ``lock_loss`` pass, with a report in flight
 S4     bench run ``commit`` passes
 S5     bench runs ``soft_reset`` and ``lock_loss`` pass
-T1     the routed partition fills 52.6% at the 251-row outline that the die-area
+T1     the routed partition fills 52.6% (run R16) and 52.8% (run R18) at the 251-row outline that the die-area
        goal allows (run R16), and sign-off passes its goal at 1,359,227 um2 (run
        R18); the top's goal is not judged, since R18 routed no top
 T2     the SDC and the interface carry the 0.20 ns tolerance, and the clock

@@ -53,7 +53,7 @@ marked as an estimate rests on a typical-only or abstract model.
 Target                                          Figure                            Run
 =============================================== ================================= =============================
 repetition of both antennas, at most 5,000      4,876 cycles                      R18, bench ``workload``
-partition utilization, 52%                      52.6%, capped by the goal         R16, floorplan check
+partition utilization, 52%                      52.8%, capped by the goal         R18, floorplan check
 partition die, at most 1,360,000 um2            1,359,227 um2                     R18
 top die, at most 7,860,000 um2                  7,856,206 um2 from the floorplan  R18, not judged
 partition setup, slow, 5% OCV                   +0.118 ns                         R18

@@ -33,7 +33,7 @@ Its figures are given below, in ns at the corner named.
 Figure                              Value
 =================================== ===========================
 die                                 1,421.28 x 956.34 um (1,359,227 um2, goal 1,360,000)
-utilization, specification's        52.6% (floorplan check, run R16's equal outline)
+utilization, specification's        52.8% (floorplan check)
 cells after synthesis               22,606
 setup, func, slow                   +0.118
 setup, func, typ / fast             +1.259 / +1.894

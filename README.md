@@ -32,7 +32,7 @@ the south edge, and the top's units by colour in the bands and channels.
 ## Status
 
 The partition's outline was reduced to the 1,421.28 x 956.34 um die that the
-die-area goal allows, where the routed partition fills 52.6%, and the top's
+die-area goal allows, where the routed partition fills 52.8% (run R18), and the top's
 die follows at 3,195.84 x 2,458.26 um. The release run R18, `make signoff`
 from a clean clone of commit f1a25df with the lock beside it, signed off the
 partition and failed the top as above. Until one such run gives
@@ -52,7 +52,7 @@ runs.
 | Repetition of both antennas | at most 5,000 cycles | 4,876 cycles | R18, bench `test=workload` |
 | Partition size (estimate) | about 17,000 cells | 22,606 cells | R18, sign-off `synth_cells` |
 | Top's own logic (estimate) | about 10,000 cells | 10,694 cells | R18, sign-off `synth_cells` |
-| Partition utilization | 52% | 52.6% (the die-area goal allows no closer figure) | R16, floorplan check on the routed partition |
+| Partition utilization | 52% | 52.8% (the die-area goal allows no closer figure) | R18, floorplan check on the routed partition |
 | Partition die area (goal) | at most 1,360,000 um2 | 1,359,227 um2 | R18 |
 | Top die area (goal) | at most 7,860,000 um2 | 7,856,206 um2 (floorplan) | R18, not judged |
 | Partition setup, slow corner, 5% OCV, 3% uncertainty | slack >= 0 | +0.118 ns | R18 |
