@@ -81,6 +81,10 @@ the lock, design, bench, coverage and mutant checks, which passed, and
 failed the layout checks. The four-state reset simulation passed. CI passed
 on the release commit (16 of 16 steps, 974 s).
 
+Stage run R19 took the top from R18's clock tree database and routed it
+with setup repair by sizing only, then ran the top's sign-off and the own
+checks on it (``runs/r19_top_no_buffering.rst``).
+
 Not run in the release run: the top's layout checks, flat timing, clock
 insertion and skew, the analog pair, the scan flush, the floorplan check on
 final databases, the own checks' bad inputs on final databases, the hand-off
@@ -95,10 +99,14 @@ below.
 
 - The top's route stage. Setup repair on the global routes strings buffers
   in chains, and removing them while the router holds the routes crashes
-  OpenROAD. Repair without buffering leaves -0.367 ns on the paths from
-  ``rpt_ready`` to the report queue's count registers, which are clocked
-  0.28 ns ahead of the registers' mean arrival, and whose window lost the
-  0.20 ns forwarded-clock tolerance.
+  OpenROAD. The top now repairs by sizing only (commit df4e5ea). The stage
+  run R19 of the top from R18's databases with that setting routed clean and
+  passed the top's sign-off checks it reached (slack, clocks, electrical,
+  IR, LVS and the rest), with the static drop at 0.29% on VSS.
+- Flat timing of R19 misses by 17 ps on the path from ``rpt_ready`` to the
+  report queue's count register, and its flat clock skew is 0.636 ns
+  against 0.6 ns. Both come from the north band's clock group, which is
+  clocked about 0.28 ns ahead of the mean.
 - Every layout check of the top, and the own checks and hand-off that need a
   routed top.
 - The hand-off views leave out OCV derates, so their setup and hold arcs are

@@ -6,11 +6,14 @@
 
 **Release 1.0, not signed off.** The partition `npd_corr` passes sign-off in
 the release run R18 (`SIGNOFF PASS npd_corr`, lock compared, die-area goal
-met). The top `npd_top` has no routed database at the new outline: the route
-stage of R18 stopped when OpenROAD crashed while removing the chains of
-buffers that setup repair had strung, with the slow corner at -0.333 ns. The
-top's sign-off, the own checks on final databases and the hand-off are open,
-each listed in `signoff/pending` and in the release notes.
+met). The top `npd_top` did not route in R18: OpenROAD crashed while removing
+the chains of buffers that setup repair had strung. A stage run R19 of the
+top from R18's databases, with setup repair by sizing only, routed it and
+passed the top's sign-off checks that it reached, but flat timing misses by
+17 ps on the `rpt_ready` path and the flat clock skew is 0.636 ns against
+0.6 ns, both from the north band's early clock group. A clean `make signoff`
+of both levels, the hand-off and the release are open, each listed in
+`signoff/pending` and in the release notes.
 
 Ingalls-NPD is the NB-IoT random-access (NPRACH) preamble detector of a LEO
 satellite's uplink baseband, in IHP SG13G2 at 122.88 MHz. It correlates the
@@ -23,10 +26,10 @@ each) in a 2x2 array, a ping-pong tone buffer of two single-port SRAMs, the
 sequencer, collector, report queue, register file and the PLL `pll_122m88` as
 a black box.
 
-![Routed npd_top](runs/npd_top_final.png)
+![Routed npd_top](runs/npd_top_final_r19.png)
 
-The picture shows the routed top of the previous outline (run R13): the four
-partitions hatched, the TopMetal2 straps, the tone buffer SRAMs and the PLL on
+The picture shows the routed top of run R19: the four partitions hatched,
+the TopMetal2 straps, the tone buffer SRAMs and the PLL with its keep-out on
 the south edge, and the top's units by colour in the bands and channels.
 
 ## Status
@@ -35,7 +38,9 @@ The partition's outline was reduced to the 1,421.28 x 956.34 um die that the
 die-area goal allows, where the routed partition fills 52.8% (run R18), and the top's
 die follows at 3,195.84 x 2,458.26 um. The release run R18, `make signoff`
 from a clean clone of commit f1a25df with the lock beside it, signed off the
-partition and failed the top as above. Until one such run gives
+partition and failed the top as above. Stage run R19 then routed the top
+from R18's databases with the setting that commit df4e5ea makes the top's
+default. Until one such run gives
 `SIGNOFF PASS` at both levels and every own check passes, the design is not
 signed off. The previous outline was signed off by runs R07, R13 and R14
 (commit 8ef5081). The RTL is frozen at commit 1fae46a, the last change to
@@ -57,12 +62,15 @@ runs.
 | Top die area (goal) | at most 7,860,000 um2 | 7,856,206 um2 (floorplan) | R18, not judged |
 | Partition setup, slow corner, 5% OCV, 3% uncertainty | slack >= 0 | +0.118 ns | R18 |
 | Partition hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.068 ns | R18 |
-| Top setup and hold, port budgets (3.3 / 4.4 / 16 ns, 0.20 ns forwarded-clock tolerance) | slack >= 0 | -0.333 ns at global route, not routed | R18 |
-| Flat setup and hold, PLL pins, insertion and skew | see the specification | not measured at the new outline; +0.201 / +0.008 ns, 3.314 / 0.513 ns on the previous one | R13 |
-| Static IR drop | 2.0% partition, 1.0% top (shares of 3%) | 0.075% partition; top 0.97% (VSS) on the previous outline | R18, R13 |
-| Analog pair | at most 12 mV at 3 mA, LEF current limits | 0.68 mV, 3% of the limit, previous outline | R13 |
-| DRC and LVS | clean | clean at the partition; top not built | R18 |
-| Sign-off | SIGNOFF PASS | PASS `npd_corr`, FAIL `npd_top` | R18 |
+| Top setup and hold, port budgets (3.3 / 4.4 / 16 ns, 0.20 ns forwarded-clock tolerance) | slack >= 0 | not routed in R18; sign-off `slack` passes in R19 | R18, R19 |
+| Flat setup and hold, both levels extracted | slack >= 0 | -0.017 ns setup (slow, `rpt_ready` path), +0.062 ns hold (fast) | R19, flat timing |
+| PLL control pins to REF_CLK, flat | 1.5 ns setup, 0.8 ns hold | met with 27.0 ns and 0.160 ns to spare | R19, flat timing |
+| Main-clock insertion, flat | at most 5.1 ns | 3.462 ns | R19, clock insertion |
+| Main-clock skew, flat | at most 0.6 ns | 0.636 ns (missed) | R19, clock insertion |
+| Static IR drop | 2.0% partition, 1.0% top (shares of 3%) | 0.075% partition; top VSS 0.29%, VDD 0.24% | R18, R19 |
+| Analog pair | at most 12 mV at 3 mA, LEF current limits | 0.68 mV, 3% of the limit | R19 |
+| DRC and LVS | clean | clean at the partition; top LVS clean, DRC see R19 | R18, R19 |
+| Sign-off | SIGNOFF PASS in one clean run | PASS `npd_corr`, FAIL `npd_top` (not routed) | R18 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 at both levels | R18, sign-off `mutants` |
 | Line and branch coverage | 90% | 100% and 98.4% (partition), 100% and 99.2% (top) | R18, sign-off `coverage` |
 
