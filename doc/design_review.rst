@@ -385,34 +385,34 @@ S2     bench run ``silent`` passes
 S3     bench runs ``soft_reset`` and ``lock_loss`` pass, with a report in flight
 S4     bench run ``commit`` passes
 S5     bench runs ``soft_reset`` and ``lock_loss`` pass
-T1     the routed partition fills 52.6% (run R16) and 52.8% (run R18) at the 251-row outline that the die-area
-       goal allows (run R16), and sign-off passes its goal at 1,359,227 um2 (run
-       R18); the top's goal is not judged, since R18 routed no top
-T2     the SDC and the interface carry the 0.20 ns tolerance, and the clock
-       insertion check fails beyond it (its bad inputs pass); not measured on a
-       routed top at the new outline
-T3     the partition's hold at sign-off is +0.068 ns (run R18) and the flow's
-       final extraction read the same; flat timing not run at the new outline
-T4     the PLL feeds are 8 um wide in the top's grid; no routed top at the new
-       outline, so the drop is not measured
-T5     the LOCK paths were shown at sign-off on the previous outline (7.009 and
-       7.014 ns of slack); no routed top at the new outline
+T1     the routed partition fills 52.6% (run R16) and 52.8% (run R18) at the
+       251-row outline that the die-area goal allows, and sign-off passes its
+       goal at 1,359,227 um2 (run R18); the top's die is 7,856,206 um2
+T2     the SDC and the interface carry the 0.20 ns tolerance; on stage run R19
+       fe_clk lies 0.141 ns ahead of the mean and ctl_clk 0.002 ns behind it,
+       the tone hold from the fe_clk pin is +0.209 ns and the report setup to
+       the ctl_clk pin +1.311 ns, and the check's bad inputs fail
+T3     the partition's hold is +0.068 ns alone (run R18) and +0.068 ns inside
+       the flat design (run R19)
+T4     the top's static drop on VSS is 3.45 mV (0.29%) and on VDD 2.90 mV
+       (0.24%), both at the PLL's pins (run R19)
+T5     sign-off timing passes with the LOCK bound in place (run R19); the paths
+       were shown on the previous outline (7.009 and 7.014 ns of slack)
 T6     the partition's flow and sign-off agree within 7 ps of setup and 0 ps of
        hold (run R18); not shown at the top
 T7     the partition holds 14 clusters (210 cells) and passes LVS and DRC (run
-       R18); the top's 11 clusters were placed but not routed
+       R18); the top's 11 clusters (165 cells) pass LVS (run R19)
 T8     bench run ``overflow`` passes at both levels on RTL (run R18) and on the
        previous outline's netlists
 T9     runs R14 and R18 are recorded; R18 was made with the lock compared
 T10    CI passes with the placed partition's views in their own folder; the
        hand-off refused to start in run R18 for want of the top's record
-T11    the scan flush's bad inputs (one unstitched flop, one untied spare) fail
-       as they must; not run on final netlists at the new outline
-T12    the floorplan check passed on the final databases of the previous
-       outline, and its keep-out bad input fails; not run on the new outline's
-       top
-T13    the clock insertion check counted 10,125 main and 258 ref clock pins on
-       the previous outline; not run on the new outline
+T11    the scan flush passes on R19's netlists with equal counts (10,366 flops),
+       and its bad inputs fail
+T12    the floorplan check passes on both final databases of run R19, and its
+       keep-out bad input fails
+T13    clock insertion on run R19 counts 10,259 main and 258 ref flop clock
+       pins, none unclocked; its skew of 0.636 ns fails the 0.6 ns limit
 T14    kept, with the figures in the design review; to be measured again on a
        routed top
 ====== =========================================================================
