@@ -60,11 +60,12 @@ partition setup, slow, 5% OCV                   +0.118 ns                       
 partition hold, fast                            +0.068 ns                         R18
 partition static drop, 2.0% share               0.075%                            R18
 partition power at the workload, typical        20.9 mW (estimate)                R18
-top setup and hold, port budgets                -0.333 ns at global route         R18
-flat timing, insertion 5.1 ns, skew 0.6 ns      not measured at this outline      --
-top static drop, 1.0% share                     not measured at this outline      --
-analog pair, 12 mV                              not measured at this outline      --
-DRC and LVS                                     clean at the partition            R18
+top setup and hold, port budgets                +0.024 / +0.073 ns                R19, stage run
+flat setup and hold                             -0.017 / +0.062 ns                R19, flat timing
+insertion 5.1 ns, skew 0.6 ns                   3.462 ns, 0.636 ns (missed)       R19, clock insertion
+top static drop, 1.0% share                     0.29% (VSS), 0.24% (VDD)          R19
+analog pair, 12 mV                              0.68 mV                           R19
+DRC and LVS                                     clean at both levels              R18, R19
 mutants, 26 of 30 and 14 of 20 in control       29 of 30 and 16 of 20, both       R18
 line and branch coverage, 90%                   100% and 98.4% / 99.2%            R18
 =============================================== ================================= =============================
@@ -101,8 +102,8 @@ below.
   in chains, and removing them while the router holds the routes crashes
   OpenROAD. The top now repairs by sizing only (commit df4e5ea). The stage
   run R19 of the top from R18's databases with that setting routed clean and
-  passed the top's sign-off checks it reached (slack, clocks, electrical,
-  IR, LVS and the rest), with the static drop at 0.29% on VSS.
+  gave ``SIGNOFF PASS npd_top`` (29 passed, lock not compared), with setup
+  +0.024 ns, hold +0.073 ns and the static drop at 0.29% on VSS.
 - Flat timing of R19 misses by 17 ps on the path from ``rpt_ready`` to the
   report queue's count register, and its flat clock skew is 0.636 ns
   against 0.6 ns. Both come from the north band's clock group, which is

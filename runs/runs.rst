@@ -36,5 +36,5 @@ R16   npd_corr   final        +0.009    0         +0.018    0          0     361
 R17   npd_corr   sign-off     -0.009    -0.053    --        0          0     361,193       r16_corr_goal_outline.rst
 R18   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r18_release_run.rst
 R18   npd_top    global route -0.333    --        --        0          --    --            r18_release_run.rst
-R19   npd_top    sign-off     -0.042    -0.042    +0.071    0          0     --            r19_top_no_buffering.rst
+R19   npd_top    sign-off     +0.024    0         +0.073    0          0     315,433       r19_top_no_buffering.rst
 ===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================

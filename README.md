@@ -9,8 +9,8 @@ the release run R18 (`SIGNOFF PASS npd_corr`, lock compared, die-area goal
 met). The top `npd_top` did not route in R18: OpenROAD crashed while removing
 the chains of buffers that setup repair had strung. A stage run R19 of the
 top from R18's databases, with setup repair by sizing only, routed it and
-passed the top's sign-off checks that it reached, but flat timing misses by
-17 ps on the `rpt_ready` path and the flat clock skew is 0.636 ns against
+gave `SIGNOFF PASS npd_top` (29 passed, lock not compared), but flat timing
+misses by 17 ps on the `rpt_ready` path and the flat clock skew is 0.636 ns against
 0.6 ns, both from the north band's early clock group. A clean `make signoff`
 of both levels, the hand-off and the release are open, each listed in
 `signoff/pending` and in the release notes.
@@ -62,15 +62,15 @@ runs.
 | Top die area (goal) | at most 7,860,000 um2 | 7,856,206 um2 (floorplan) | R18, not judged |
 | Partition setup, slow corner, 5% OCV, 3% uncertainty | slack >= 0 | +0.118 ns | R18 |
 | Partition hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.068 ns | R18 |
-| Top setup and hold, port budgets (3.3 / 4.4 / 16 ns, 0.20 ns forwarded-clock tolerance) | slack >= 0 | not routed in R18; sign-off `slack` passes in R19 | R18, R19 |
+| Top setup and hold, port budgets (3.3 / 4.4 / 16 ns, 0.20 ns forwarded-clock tolerance) | slack >= 0 | +0.024 ns setup (slow), +0.073 ns hold (fast); not routed in R18 | R19 |
 | Flat setup and hold, both levels extracted | slack >= 0 | -0.017 ns setup (slow, `rpt_ready` path), +0.062 ns hold (fast) | R19, flat timing |
 | PLL control pins to REF_CLK, flat | 1.5 ns setup, 0.8 ns hold | met with 27.0 ns and 0.160 ns to spare | R19, flat timing |
 | Main-clock insertion, flat | at most 5.1 ns | 3.462 ns | R19, clock insertion |
 | Main-clock skew, flat | at most 0.6 ns | 0.636 ns (missed) | R19, clock insertion |
 | Static IR drop | 2.0% partition, 1.0% top (shares of 3%) | 0.075% partition; top VSS 0.29%, VDD 0.24% | R18, R19 |
 | Analog pair | at most 12 mV at 3 mA, LEF current limits | 0.68 mV, 3% of the limit | R19 |
-| DRC and LVS | clean | clean at the partition; top LVS clean, DRC see R19 | R18, R19 |
-| Sign-off | SIGNOFF PASS in one clean run | PASS `npd_corr`, FAIL `npd_top` (not routed) | R18 |
+| DRC and LVS | clean | clean at both levels | R18, R19 |
+| Sign-off | SIGNOFF PASS in one clean run | PASS `npd_corr` (R18); `npd_top` FAIL in R18 (not routed), PASS in the stage run R19 | R18, R19 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 at both levels | R18, sign-off `mutants` |
 | Line and branch coverage | 90% | 100% and 98.4% (partition), 100% and 99.2% (top) | R18, sign-off `coverage` |
 
