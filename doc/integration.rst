@@ -472,7 +472,9 @@ top's own cells                                29.0        R13
 total                                          115.5       R13
 ============================================== =========== ========
 
-The SRAMs take 17.5 mW, or 15% of the total. The PLL's 3.6 mW is the figure
+The SRAMs take 17.5 mW, or 15% of the total. On the new outline sign-off
+reads 116.0 mW in all, 87.6 mW of it in the macros (run R19), and 20.9 mW
+in each partition, 4.3 mW of it in its SRAMs (run R18). The PLL's 3.6 mW is the figure
 of its view, equal to 3 mA at 1.2 V.
 
 The static IR drop at that power is given below for each rail and level. The
@@ -482,15 +484,15 @@ specification, Section 10.1).
 ========= ============================ ============================ ==========
 Rail      ``npd_corr``, limit 2.0%     ``npd_top``, limit 1.0%      Sum
 ========= ============================ ============================ ==========
-VDD       0.09% (1.10 mV), R07         0.64% (7.73 mV), R13         0.73%
-VSS       0.07% (0.84 mV), R07         0.97% (11.6 mV), R13         1.04%
+VDD       0.075% (0.90 mV), R18        0.24% (2.90 mV), R19         0.32%
+VSS       0.074% (0.89 mV), R18        0.29% (3.45 mV), R19         0.36%
 ``avdd``                               0.024% (0.29 mV), R13
 ``avss``                               0.024% (0.29 mV), R13
 ========= ============================ ============================ ==========
 
-The top's worst drop on both core rails lies at the PLL's core supply pins.
-Run R13 predates the wider feeds to those pins (the Ingalls-NPD design review,
-Section 3, case T4).
+The top's worst drop on both core rails lies at the PLL's core supply pins,
+which the feeds widened to 8 um brought from 11.6 mV (VSS, run R13) to
+3.45 mV (the Ingalls-NPD design review, Section 3, case T4).
 
 The figures below rest on an abstract or a typical-only model and are
 estimates.
