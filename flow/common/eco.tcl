@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : hold and clock slew edits on the routed database
+# eco.tcl : hold and clock edits on the routed database
 # ============================================================================
 
 source [file dirname [info script]]/open.tcl
@@ -45,6 +45,24 @@ proc eco_clock {net pins location} {
     -load_pins [get_pins $pins] -location $location -buffer_name eco_clock_[llength $added]]
   lappend added [get_full_name $buffer]
   puts [format "Clock net %s: %d registers on %s" $net [llength $pins] [get_full_name $buffer]]
+}
+
+# Delay cells ahead of a clock root, and a smaller delay cell in a clock
+# chain. A swapped cell is narrower and stays where it is, but its pins move,
+# so its nets are routed again like those of a new cell.
+proc eco_clock_delay {pin master location} {
+  global added
+  set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -location $location \
+    -buffer_name eco_clock_delay_[llength $added]]
+  lappend added [get_full_name $buffer]
+  puts [format "Clock delay %-34s %s" $pin $master]
+}
+
+proc eco_clock_swap {cell master} {
+  global added
+  replace_cell [get_cells $cell] $master
+  lappend added $cell
+  puts [format "Clock swap  %-34s %s" $cell $master]
 }
 
 source $build/7_eco_plan.tcl

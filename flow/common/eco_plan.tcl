@@ -35,6 +35,15 @@ set plan [open $build/7_eco_plan.tcl.partial w]
 puts $plan "# ECO edits chosen by eco_plan.tcl from the extracted routes"
 
 # ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+# A level with its own tree rebalances it here, ahead of the hold plan, so
+# that hold is chosen against the clocks as they will be.
+if {[file exists $level_dir/eco_clock.tcl]} {
+  source $level_dir/eco_clock.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 # Extraction shows hold misses that repair on the global routes did not see,
