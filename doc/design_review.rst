@@ -349,6 +349,18 @@ A review of the design as first signed off found the cases below.
        and they would need a new clock branch 520 um west of the nearest
        leaf.
      - Top run record, with the figures.
+   * - T15
+     - medium
+     - The top's band trees were balanced on placement estimates. After
+       routing, the report queue's groups arrived up to 0.09 ns before the
+       tree's target and the clock of ``u_tbuf1``, through 12 delay cells,
+       0.52 ns after it, so flat skew was 0.636 ns and the ``rpt_ready``
+       path missed by 0.017 ns in the flat design (run R19).
+     - The ECO plan measures every group, tone buffer SRAM and forwarded
+       clock branch on the extraction, puts delay cells ahead of an early
+       root and makes a late chain's delay cells smaller, before it plans
+       hold.
+     - Clock insertion and flat timing checks on the release run.
 
 
 4 Status of the covering runs

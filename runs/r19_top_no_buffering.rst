@@ -135,6 +135,4 @@ that allows only a lead, of 0 to 0.20 ns, would keep ``rpt_ready`` at 4.4 ns
 and return the 0.20 ns to this path, with the clock insertion check failing
 on any trail. That changes the interface's promise and was not run.
 
-Not checked in this run: the flat timing, clock insertion and skew, scan
-flush, analog pair and floorplan check on the final databases, and the
-hand-off.
+Not checked in this run: the hand-off.
