@@ -376,55 +376,58 @@ R1     bench runs ``framing``, ``overflow``, ``soft_reset`` and ``lock_loss`` pa
 R2     bench run ``scale128`` passes (hypothesis 56, no saturation)
 R3     bench run ``fullscale`` passes, including the windows at DSHIFT 0
 R4     bench run ``antenna0`` passes, and the four-state reset run shows no unknown
-       control output
-R5     bench runs with ``rpt_ready`` held high and random pass; at sign-off of the
-       routed top the ``rpt_ready`` path has 0.795 ns of setup slack at the slow
-       corner in ``func`` (run R13)
+       control output (run R22)
+R5     bench runs with ``rpt_ready`` held high and random pass; the ``rpt_ready``
+       path has +0.105 ns of setup slack at the top's sign-off and +0.078 ns in
+       flat timing at the slow corner in ``func`` (run R22)
 R6     bench runs ``soft_reset``, ``lock_loss`` and ``commit`` pass
 R7     the scan flush passed through all nine chains of the routed top with the
-       four partitions (10,366 flops, run R13's netlists)
-R8     on the routed flat design insertion is 3.314 ns and skew 0.513 ns at the
-       slow corner, over 10,125 flop and 34 SRAM clock pins (run R13)
-R9     synthesis gave 22,610 cells per partition, ``LANES`` stays 2, and the routed
-       partition fills 51.3% (run R06)
-R10    the top routes globally without overflow (run R10, 10.2% usage), with
-       its congestion map in that run's record
-R11    ``LANES`` is 2 and the workload run measures 4,876 cycles
-S1     on the routed flat design ``fe_clk`` leaves 0.165 ns and ``ctl_clk`` 0.113 ns
+       four partitions (10,366 flops, run R22)
+R8     on the routed flat design insertion is 3.137 ns and skew 0.308 ns at the
+       slow corner, over 10,259 flop and 34 SRAM clock pins (run R22)
+R9     synthesis gave 22,606 cells per partition, ``LANES`` stays 2, and the routed
+       partition fills 52.8% (run R22)
+R10    the top routes globally without overflow (runs R10 and R22), with the
+       congestion map in run R10's record
+R11    ``LANES`` is 2 and the workload run measures 4,876 cycles (run R22)
+S1     on the routed flat design ``fe_clk`` lies 0.037 ns and ``ctl_clk`` 0.001 ns
        before the registers' mean arrival, and the port budgets pass at sign-off
-       (run R13)
+       (run R22)
 S2     bench run ``silent`` passes
 S3     bench runs ``soft_reset`` and ``lock_loss`` pass, with a report in flight
 S4     bench run ``commit`` passes
 S5     bench runs ``soft_reset`` and ``lock_loss`` pass
-T1     the routed partition fills 52.6% (run R16) and 52.8% (run R18) at the
-       251-row outline that the die-area goal allows, and sign-off passes its
-       goal at 1,359,227 um2 (run R18); the top's die is 7,856,206 um2
-T2     the SDC and the interface carry the 0.20 ns tolerance; on stage run R19
-       fe_clk lies 0.141 ns ahead of the mean and ctl_clk 0.002 ns behind it,
-       the tone hold from the fe_clk pin is +0.209 ns and the report setup to
-       the ctl_clk pin +1.311 ns, and the check's bad inputs fail
-T3     the partition's hold is +0.068 ns alone (run R18) and +0.068 ns inside
-       the flat design (run R19)
-T4     the top's static drop on VSS is 3.45 mV (0.29%) and on VDD 2.90 mV
-       (0.24%), both at the PLL's pins (run R19)
-T5     sign-off timing passes with the LOCK bound in place (run R19); the paths
+T1     the routed partition fills 52.8% at the 251-row outline that the die-area
+       goal allows, and sign-off passes both goals, 1,359,227 and 7,856,206 um2
+       (run R22)
+T2     the SDC and the interface carry the 0.20 ns tolerance; fe_clk lies 0.037 ns
+       and ctl_clk 0.001 ns ahead of the mean, the tone hold from the fe_clk pin
+       is +0.252 ns and the report setup to the ctl_clk pin +1.291 ns, and the
+       check's bad inputs fail (run R22)
+T3     the partition's hold is +0.068 ns alone and +0.068 ns inside the flat
+       design (run R22)
+T4     the top's static drop on VSS is 3.45 mV (0.29%) and on VDD 2.89 mV
+       (0.24%), both at the PLL's pins (run R22)
+T5     sign-off timing passes with the LOCK bound in place (run R22); the paths
        were shown on the previous outline (7.009 and 7.014 ns of slack)
 T6     the partition's flow and sign-off agree within 7 ps of setup and 0 ps of
-       hold (run R18); not shown at the top
-T7     the partition holds 14 clusters (210 cells) and passes LVS and DRC (run
-       R18); the top's 11 clusters (165 cells) pass LVS (run R19)
-T8     bench run ``overflow`` passes at both levels on RTL (run R18) and on the
-       previous outline's netlists
-T9     runs R14 and R18 are recorded; R18 was made with the lock compared
+       hold (runs R18 and R22); at the top the flow's final read +0.054 ns of
+       setup and +0.071 ns of hold against sign-off's +0.105 and +0.079 ns (run R20)
+T7     the partition holds 14 clusters (210 cells) and the top 11 (165 cells),
+       and both pass LVS and DRC (run R22)
+T8     bench run ``overflow`` passes at both levels on RTL and the final netlists
+       (run R22)
+T9     runs R14, R18, R21 and R22 are recorded; all but R14 compared the lock
 T10    CI passes with the placed partition's views in their own folder; the
-       hand-off refused to start in run R18 for want of the top's record
-T11    the scan flush passes on R19's netlists with equal counts (10,366 flops),
+       hand-off of run R22 compared every file with the judged record
+T11    the scan flush passes on R22's netlists with equal counts (10,366 flops),
        and its bad inputs fail
-T12    the floorplan check passes on both final databases of run R19, and its
+T12    the floorplan check passes on both final databases of run R22, and its
        keep-out bad input fails
-T13    clock insertion on run R19 counts 10,259 main and 258 ref flop clock
-       pins, none unclocked; its skew of 0.636 ns fails the 0.6 ns limit
-T14    kept, with the figures in the design review; to be measured again on a
-       routed top
+T13    clock insertion on run R22 counts 10,259 main and 258 ref flop clock pins,
+       none unclocked
+T14    kept, with the figures in the design review; tone hold +0.252 ns from the
+       fe_clk pin (run R22)
+T15    flat skew 0.308 ns and flat setup +0.078 ns after the ECO's rebalance
+       (runs R20 and R22)
 ====== =========================================================================

@@ -34,13 +34,9 @@ at its south-west corner. The GDS refers to the cell ``pll_122m88`` but holds
 no layout for it, so the layout from the PLL's owners is merged into that cell
 at the chip.
 
-The block is not signed off at this outline. The release run R18 signed off
-the partition on it and did not route the top (the Ingalls-NPD release 1.0
-notes give the status). Figures of the top's layout in these notes therefore
-come from runs on the previous outline, a die of 3,215.04 x 2,473.38 um
-around partitions of 1,421.28 x 963.90 um: run R07 for the partition and R13
-for the top, which run R14 repeated from a clean checkout. Each names its
-run.
+The block is signed off by the release run R22 (the Ingalls-NPD release 1.0
+notes give the status), and the figures in these notes come from that run
+unless another run is named.
 
 2 Pins
 ======
@@ -143,12 +139,12 @@ The current that the ring must deliver is given below.
 =============================================== ============ ========
 Figure                                          Value        Run
 =============================================== ============ ========
-power at the workload, typical corner           115.5 mW     R13
-current per rail, ``I = P / V`` at 1.2 V        96.3 mA      R13
+power at the workload, typical corner           116.0 mW     R22
+current per rail, ``I = P / V`` at 1.2 V        96.7 mA      R22
 =============================================== ============ ========
 
 The current is an estimate. It rests on the typical corner and on the SRAMs'
-Liberty models, counts each partition at its own run's figure (R07) and
+Liberty models, counts each partition by its timing view and
 includes the PLL's 3.6 mW (Section 8). The block's static drop limit of 3% per
 rail is counted from the strap ends (the Ingalls-NPD preamble detector
 specification, Section 10.1), so the drop of the chip's grid up to the ring
@@ -176,9 +172,9 @@ to the pins comes on top of it.
 ============================================ ================ ============= ========
 Figure                                       Value            Limit         Run
 ============================================ ================ ============= ========
-drop on the pair at 3.0 mA, own check        0.68 mV          12 mV         R13
-drop on each of ``avdd`` and ``avss``        0.29 mV          12 mV         R13
-worst current density                        3% of the limit  LEF DC limit  R13
+drop on the pair at 3.0 mA, own check        0.68 mV          12 mV         R22
+drop on each of ``avdd`` and ``avss``        0.29 mV          12 mV         R22
+worst current density                        3% of the limit  LEF DC limit  R22
 ============================================ ================ ============= ========
 
 3 Clocks
@@ -205,12 +201,12 @@ at the slow corner.
 ============================================ ================== ================= ========
 Figure                                       Value              Limit             Run
 ============================================ ================== ================= ========
-latest insertion from ``u_pll/CLK_OUT``      3.314 ns           5.1 ns            R13
-skew over flop and SRAM clock pins           0.513 ns           0.6 ns            R13
-mean arrival at the registers                2.842 ns                             R13
-``fe_clk`` against the mean arrival          0.165 ns early     0.20 ns           R13
-``ctl_clk`` against the mean arrival         0.113 ns early     0.20 ns           R13
-clock pins measured                          10,159                               R13
+latest insertion from ``u_pll/CLK_OUT``      3.137 ns           5.1 ns            R22
+skew over flop and SRAM clock pins           0.308 ns           0.6 ns            R22
+mean arrival at the registers                2.825 ns                             R22
+``fe_clk`` against the mean arrival          0.037 ns early     0.20 ns           R22
+``ctl_clk`` against the mean arrival         0.001 ns early     0.20 ns           R22
+clock pins measured                          10,293                               R22
 ============================================ ================== ================= ========
 
 The use of ``fe_clk`` and ``ctl_clk`` at the ports, and the tolerance of
@@ -331,8 +327,7 @@ same document.
 The block has nine chains at the top. Chains 0 to 7 are in the main domain,
 and each passes through two chains of one partition and then through some of
 the top's flops. Chain 8 holds the ref-domain flops. The chains and their
-lengths from the last recorded scan flush (the netlists of run R13, repeated
-in run R14) are given below.
+lengths from the scan flush of the release run R22 are given below.
 
 ====== ============= ========= ============================================== ==========
 Chain  Ports         Clock     Contents                                       Flops
@@ -349,7 +344,7 @@ Chain  Ports         Clock     Contents                                       Fl
 ====== ============= ========= ============================================== ==========
 
 The ports are ``scan_in`` and ``scan_out`` with the index given. The
-partition's chains hold 485, 485, 485 and 482 flops (R13). The flush found
+partition's chains hold 485, 485, 485 and 482 flops (R22). The flush found
 all 10,366 scan flops of the top and its four partitions in the chains. The
 reset control (reset synchronizers and stages, the soft-reset bit and the LOCK
 synchronizers) and the spare flops are kept out of the chains.
@@ -386,7 +381,8 @@ its cell area, spread over its logic so that they follow its density. A
 cluster's cells and their tie-offs are given in the Ingalls-NPD preamble
 detector specification, Section 9.5.
 
-The clusters of both levels are given below, from the placement of run R18.
+The clusters of both levels are given below, from the placement of run R18,
+which the release run R22 repeated exactly.
 
 =================== ========= ====== =========== ====================== ======
 Level               Clusters  Cells  Spare area  Share of cell area     Run
@@ -399,7 +395,7 @@ The cluster sites in each partition are listed below, in the partition's own
 coordinates, and those of the top in the top's. Detailed placement legalizes
 the cells around each site, and each partition copy at the top follows its
 orientation (the Ingalls-NPD preamble detector specification, Section 9.2).
-The top's sites come from its placement in run R18, which did not route.
+The sites are those of the release run R22.
 
 ============= ============ ============ ============ ============
 Cluster       npd_corr x   npd_corr y   npd_top x    npd_top y
@@ -464,18 +460,18 @@ given below.
 ============================================== =========== ========
 Part                                           Power (mW)  Run
 ============================================== =========== ========
-four partitions, 4 x 20.66                     82.6        R07
-of which the 16 grid SRAMs, 4 x 4.32           17.3        R07
-two tone buffer SRAMs                          0.26        R13
-PLL, from its timing view                      3.6         R13
-top's own cells                                29.0        R13
-total                                          115.5       R13
+four partitions, 4 x 20.92                     83.7        R22
+of which the 16 grid SRAMs, 4 x 4.32           17.3        R22
+two tone buffer SRAMs                          0.27        R22
+PLL, from its timing view                      3.6         R22
+top's own cells                                28.5        R22
+total                                          116.0       R22
 ============================================== =========== ========
 
-The SRAMs take 17.5 mW, or 15% of the total. On the new outline sign-off
-reads 116.0 mW in all, 87.6 mW of it in the macros (run R19), and 20.9 mW
-in each partition, 4.3 mW of it in its SRAMs (run R18). The PLL's 3.6 mW is the figure
-of its view, equal to 3 mA at 1.2 V.
+The top's sign-off reads 87.6 mW in its macros (the partitions, the tone
+buffer SRAMs and the PLL), so the tone buffer's share is what remains after
+the partitions and the PLL. The SRAMs take 17.6 mW, or 15% of the total. The
+PLL's 3.6 mW is the figure of its view, equal to 3 mA at 1.2 V.
 
 The static IR drop at that power is given below for each rail and level. The
 limits are the shares of 3% per rail (the Ingalls-NPD preamble detector
@@ -484,10 +480,10 @@ specification, Section 10.1).
 ========= ============================ ============================ ==========
 Rail      ``npd_corr``, limit 2.0%     ``npd_top``, limit 1.0%      Sum
 ========= ============================ ============================ ==========
-VDD       0.075% (0.90 mV), R18        0.24% (2.90 mV), R19         0.32%
-VSS       0.074% (0.89 mV), R18        0.29% (3.45 mV), R19         0.36%
-``avdd``                               0.024% (0.29 mV), R13
-``avss``                               0.024% (0.29 mV), R13
+VDD       0.075% (0.90 mV), R22        0.24% (2.89 mV), R22         0.32%
+VSS       0.074% (0.89 mV), R22        0.29% (3.45 mV), R22         0.36%
+``avdd``                               0.024% (0.29 mV), R22
+``avss``                               0.024% (0.29 mV), R22
 ========= ============================ ============================ ==========
 
 The top's worst drop on both core rails lies at the PLL's core supply pins,
@@ -505,7 +501,7 @@ estimates.
   stated figures and not from the PLL's own design.
 * The top's sign-off reads the partitions through their abstract and Liberty
   views. Flat timing of both netlists with extraction confirms the figures
-  across the levels (run R13).
+  across the levels (run R22).
 
 9 Hand-off views
 ================
@@ -549,25 +545,27 @@ The thinnest margins are listed below.
 ============================================== ================== ================ ========
 Figure                                         Value              Limit            Run
 ============================================== ================== ================ ========
-flat hold inside a partition, fast corner      +0.008 ns          0                R13
-partition hold alone, fast corner              +0.024 ns          0                R07
-``fe_clk`` against the mean arrival            0.165 ns early     0.20 ns          R13
-top static drop, VSS                           0.97%              1.0%             R13
-flat skew of ``clk_main``                      0.513 ns           0.6 ns           R13
-top hold, fast corner                          +0.106 ns          0                R13
-PLL control pins, hold slack over 0.8 ns       0.109 ns           0                R13
-longest top chain                              1,266 flops        1,300            R13
+flat hold inside a partition, fast corner      +0.068 ns          0                R22
+partition hold alone, fast corner              +0.068 ns          0                R22
+flat setup, ``rpt_ready`` to the report queue  +0.078 ns          0                R22
+top hold, fast corner                          +0.079 ns          0                R22
+top setup, slow corner                         +0.105 ns          0                R22
+PLL control pins, hold slack over 0.8 ns       0.160 ns           0                R22
+top static drop, VSS                           0.29%              1.0%             R22
+flat skew of ``clk_main``                      0.308 ns           0.6 ns           R22
+longest top chain                              1,266 flops        1,300            R22
 ============================================== ================== ================ ========
 
-The flat hold margin is on a grid SRAM's ``A_WEN`` and is 16 ps worse than
-the partition alone.
+The flat hold margin is on a grid SRAM's ``A_DIN[24]`` and equals the
+partition's alone.
 
 10.2 Surviving mutants
 ----------------------
 
-The latest whole runs caught 29 of 30 mutants and 16 of 20 in control logic at
-both levels (R13). The survivors leave the behaviour at the ports unchanged,
-for the reasons below.
+The release run caught 29 of 30 mutants and 16 of 20 in control logic at
+both levels (R22), the counts of run R13. The survivors that runs R09 and
+R13 examined leave the behaviour at the ports unchanged, for the reasons
+below.
 
 .. list-table::
    :header-rows: 1
@@ -626,6 +624,4 @@ to 30.72 MHz.
 10.4 Pending items
 ------------------
 
-The sign-off list of pending items holds no row. The block is not signed off
-on the outline of Section 1 until the rebuild gives SIGNOFF PASS at both
-levels and the project's own checks pass.
+The sign-off list of pending items holds no row.

@@ -38,4 +38,8 @@ R18   npd_corr   sign-off     +0.118    0         +0.068    0          0     361
 R18   npd_top    global route -0.333    --        --        0          --    --            r18_release_run.rst
 R19   npd_top    sign-off     +0.024    0         +0.073    0          0     315,433       r19_top_no_buffering.rst
 R20   npd_top    ECO          +0.105    0         +0.079    --         0     315,433       r20_top_clock_rebalance.rst
+R21   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r21_release_run.rst
+R21   npd_top    sign-off     +0.105    0         +0.079    0          0     315,433       r21_release_run.rst
+R22   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r22_release_run.rst
+R22   npd_top    sign-off     +0.105    0         +0.079    0          0     315,433       r22_release_run.rst
 ===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================

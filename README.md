@@ -4,16 +4,14 @@
 
 # Ingalls-NPD
 
-**Release 1.0, not signed off.** The partition `npd_corr` passes sign-off in
-the release run R18 (`SIGNOFF PASS npd_corr`, lock compared, die-area goal
-met). The top `npd_top` did not route in R18: OpenROAD crashed while removing
-the chains of buffers that setup repair had strung. A stage run R19 of the
-top from R18's databases, with setup repair by sizing only, routed it and
-gave `SIGNOFF PASS npd_top` (29 passed, lock not compared), but flat timing
-misses by 17 ps on the `rpt_ready` path and the flat clock skew is 0.636 ns against
-0.6 ns, both from the north band's early clock group. A clean `make signoff`
-of both levels, the hand-off and the release are open, each listed in
-`signoff/pending` and in the release notes.
+**Release 1.0, signed off.** The release run R22, `make signoff` and
+`make handoff` from a clean clone of commit 0de0e3f with the specification's
+locked limits beside it, gave `SIGNOFF PASS npd_corr` (29 passed) and
+`SIGNOFF PASS npd_top` (30 passed), with the lock compared and both
+die-area goals met, and every own check passed, its bad-input cases
+included. The hand-off views were written from that run and checked.
+`signoff/pending` holds no item. The known limits are listed in the release
+notes.
 
 Ingalls-NPD is the NB-IoT random-access (NPRACH) preamble detector of a LEO
 satellite's uplink baseband, in IHP SG13G2 at 122.88 MHz. It correlates the
@@ -26,25 +24,22 @@ each) in a 2x2 array, a ping-pong tone buffer of two single-port SRAMs, the
 sequencer, collector, report queue, register file and the PLL `pll_122m88` as
 a black box.
 
-![Routed npd_top](runs/npd_top_final_r19.png)
+![Routed npd_top](runs/npd_top_final_r21.png)
 
-The picture shows the routed top of run R19: the four partitions hatched,
+The picture shows the routed top of the release runs (R21, equal to R22): the four partitions hatched,
 the TopMetal2 straps, the tone buffer SRAMs and the PLL with its keep-out on
 the south edge, and the top's units by colour in the bands and channels.
 
 ## Status
 
-The partition's outline was reduced to the 1,421.28 x 956.34 um die that the
-die-area goal allows, where the routed partition fills 52.8% (run R18), and the top's
-die follows at 3,195.84 x 2,458.26 um. The release run R18, `make signoff`
-from a clean clone of commit f1a25df with the lock beside it, signed off the
-partition and failed the top as above. Stage run R19 then routed the top
-from R18's databases with the setting that commit df4e5ea makes the top's
-default. Until one such run gives
-`SIGNOFF PASS` at both levels and every own check passes, the design is not
-signed off. The previous outline was signed off by runs R07, R13 and R14
-(commit 8ef5081). The RTL is frozen at commit 1fae46a, the last change to
-`rtl/`.
+The partition's die is 1,421.28 x 956.34 um, the largest that the die-area
+goal allows, where the routed partition fills 52.8%, and the top's die
+follows at 3,195.84 x 2,458.26 um. The top's clock groups are balanced again
+on the extracted routes in the ECO stage, which took the flat skew from
+0.636 to 0.308 ns (runs R19 and R20). Release run R21 of commit edd0ae4
+passed sign-off at both levels and every own check, but two of the checks'
+bad-input cases did not show their outcome, and R22 repeated the run after
+their fix. The RTL is frozen at commit 1fae46a, the last change to `rtl/`.
 
 ## Targets and results
 
@@ -54,25 +49,25 @@ runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Repetition of both antennas | at most 5,000 cycles | 4,876 cycles | R18, bench `test=workload` |
-| Partition size (estimate) | about 17,000 cells | 22,606 cells | R18, sign-off `synth_cells` |
-| Top's own logic (estimate) | about 10,000 cells | 10,694 cells | R18, sign-off `synth_cells` |
-| Partition utilization | 52% | 52.8% (the die-area goal allows no closer figure) | R18, floorplan check on the routed partition |
-| Partition die area (goal) | at most 1,360,000 um2 | 1,359,227 um2 | R18 |
-| Top die area (goal) | at most 7,860,000 um2 | 7,856,206 um2 (floorplan) | R18, not judged |
-| Partition setup, slow corner, 5% OCV, 3% uncertainty | slack >= 0 | +0.118 ns | R18 |
-| Partition hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.068 ns | R18 |
-| Top setup and hold, port budgets (3.3 / 4.4 / 16 ns, 0.20 ns forwarded-clock tolerance) | slack >= 0 | +0.024 ns setup (slow), +0.073 ns hold (fast); not routed in R18 | R19 |
-| Flat setup and hold, both levels extracted | slack >= 0 | -0.017 ns setup (slow, `rpt_ready` path), +0.062 ns hold (fast) | R19, flat timing |
-| PLL control pins to REF_CLK, flat | 1.5 ns setup, 0.8 ns hold | met with 27.0 ns and 0.160 ns to spare | R19, flat timing |
-| Main-clock insertion, flat | at most 5.1 ns | 3.462 ns | R19, clock insertion |
-| Main-clock skew, flat | at most 0.6 ns | 0.636 ns (missed) | R19, clock insertion |
-| Static IR drop | 2.0% partition, 1.0% top (shares of 3%) | 0.075% partition; top VSS 0.29%, VDD 0.24% | R18, R19 |
-| Analog pair | at most 12 mV at 3 mA, LEF current limits | 0.68 mV, 3% of the limit | R19 |
-| DRC and LVS | clean | clean at both levels | R18, R19 |
-| Sign-off | SIGNOFF PASS in one clean run | PASS `npd_corr` (R18); `npd_top` FAIL in R18 (not routed), PASS in the stage run R19 | R18, R19 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 at both levels | R18, sign-off `mutants` |
-| Line and branch coverage | 90% | 100% and 98.4% (partition), 100% and 99.2% (top) | R18, sign-off `coverage` |
+| Repetition of both antennas | at most 5,000 cycles | 4,876 cycles | R22, bench `test=workload` |
+| Partition size (estimate) | about 17,000 cells | 22,606 cells | R22, sign-off `synth_cells` |
+| Top's own logic (estimate) | about 10,000 cells | 10,694 cells | R22, sign-off `synth_cells` |
+| Partition utilization | 52% | 52.8% (the die-area goal allows no closer figure) | R22, floorplan check on the routed partition |
+| Partition die area (goal) | at most 1,360,000 um2 | 1,359,227 um2 | R22, sign-off `goals` |
+| Top die area (goal) | at most 7,860,000 um2 | 7,856,206 um2 | R22, sign-off `goals` |
+| Partition setup, slow corner, 5% OCV, 3% uncertainty | slack >= 0 | +0.118 ns | R22 |
+| Partition hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.068 ns | R22 |
+| Top setup and hold, port budgets (3.3 / 4.4 / 16 ns, 0.20 ns forwarded-clock tolerance) | slack >= 0 | +0.105 ns setup (slow), +0.079 ns hold (fast) | R22 |
+| Flat setup and hold, both levels extracted | slack >= 0 | +0.078 ns setup (slow), +0.068 ns hold (fast) | R22, flat timing |
+| PLL control pins to REF_CLK, flat | 1.5 ns setup, 0.8 ns hold | met with 27.0 ns and 0.160 ns to spare | R22, flat timing |
+| Main-clock insertion, flat | at most 5.1 ns | 3.137 ns | R22, clock insertion |
+| Main-clock skew, flat | at most 0.6 ns | 0.308 ns | R22, clock insertion |
+| Static IR drop | 2.0% partition, 1.0% top (shares of 3%) | 0.075% partition; top VSS 0.29%, VDD 0.24% | R22 |
+| Analog pair | at most 12 mV at 3 mA, LEF current limits | 0.68 mV, 3% of the limit | R22 |
+| DRC and LVS | clean | clean at both levels | R22 |
+| Sign-off | SIGNOFF PASS in one clean run | PASS at both levels, lock compared | R22 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 at both levels | R22, sign-off `mutants` |
+| Line and branch coverage | 90% | 100% and 98.4% (partition), 100% and 99.2% (top) | R22, sign-off `coverage` |
 
 ## Use
 
@@ -121,7 +116,5 @@ databases, flat timing of both levels with the PLL pins and the forwarded
 clocks, clock insertion and skew with the forwarded clocks' tolerance, the
 analog pair, and the hand-off views' check (`make check-views`). The
 four-state simulation, the floorplan check on the placed partition and the
-bad inputs of the first and the analog pair run in CI. On the final databases
-they ran last on the previous outline (run R13); run R18 reached only the
-four-state simulation before the scan flush stopped for want of a top
-netlist.
+bad inputs of the first and the analog pair run in CI. All of them, with
+every bad input, passed on the final databases of release run R22.
