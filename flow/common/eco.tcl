@@ -47,22 +47,30 @@ proc eco_clock {net pins location} {
   puts [format "Clock net %s: %d registers on %s" $net [llength $pins] [get_full_name $buffer]]
 }
 
-# Delay cells ahead of a clock root, and a smaller delay cell in a clock
-# chain. A swapped cell is narrower and stays where it is, but its pins move,
-# so its nets are routed again like those of a new cell.
-proc eco_clock_delay {pin master location} {
+# A buffer stage ahead of a clock root, and a stage taken out of a
+# balance chain. The removed stage's input net takes its loads and is
+# routed again.
+set rewired {}
+proc eco_clock_stage {pin master location} {
   global added
   set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -location $location \
-    -buffer_name eco_clock_delay_[llength $added]]
+    -buffer_name eco_clock_stage_[llength $added]]
   lappend added [get_full_name $buffer]
-  puts [format "Clock delay %-34s %s" $pin $master]
+  puts [format "Clock stage  %-34s %s" $pin $master]
 }
 
-proc eco_clock_swap {cell master} {
-  global added
-  replace_cell [get_cells $cell] $master
-  lappend added $cell
-  puts [format "Clock swap  %-34s %s" $cell $master]
+proc eco_clock_remove {cell} {
+  global rewired
+  set input_net  [get_nets -of_objects [get_pins $cell/A]]
+  set output_net [get_nets -of_objects [get_pins $cell/X]]
+  foreach load [get_pins -of_objects $output_net -filter "direction == input"] {
+    disconnect_pin $output_net $load
+    connect_pin $input_net $load
+  }
+  delete_instance [get_cells $cell]
+  delete_net $output_net
+  lappend rewired [get_full_name $input_net]
+  puts [format "Clock remove %-34s" $cell]
 }
 
 source $build/7_eco_plan.tcl
@@ -78,7 +86,14 @@ foreach inst $locked {
 global_connect
 check_legal_placement
 
-# The nets of the new cells lose their wires and are routed again.
+# The nets of the new cells, and of removed stages, lose their wires and
+# are routed again.
+foreach name $rewired {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 foreach name $added {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]

@@ -10,11 +10,18 @@ set_wire_parasitics
 set_routing_layers -signal [flow_setting SIGNAL_LAYERS Metal2-Metal5]
 
 # Global placement
+# A level may keep none of the timing-driven mode's trial buffering
+# (PLACE_TIMING_KEEP 0): the top's own chain stitcher expects the netlist's
+# scan nets, and the resizer state that the kept buffers leave made
+# repair_design crash after the stitch.
 set density [flow_setting PLACE_DENSITY 0.60]
-if {[flow_setting PLACE_TIMING_DRIVEN 1]} {
-  global_placement -routability_driven -timing_driven -density $density
-} else {
+set keep [flow_setting PLACE_TIMING_KEEP ""]
+if {![flow_setting PLACE_TIMING_DRIVEN 1]} {
   global_placement -routability_driven -density $density
+} elseif {$keep ne ""} {
+  global_placement -routability_driven -timing_driven -keep_resize_below_overflow $keep -density $density
+} else {
+  global_placement -routability_driven -timing_driven -density $density
 }
 
 # Scan chains

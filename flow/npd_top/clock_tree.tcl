@@ -493,15 +493,18 @@ proc partition_latency {} {
   return 0.0
 }
 
-# Delay cells ahead of each item's pin until its measure reaches its
-# target. Each pass measures every item once and fills its gap with cells
-# whose delay is the slow Liberty figure scaled by what the item's earlier
-# cells gave, since a chain of delay cells slows its own edges. No pass
-# plans past the target. An item is {label pin measure target}.
-set delay_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.33 sg13g2_buf_2 0.12}
-set delay_count 0
+# Buffer stages ahead of each item's pin until its measure reaches its
+# target. Delay cells are never used on the clock, because their slow edges
+# follow the corners unlike the partitions' buffered trees. Each pass
+# measures every item once and fills its gap with stages whose delay is the
+# slow estimate scaled by what the item's earlier stages gave. No pass plans
+# past the target by more than half a stage. An item is
+# {label pin measure target}.
+set stage_cell  sg13g2_buf_2
+set stage_delay 0.12
+set stage_count 0
 proc balance {items} {
-  global delay_cells delay_count
+  global stage_cell stage_delay stage_count
   for {set pass 0} {$pass < 6} {incr pass} {
     estimate_parasitics -placement
     set inserted 0
@@ -518,19 +521,13 @@ proc balance {items} {
       set gap [expr {$target - $reached}]
       set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
       lassign [box_centre [$inst getBBox]] x y
-      foreach {cell delay} $delay_cells {
-        set expected [expr {$delay * $ratio($label)}]
-        set margin [expr {$cell eq "sg13g2_buf_2" ? $expected / 2 : 0.0}]
-        while {$expected <= $gap + $margin} {
-          add_buffer clock_delay_$delay_count $cell [get_pins $pin] $x $y
-          incr delay_count
-          incr inserted
-          set gap [expr {$gap - $expected}]
-          set planned($label) [expr {$planned($label) + $delay}]
-          if {$cell ne "sg13g2_buf_2"} {
-            break
-          }
-        }
+      set expected [expr {$stage_delay * $ratio($label)}]
+      while {$expected <= $gap + $expected / 2} {
+        add_buffer clock_stage_$stage_count $stage_cell [get_pins $pin] $x $y
+        incr stage_count
+        incr inserted
+        set gap [expr {$gap - $expected}]
+        set planned($label) [expr {$planned($label) + $stage_delay}]
       }
     }
     if {$inserted == 0} {
@@ -541,6 +538,7 @@ proc balance {items} {
     lassign $item label pin measure target
     puts [format "Balance %-28s target %6.3f ns, reached %6.3f ns" $label $target [eval $measure]]
   }
+  puts "Balance stages: $stage_count of $stage_cell"
 }
 
 set pin_arrival [mean_arrival [get_pins [lmap name $partitions {string cat $name /clk}]] clk_main]

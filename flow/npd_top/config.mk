@@ -33,11 +33,12 @@ SPARE_CLOCK = u_pll/CLK_OUT
 
 # Placement
 # The top routes signals up to TopMetal1 and keeps TopMetal2 for power.
-# Timing-driven global placement stops in its buffering of the main reset
-# net (RSZ-2008, wire step options empty), so it is off at this level.
+# Global placement is timing-driven but keeps none of its trial buffers,
+# since the chains are stitched after it through the partitions' scan nets.
 PLACE_DENSITY              = 0.60
 export SIGNAL_LAYERS       = Metal2-TopMetal1
-export PLACE_TIMING_DRIVEN = 0
+export PLACE_TIMING_DRIVEN = 1
+export PLACE_TIMING_KEEP   = 0
 
 # Constraint check
 # check_setup lists rst_n and the first stages of the two LOCK synchronizers,

@@ -3,33 +3,39 @@
 # ============================================================================
 
 # The band trees are balanced on placement estimates, and the routes move
-# them: in run R19 the north groups came out up to 0.20 ns earlier and the
-# tone buffer SRAM of the long delay chain 0.35 ns later than planned, which
-# broke the flat skew and the rpt_ready path. Each item is measured here on
-# extraction against the target that the tree was built to. An early item
-# gets delay cells ahead of its root, and a late one has the delay cells of
-# its chain made smaller. The edits are tried in this session and written
-# to the plan.
+# them. Each item is measured here on extraction at the slow and the fast
+# corner against the target of that corner. An item early at both corners
+# gets buffer stages ahead of its root, and one late at both has stages of
+# its balance chain taken out. An edit that would push the other corner
+# out of its window is not made. The edits are tried in this session and
+# written to the plan.
 set early_window [flow_setting ECO_CLOCK_EARLY 0.05]
 set late_window  [flow_setting ECO_CLOCK_LATE 0.25]
+set corners {slow fast}
 
-proc nominal_arrival {pin} {
-  set late  [clock_pin_arrival $pin clk_main slow max]
-  set early [clock_pin_arrival $pin clk_main slow min]
+proc nominal_arrival {pin corner} {
+  set late  [clock_pin_arrival $pin clk_main $corner max]
+  set early [clock_pin_arrival $pin clk_main $corner min]
   if {$late eq "" || $early eq ""} {
-    flow_fault "clk_main does not reach [get_full_name $pin]"
+    flow_fault "clk_main does not reach [get_full_name $pin] at $corner"
     return 0.0
   }
   return [expr {($late + $early) / 2}]
 }
 
-proc mean_arrival {pins} {
+proc mean_arrival {pins corner} {
   sta::worst_slack_cmd max
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [nominal_arrival $pin]}]
+    set sum [expr {$sum + [nominal_arrival $pin $corner]}]
   }
   return [expr {$sum / [llength $pins]}]
+}
+
+# Offsets from the targets at both corners, positive when late
+proc offsets {pins} {
+  global corners clock_target
+  return [lmap corner $corners {expr {[mean_arrival $pins $corner] - $clock_target($corner)}}]
 }
 
 # Clock pins below a buffer, through buffers
@@ -53,9 +59,9 @@ proc tree_sinks {buffer} {
   return $sinks
 }
 
-# Delay cells of the balance, smallest first, with their slow delays
-set delay_steps {sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.22 sg13g2_dlygate4sd2_1 0.40 sg13g2_dlygate4sd3_1 0.58}
-array set step_delay $delay_steps
+# Stage cell of the balance chains, as in clock_tree.tcl
+set stage_cell  sg13g2_buf_2
+set stage_delay 0.12
 
 # ----------------------------------------------------------------------------
 # Target
@@ -66,27 +72,29 @@ set corr_pins [get_pins -of_objects [get_cells -quiet u_corr*] -filter "name == 
 if {[llength $corr_pins] != 4} {
   flow_fault "found [llength $corr_pins] partition clock pins, not 4"
 }
-set bounds {}
-foreach type {min_clock_tree_path max_clock_tree_path} {
-  set value ""
-  foreach lib [flow_setting EXTRA_LIBS_SLOW] {
-    if {[file tail $lib] eq "npd_corr_slow.lib"} {
-      set handle [open $lib]
-      set pattern [string cat "timing_type : $type;" {\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
-      regexp $pattern [read $handle] -> value
-      close $handle
+foreach corner $corners {
+  set bounds {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set value ""
+    foreach lib [flow_setting EXTRA_LIBS_[string toupper $corner]] {
+      if {[file tail $lib] eq "npd_corr_$corner.lib"} {
+        set handle [open $lib]
+        set pattern [string cat "timing_type : $type;" {\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
+        regexp $pattern [read $handle] -> value
+        close $handle
+      }
     }
+    if {$value eq ""} {
+      flow_fault "no $type in the partition's $corner view"
+      set value 0.0
+    }
+    lappend bounds $value
   }
-  if {$value eq ""} {
-    flow_fault "no $type in the partition's slow view"
-    set value 0.0
-  }
-  lappend bounds $value
+  set pin_arrival [mean_arrival $corr_pins $corner]
+  set clock_target($corner) [expr {$pin_arrival + ([lindex $bounds 0] + [lindex $bounds 1]) / 2}]
+  puts [format "Clock balance, %s: partition pins at %.3f ns, clock paths %.3f to %.3f ns, target %.3f ns" \
+    $corner $pin_arrival {*}$bounds $clock_target($corner)]
 }
-set pin_arrival [mean_arrival $corr_pins]
-set clock_target [expr {$pin_arrival + ([lindex $bounds 0] + [lindex $bounds 1]) / 2}]
-puts [format "Clock balance: partition pins at %.3f ns, clock paths %.3f to %.3f ns, target %.3f ns" \
-  $pin_arrival {*}$bounds $clock_target]
 
 # ----------------------------------------------------------------------------
 # Items
@@ -109,9 +117,9 @@ foreach port {fe_clk ctl_clk} {
   lappend clock_items [list $port $root [list $driver]]
 }
 
-# Delay cells in the chain that ends at a root input, nearest first
-proc delay_chain {root} {
-  global step_delay
+# Balance stages in the chain that ends at a root input, nearest first
+proc stage_chain {root} {
+  global stage_cell
   set chain {}
   set pin $root
   while {1} {
@@ -120,8 +128,7 @@ proc delay_chain {root} {
       break
     }
     set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {![string match clock_delay_* [get_full_name $cell]] || ![info exists step_delay($master)]} {
+    if {![regexp {^(eco_)?clock_stage_} [get_full_name $cell]] || [get_property $cell ref_name] ne $stage_cell} {
       break
     }
     lappend chain [get_full_name $cell]
@@ -133,64 +140,72 @@ proc delay_chain {root} {
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
-# Every edit is measured before the next. An early item takes the largest
-# delay cell that leaves it no later than half a buffer past the target. A
-# late item has its chain's largest delay cell made one size smaller while
-# that leaves it inside the early window, until it is within half a buffer.
-set settle [expr {$step_delay(sg13g2_buf_2) / 2}]
-set masters [lmap {master delay} $delay_steps {set master}]
+# Every edit is measured at both corners before the next. An item early at
+# both by more than the early window takes stages while both stay below
+# half a stage past the target. An item late at both by more than the late
+# window loses stages while both stay inside the early window.
+set settle [expr {$stage_delay / 2}]
 set clock_edits 0
+set clock_result {}
 foreach item $clock_items {
   lassign $item label root sinks
-  set before [mean_arrival $sinks]
+  set before [offsets $sinks]
   set reached $before
 
-  if {$clock_target - $reached > $early_window} {
+  while {[tcl::mathfunc::max {*}$reached] < -$early_window} {
     set location [pin_location $root]
-    foreach master [lreverse $masters] {
-      while {$step_delay($master) <= $clock_target - $reached + $settle} {
-        insert_buffer -buffer_cell $master -load_pins [list $root] -location $location \
-          -buffer_name eco_clock_trial_$clock_edits
-        puts $plan [list eco_clock_delay [get_full_name $root] $master $location]
-        incr clock_edits
-        set reached [mean_arrival $sinks]
-      }
+    set buffer [insert_buffer -buffer_cell $stage_cell -load_pins [list $root] -location $location \
+      -buffer_name eco_clock_trial_$clock_edits]
+    set trial [offsets $sinks]
+    if {[tcl::mathfunc::max {*}$trial] > $settle} {
+      set input_net  [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]
+      set output_net [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+      disconnect_pin $output_net $root
+      connect_pin $input_net $root
+      delete_instance $buffer
+      delete_net $output_net
+      break
     }
+    puts $plan [list eco_clock_stage [get_full_name $root] $stage_cell $location]
+    incr clock_edits
+    set reached $trial
   }
 
-  if {$reached - $clock_target > $late_window} {
-    set tried {}
-    while {$reached - $clock_target > $settle} {
-      set candidates {}
-      foreach cell [delay_chain $root] {
-        set master [get_property [get_cells $cell] ref_name]
-        set index [lsearch $masters $master]
-        if {$index > 0 && [list $cell $master] ni $tried} {
-          lappend candidates [list $cell $master $step_delay($master) [lindex $masters [expr {$index - 1}]]]
-        }
-      }
-      if {[llength $candidates] == 0} {
-        break
-      }
-      lassign [lindex [lsort -real -decreasing -index 2 $candidates] 0] cell master delay smaller
-      lappend tried [list $cell $master]
-      replace_cell [get_cells $cell] $smaller
-      set trial [mean_arrival $sinks]
-      if {$clock_target - $trial > $early_window} {
-        replace_cell [get_cells $cell] $master
-        continue
-      }
-      puts $plan [list eco_clock_swap $cell $smaller]
-      incr clock_edits
-      set reached $trial
+  while {[tcl::mathfunc::min {*}$reached] > $late_window} {
+    set chain [stage_chain $root]
+    if {[llength $chain] == 0} {
+      break
     }
+    set cell [lindex $chain 0]
+    set input_net  [get_nets -of_objects [get_pins $cell/A]]
+    set output_net [get_nets -of_objects [get_pins $cell/X]]
+    set loads [get_pins -of_objects $output_net -filter "direction == input"]
+    foreach load $loads {
+      disconnect_pin $output_net $load
+      connect_pin $input_net $load
+    }
+    set trial [offsets $sinks]
+    if {[tcl::mathfunc::min {*}$trial] < -$early_window} {
+      foreach load $loads {
+        disconnect_pin $input_net $load
+        connect_pin $output_net $load
+      }
+      break
+    }
+    delete_instance [get_cells $cell]
+    delete_net $output_net
+    set root [lindex $loads 0]
+    puts $plan [list eco_clock_remove $cell]
+    incr clock_edits
+    set reached $trial
   }
   lappend clock_result $label $sinks $before
 }
 
-puts "Clock balance on extraction, slow corner, nominal (ns)"
-puts [format "  %-20s %5s %8s %8s %8s" item sinks before after target]
-foreach {label sinks reached} $clock_result {
-  puts [format "  %-20s %5d %8.3f %8.3f %8.3f" $label [llength $sinks] $reached [mean_arrival $sinks] $clock_target]
+puts "Clock balance on extraction, nominal, offsets from the targets (ns)"
+puts [format "  %-20s %5s %8s %8s %8s %8s" item sinks "slow" "fast" "slow" "fast"]
+puts [format "  %-20s %5s %17s %17s" "" "" before after]
+foreach {label sinks before} $clock_result {
+  puts [format "  %-20s %5d %8.3f %8.3f %8.3f %8.3f" $label [llength $sinks] {*}$before {*}[offsets $sinks]]
 }
 puts "Clock balance: $clock_edits edits"

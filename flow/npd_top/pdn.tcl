@@ -83,16 +83,47 @@ foreach {net_name pin_name} {avdd AVDD avss AVSS} {
 # ----------------------------------------------------------------------------
 # TopMetal2 pairs run across the whole die and are fed at both ends by the
 # chip's ring. Two 10 um straps in each 75.6 um keep the layer above its 25%
-# minimum density. The pairs are set so that one lies in the keep-out north
-# of the PLL, where the PLL's own supply pins join it. It keeps 8 um from the
-# PLL body, since the grid builder cuts a 10 um strap that comes closer.
+# minimum density. The pairs are set so that one lies just north of the
+# PLL's keep-out, where the PLL's own supply feeds reach it.
 set top_width   10.0
 set top_spacing 5.0
 set top_pitch   75.6
-set pll_gap     8.0
+set keepout     30.0
+set pll_gap     2.0
 set pll_north   [microns [[$pll getBBox] yMax]]
-set top_first   [expr {$pll_north + $pll_gap + $top_width / 2 - [microns [$core yMin]]}]
+set keep_north  [expr {$pll_north + $keepout}]
+set top_first   [expr {$keep_north + $pll_gap + $top_width / 2 - [microns [$core yMin]]}]
 set top_offset  [expr {$top_first - $top_pitch * floor($top_first / $top_pitch)}]
+
+# The grid keeps out of the PLL's keep-out, where only the wires that end
+# on the PLL's pins may run. The grid builder cuts its straps at routing
+# obstructions, so TopMetal1 and TopMetal2 are blocked over the keep-out,
+# except under the analog straps, which are drawn before the grid.
+lassign [list [microns [[$pll getBBox] xMin]] [microns [[$pll getBBox] yMin]] \
+  [microns [[$pll getBBox] xMax]]] pll_west pll_south pll_east
+set keep_west  [expr {$pll_west - $keepout}]
+set keep_east  [expr {$pll_east + $keepout}]
+set keep_south [expr {max([microns [$die yMin]], $pll_south - $keepout)}]
+foreach layer_name {TopMetal1 TopMetal2} {
+  set layer [$tech findLayer $layer_name]
+  set pieces [list $keep_west $pll_north $keep_east $keep_north \
+    $keep_west $keep_south $pll_west $pll_north \
+    $pll_east $keep_south $keep_east $pll_north]
+  if {$layer_name eq "TopMetal2"} {
+    lappend pieces $pll_west $keep_south $pll_east $pll_south
+  } else {
+    set x $pll_west
+    foreach pin_name {AVDD AVSS} {
+      lassign [pin_box $pll $pin_name] x0 y0 x1 y1
+      lappend pieces $x $keep_south [expr {$x0 - 4.0}] $pll_south
+      set x [expr {$x1 + 4.0}]
+    }
+    lappend pieces $x $keep_south $pll_east $pll_south
+  }
+  foreach {x0 y0 x1 y1} $pieces {
+    odb::dbObstruction_create $block $layer [um $x0] [um $y0] [um $x1] [um $y1]
+  }
+}
 
 # TopMetal1 pairs feed the top's own rows. The pattern is centred on the
 # central channel, and the partitions' obstructions cut it. It moves east in
@@ -163,20 +194,24 @@ add_pdn_connect -grid bank -layers {Metal5 TopMetal1}
 # ----------------------------------------------------------------------------
 # PLL core supply
 # ----------------------------------------------------------------------------
-# VDD and VSS leave the PLL's north edge on Metal2 and run north through the
-# keep-out to the TopMetal2 pair that crosses it, where the grid drops a via
-# stack onto them. Fed at the pin's 2 um width, the 3 mA of the PLL dropped
+# VDD and VSS leave the PLL's north edge on Metal2 and run straight north
+# through the keep-out to the TopMetal2 pair beyond it, where the grid drops
+# a via stack onto them. Fed at the pin's 2 um width, the 3 mA of the PLL dropped
 # 11.6 mV on VSS, most of it in the via stack, so past the PLL's edge each
 # feed widens to 8 um, which gives the stack four times the cuts.
 set feed_width 8.0
-set feed_top(VDD) [expr {$pll_north + $pll_gap + $top_width}]
-set feed_top(VSS) [expr {$pll_north + $pll_gap + 2 * $top_width + $top_spacing}]
+set feed_top(VDD) [expr {$keep_north + $pll_gap + $top_width}]
+set feed_top(VSS) [expr {$keep_north + $pll_gap + 2 * $top_width + $top_spacing}]
 foreach net_name {VDD VSS} {
   lassign [pin_box $pll $net_name] x0 y0 x1 y1
   set centre [expr {($x0 + $x1) / 2}]
   add_strap $net_name Metal2 $x0 $y0 $x1 $pll_north
   add_strap $net_name Metal2 [expr {$centre - $feed_width / 2}] $pll_north \
     [expr {$centre + $feed_width / 2}] $feed_top($net_name)
+
+  # No cell under the feed past the keep-out, whose pins it would cover
+  odb::dbBlockage_create $block [um [expr {$centre - $feed_width / 2 - 2.0}]] [um $keep_north] \
+    [um [expr {$centre + $feed_width / 2 + 2.0}]] [um [expr {$feed_top($net_name) + 2.0}]]
 }
 pdngen
 
