@@ -69,6 +69,15 @@ proc note {item text} {
   puts [format "      %-11s %s" $item $text]
 }
 
+proc list_notes {item texts} {
+  foreach text [lrange $texts 0 29] {
+    note $item $text
+  }
+  if {[llength $texts] > 30} {
+    note $item "and [expr {[llength $texts] - 30}] more"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Database
 # ----------------------------------------------------------------------------
@@ -395,17 +404,308 @@ proc wire_segments {net} {
   return $segments
 }
 
-proc wire_boxes {net} {
-  set boxes {}
+# Layers of a via, bottom and top
+proc via_layers {via} {
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+# Drawn shapes of a net as {KIND LAYERS BOX}: straps and their vias from the
+# special wiring, then segments, patches and vias from the routing
+proc net_shapes {net} {
+  set shapes {}
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      lappend boxes [box_list $sbox]
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL" || $via eq ""} {
+          set via [$sbox getBlockVia]
+        }
+        lappend shapes [list "strap via" [via_layers $via] [box_list $sbox]]
+      } else {
+        lappend shapes [list strap [list [[$sbox getTechLayer] getName]] [box_list $sbox]]
+      }
     }
   }
-  foreach segment [wire_segments $net] {
-    lappend boxes [lrange $segment 1 end]
+
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    return $shapes
   }
-  return $boxes
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set item  [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || $via eq ""} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via [via_layers $via] $box]
+      } else {
+        lappend shapes [list wire [list [[$shape getTechLayer] getName]] $box]
+      }
+    }
+  }
+
+  # Patches. The path iterator skips them and the decoder cannot hand their
+  # offsets to Tcl, so the offsets are read from the wire's own words, where
+  # a patch is opcode 14 (the low five bits) and three operands (opcode 11).
+  set offsets {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 31) != 14} continue
+    set words [list [$wire getData $i]]
+    for {set j [expr {$i + 1}]} {$j <= $i + 3} {incr j} {
+      if {$j >= $length || ([$wire getOpcode $j] & 31) != 11} {
+        error "a patch of [clean_name [$net getName]] ends early"
+      }
+      lappend words [$wire getData $j]
+    }
+    lappend offsets $words
+  }
+  if {[llength $offsets] == 0} {
+    return $shapes
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set index 0
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op != $odb::dbWireDecoder_RECT} continue
+    if {$index >= [llength $offsets]} break
+    lassign [$decoder getPoint] x y
+    lassign [lindex $offsets $index] dx0 dy0 dx1 dy1
+    incr index
+    lappend shapes [list patch [list [[$decoder getLayer] getName]] \
+      [list [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}]]]
+  }
+  if {$index != [llength $offsets]} {
+    error "[clean_name [$net getName]] has [llength $offsets] patches in its data and $index in its decoding"
+  }
+  return $shapes
+}
+
+proc clip {box window} {
+  lassign $box x0 y0 x1 y1
+  lassign $window wx0 wy0 wx1 wy1
+  return [list [expr {max($x0, $wx0)}] [expr {max($y0, $wy0)}] [expr {min($x1, $wx1)}] [expr {min($y1, $wy1)}]]
+}
+
+# Boxes that overlap or share an edge or a corner
+proc touch {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+proc all_in {items list} {
+  foreach item $items {
+    if {$item ni $list} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc share_layer {a b} {
+  foreach layer $a {
+    if {$layer in $b} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Where a box reaches past a window, as {SIDE LOW HIGH}, the span along that
+# side
+proc crossings {box window} {
+  lassign $box x0 y0 x1 y1
+  lassign $window wx0 wy0 wx1 wy1
+  set found {}
+  set along_x [list [expr {max($x0, $wx0)}] [expr {min($x1, $wx1)}]]
+  set along_y [list [expr {max($y0, $wy0)}] [expr {min($y1, $wy1)}]]
+  if {$x0 < $wx0} { lappend found [list west {*}$along_y] }
+  if {$x1 > $wx1} { lappend found [list east {*}$along_y] }
+  if {$y0 < $wy0} { lappend found [list south {*}$along_x] }
+  if {$y1 > $wy1} { lappend found [list north {*}$along_x] }
+  return $found
+}
+
+proc shape_text {name shape} {
+  lassign $shape kind layers box
+  return [format "%s %s %s at (%.3f %.3f) (%.3f %.3f) um" $name $kind [join $layers -] \
+    {*}[lmap value $box {um $value}]]
+}
+
+# Faults of a PLL net in the keep-out, as the net's own and {SHAPE REASON}
+# pairs. Cut to the keep-out, the shapes must form one route from its edge to
+# each pin. Every shape is joined to a pin, the net crosses the edge once for
+# each pin, and only a pin or the edge ends a branch. Shapes touching on a
+# shared layer are joined, and joined shapes that cross the same side over a
+# common span make one crossing. The shapes keep within the pin's corridor
+# (the flow leaves 4 um each side of the pin).
+proc route_faults {shapes zone pins corridor} {
+  set count [llength $shapes]
+  set cut {}
+  foreach shape $shapes {
+    lappend cut [clip [lindex $shape 2] $zone]
+  }
+
+  # A shape lying within another one on the same layers adds no metal
+  set kept {}
+  for {set i 0} {$i < $count} {incr i} {
+    set covered 0
+    for {set j 0} {$j < $count} {incr j} {
+      if {$i == $j} continue
+      set layers_i [lindex $shapes $i 1]
+      set layers_j [lindex $shapes $j 1]
+      if {![all_in $layers_i $layers_j]} continue
+      set box_i [lindex $shapes $i 2]
+      set box_j [lindex $shapes $j 2]
+      if {![contains $box_j $box_i]} continue
+      if {$box_i eq $box_j && $layers_i eq $layers_j && $j > $i} continue
+      set covered 1
+      break
+    }
+    if {!$covered} {
+      lappend kept $i
+    }
+  }
+
+  # Joins between shapes and from shapes to the pins
+  set neighbours [dict create]
+  set on_pin {}
+  foreach i $kept {
+    dict set neighbours $i {}
+    foreach pin $pins {
+      lassign $pin pin_layer pin_box
+      if {$pin_layer in [lindex $shapes $i 1] && [touch [lindex $cut $i] $pin_box]} {
+        lappend on_pin $i
+        break
+      }
+    }
+  }
+  foreach i $kept {
+    foreach j $kept {
+      if {$j <= $i} continue
+      if {[share_layer [lindex $shapes $i 1] [lindex $shapes $j 1]] && [touch [lindex $cut $i] [lindex $cut $j]]} {
+        dict lappend neighbours $i $j
+        dict lappend neighbours $j $i
+      }
+    }
+  }
+
+  # Connected groups, the pins' own first
+  set group [dict create]
+  set next_group 0
+  foreach start [concat $on_pin $kept] {
+    if {[dict exists $group $start]} continue
+    set queue [list $start]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue i]
+      if {[dict exists $group $i]} continue
+      dict set group $i $next_group
+      lappend queue {*}[dict get $neighbours $i]
+    }
+    incr next_group
+  }
+  set pin_groups {}
+  foreach i $on_pin {
+    lappend pin_groups [dict get $group $i]
+  }
+
+  # Edge crossings, merged along a side within a connected group
+  set ports {}
+  set sides_of [dict create]
+  foreach i $kept {
+    set found [crossings [lindex $shapes $i 2] $zone]
+    dict set sides_of $i [llength $found]
+    foreach crossing $found {
+      lappend ports [list $i {*}$crossing]
+    }
+  }
+  set merged {}
+  foreach port $ports {
+    lassign $port i side low high
+    set joined {}
+    set rest {}
+    foreach crossing $merged {
+      lassign $crossing members crossing_side crossing_low crossing_high
+      if {$crossing_side eq $side && $low <= $crossing_high && $crossing_low <= $high \
+            && [dict get $group $i] == [dict get $group [lindex $members 0]]} {
+        lappend joined $crossing
+      } else {
+        lappend rest $crossing
+      }
+    }
+    set members [list $i]
+    foreach crossing $joined {
+      lassign $crossing other_members crossing_side crossing_low crossing_high
+      lappend members {*}$other_members
+      set low  [expr {min($low, $crossing_low)}]
+      set high [expr {max($high, $crossing_high)}]
+    }
+    set merged [concat $rest [list [list $members $side $low $high]]]
+  }
+
+  set reasons [dict create]
+  foreach i $kept {
+    dict set reasons $i {}
+    set ends [expr {[llength [dict get $neighbours $i]] + [dict get $sides_of $i] + ($i in $on_pin)}]
+    if {[dict get $group $i] ni $pin_groups} {
+      dict lappend reasons $i "not joined to a PLL pin inside the keep-out"
+    } elseif {$ends < 2} {
+      dict lappend reasons $i "a dead end"
+    }
+    set within 0
+    lassign [lindex $cut $i] x0 y0 x1 y1
+    foreach pin $pins {
+      lassign $pin pin_layer pin_box direction
+      lassign $pin_box pin_x0 pin_y0 pin_x1 pin_y1
+      if {$direction eq "across"} {
+        set within [expr {$within || ($x0 >= $pin_x0 - $corridor && $x1 <= $pin_x1 + $corridor)}]
+      } else {
+        set within [expr {$within || ($y0 >= $pin_y0 - $corridor && $y1 <= $pin_y1 + $corridor)}]
+      }
+    }
+    if {!$within} {
+      dict lappend reasons $i "outside the pin corridor"
+    }
+  }
+
+  # Each crossing is named by its widest shape
+  set net_faults {}
+  if {[llength $merged] != [llength $pins]} {
+    lappend net_faults "crosses the keep-out edge [llength $merged] times for [llength $pins] pin"
+    foreach crossing $merged {
+      lassign $crossing members side low high
+      set widest [lindex $members 0]
+      set best -1
+      foreach port $ports {
+        lassign $port i port_side port_low port_high
+        if {$i in $members && $port_side eq $side && $port_high - $port_low > $best} {
+          set best [expr {$port_high - $port_low}]
+          set widest $i
+        }
+      }
+      set axis [expr {$side in {west east} ? "y" : "x"}]
+      dict lappend reasons $widest [format "crosses the %s edge over %s %.3f to %.3f um" $side $axis [um $low] [um $high]]
+    }
+  }
+  if {[llength $merged] == 0 && [llength $kept] > 0} {
+    lappend net_faults "never reaches the keep-out edge"
+  }
+
+  set faults {}
+  foreach i $kept {
+    if {[llength [dict get $reasons $i]] > 0} {
+      lappend faults [list [lindex $shapes $i] [join [dict get $reasons $i] ", "]]
+    }
+  }
+  return [list $net_faults $faults]
 }
 
 if {[run_item keepout] && $level eq "npd_top"} {
@@ -457,81 +757,109 @@ if {[run_item keepout] && $level eq "npd_top"} {
       report keepout fail "[llength $intruders] instances lie in the keep-out: [lrange $intruders 0 4]"
     }
 
-    # Pins sit within 6 um of the PLL's edges, so the body is shrunk by that
-    set inner [grow $body [expr {-6 * $dbu}]]
-    set crossing {}
-    foreach net [$block getNets] {
-      foreach box [wire_boxes $net] {
-        if {[overlap $box $inner]} {
-          lappend crossing [clean_name [$net getName]]
-          break
-        }
-      }
-    }
-    if {[llength $crossing] == 0} {
-      report keepout pass "no wire or strap crosses the PLL"
-    } else {
-      report keepout fail "wires or straps of [llength $crossing] nets cross the PLL: [lrange $crossing 0 4]"
-    }
-
-    # Only the nets that end on the PLL's pins enter the keep-out. A signal
-    # wire stays within its pin's corridor (the flow leaves 4 um each side of
-    # the pin), and a segment counts with half its layer's width.
-    set corridor [expr {round(4.0 * $dbu)}]
+    # PLL pins by net as {LAYER BOX DIRECTION}. A pin on the north or south
+    # edge is left across the edge in y, so its corridor bounds x.
+    lassign $body body_x0 body_y0 body_x1 body_y1
     array set pll_pins {}
     foreach iterm [$pll getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && $net ne ""} {
-        lappend pll_pins([$net getName]) [box_list [$iterm getBBox]]
+      if {$net eq "NULL" || $net eq ""} continue
+      set pin_box [box_list [$iterm getBBox]]
+      set direction along
+      if {[lindex $pin_box 1] <= $body_y0 || [lindex $pin_box 3] >= $body_y1} {
+        set direction across
       }
+      set geometry [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+      lappend pll_pins([$net getName]) [list [[$geometry getTechLayer] getName] $pin_box $direction]
     }
+
+    # Shapes over the body, off the PLL's nets or off their routes
+    set corridor [expr {round(4.0 * $dbu)}]
+    set over_body {}
     set strangers {}
+    set stranger_shapes {}
     set astray {}
+    set astray_nets {}
+    set net_texts {}
+    set unread {}
     set entering 0
     foreach net [$block getNets] {
-      set name [$net getName]
-      set inside 0
-      foreach swire [$net getSWires] {
-        foreach sbox [$swire getWires] {
-          if {[overlap [box_list $sbox] $zone]} {
-            set inside 1
-          }
+      set name [clean_name [$net getName]]
+      if {[catch {net_shapes $net} shapes]} {
+        lappend unread $shapes
+        continue
+      }
+      set inside {}
+      foreach shape $shapes {
+        if {[overlap [lindex $shape 2] $zone]} {
+          lappend inside $shape
         }
       }
-      foreach segment [wire_segments $net] {
-        lassign $segment layer x0 y0 x1 y1
-        set half [expr {($layer eq "NULL" || $layer eq "") ? 0 : [$layer getWidth] / 2}]
-        set box [list [expr {$x0 - $half}] [expr {$y0 - $half}] [expr {$x1 + $half}] [expr {$y1 + $half}]]
-        if {![overlap $box $zone]} continue
-        set inside 1
-        if {![info exists pll_pins($name)]} break
-        set within 0
-        foreach pin $pll_pins($name) {
-          lassign $pin pin_x0 pin_y0 pin_x1 pin_y1
-          if {[lindex $box 0] >= $pin_x0 - $corridor && [lindex $box 2] <= $pin_x1 + $corridor} {
-            set within 1
+      if {[llength $inside] == 0} continue
+      set pins {}
+      if {[info exists pll_pins([$net getName])]} {
+        set pins $pll_pins([$net getName])
+      }
+
+      # Over the body only a wire that lands on its own pin, on the pin's
+      # layer and within the pin
+      foreach shape $inside {
+        lassign $shape kind layers box
+        if {![overlap $box $body]} continue
+        set landing 0
+        foreach pin $pins {
+          lassign $pin pin_layer pin_box
+          if {$layers eq [list $pin_layer] && [contains $pin_box [clip $box $body]]} {
+            set landing 1
           }
         }
-        if {!$within} {
-          lappend astray [format "%s (%s at %.2f um, %.2f um)" [clean_name $name] [$layer getName] [um $x0] [um $y0]]
-          break
+        if {!$landing} {
+          lappend over_body [shape_text $name $shape]
         }
       }
-      if {!$inside} continue
-      if {[info exists pll_pins($name)]} {
-        incr entering
-      } else {
-        lappend strangers [clean_name $name]
+
+      if {[llength $pins] == 0} {
+        lappend strangers $name
+        lappend stranger_shapes [shape_text $name [lindex $inside 0]]
+        continue
+      }
+      incr entering
+      lassign [route_faults $inside $zone $pins $corridor] net_faults faults
+      foreach fault $net_faults {
+        lappend net_texts "$name $fault"
+      }
+      if {[llength $faults] > 0} {
+        lappend astray_nets $name
+      }
+      foreach fault $faults {
+        lassign $fault shape reason
+        lappend astray "[shape_text $name $shape], $reason"
       }
     }
-    if {[llength $strangers] == 0 && [llength $astray] == 0} {
-      report keepout pass "$entering nets enter the keep-out, all on PLL pins, signal wires within the pin corridors"
+
+    if {[llength $unread] > 0} {
+      report keepout fail "the wiring of [llength $unread] nets could not be read"
+      list_notes keepout $unread
+    }
+    if {[llength $over_body] == 0} {
+      report keepout pass "nothing lies over the PLL but the wires that land on its pins"
+    } else {
+      report keepout fail "[llength $over_body] shapes lie over the PLL beyond its pins"
+      list_notes keepout $over_body
+    }
+    if {[llength $strangers] == 0 && [llength $astray] == 0 && [llength $net_texts] == 0 && [llength $unread] == 0} {
+      report keepout pass "$entering nets enter the keep-out, each as one route from its edge to a PLL pin, within the pin corridor"
     }
     if {[llength $strangers] > 0} {
       report keepout fail "[llength $strangers] nets without a PLL pin have wires or straps in the keep-out: [lrange $strangers 0 4]"
+      list_notes keepout $stranger_shapes
+    }
+    foreach text $net_texts {
+      report keepout fail $text
     }
     if {[llength $astray] > 0} {
-      report keepout fail "[llength $astray] PLL nets leave their pin corridor in the keep-out: [lrange $astray 0 2]"
+      report keepout fail "[llength $astray] shapes of the PLL nets $astray_nets in the keep-out are off the routes to their pins"
+      list_notes keepout $astray
     }
   }
 }
