@@ -946,10 +946,19 @@ so every partition chain is used once. Chain 8 holds the ref-domain registers.
 No chain crosses a domain.
 
 With ``F_p`` flip-flops in a partition and ``F_t`` in the top's main domain, a
-main-domain chain holds about ``F_p / 2 + F_t / 8``. The plan of about 1,000
-assumed 1,600 flip-flops each. The synthesized partition has 1,937 and the top
-about 2,600, so a main-domain chain holds about 1,300 and one load takes about
-52 us at 40 ns. Only the shift time grows, so the chains are kept at nine.
+main-domain chain holds ``F_p / 2 + F_t / 8``. The plan of about 1,000
+assumed 1,600 flip-flops in each. The synthesized partition has 1,937 (four
+chains of 482 to 485) and the top's main domain 2,367, so the shortest
+longest chain that nine ports allow is 1,266, and the stitched chains lie
+within 3 flip-flops of it. Rebalancing cannot shorten them, so the chain
+limit is derived from a shift-time budget instead.
+
+The budget for one scan load is 52 us at the 40 ns test clock, which is
+1,300 shift cycles. It leaves 34 flip-flops in each chain for later ECO
+registers. A longer chain would need a tenth scan port pair, which the
+plan's pin list does not hold. The floorplan check and the scan flush
+hold every top chain to 1,300 flip-flops and every partition chain to
+1,100.
 
 In ``shift``, ``rst_n`` must be held high, because ``test_mode`` drives every
 main-domain and partition reset pin from it.

@@ -89,7 +89,7 @@ set top_width   10.0
 set top_spacing 5.0
 set top_pitch   75.6
 set keepout     30.0
-set pll_gap     2.0
+set pll_gap     6.0
 set pll_north   [microns [[$pll getBBox] yMax]]
 set keep_north  [expr {$pll_north + $keepout}]
 set top_first   [expr {$keep_north + $pll_gap + $top_width / 2 - [microns [$core yMin]]}]
