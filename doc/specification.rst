@@ -948,9 +948,9 @@ No chain crosses a domain.
 With ``F_p`` flip-flops in a partition and ``F_t`` in the top's main domain, a
 main-domain chain holds ``F_p / 2 + F_t / 8``. The plan of about 1,000
 assumed 1,600 flip-flops in each. The synthesized partition has 1,937 (four
-chains of 482 to 485) and the top's main domain 2,367, so the shortest
-longest chain that nine ports allow is 1,266, and the stitched chains lie
-within 3 flip-flops of it. Rebalancing cannot shorten them, so the chain
+chains of 482 to 485) and the top's main domain 2,367, so no stitch of
+nine chains can keep the longest under 1,265 flip-flops, and the stitched
+chains hold 1,263 to 1,266. Rebalancing cannot shorten them, so the chain
 limit is derived from a shift-time budget instead.
 
 The budget for one scan load is 52 us at the 40 ns test clock, which is
