@@ -7,7 +7,8 @@
 # Inputs as in scripts/flat_timing_load.tcl (FLAT_* variables). Setup is
 # judged at the slow corner and hold at both. The PLL control pins get their
 # own verdict line, and so do the tone and report ports timed from fe_clk and
-# ctl_clk. FLAT_ALLOW_UNANNOTATED drivers may lack parasitics (0).
+# ctl_clk at both corners. FLAT_ALLOW_UNANNOTATED drivers may lack parasitics
+# (0). FLAT_JOBS sessions run at once (4).
 
 cd "$(dirname "$0")/.." || exit 2
 
@@ -27,14 +28,11 @@ fail() {
 mkdir -p "$build" || fail "no build folder $build"
 [ -z "$1" ] || [ -f "$1" ] || fail "extra constraints $1 are missing"
 
-# One sta session for each mode and corner, four at a time
-for mode in func shift; do
-  for corner in slow fast; do
-    FLAT_MODE=$mode FLAT_CORNER=$corner timeout "$seconds" \
-      sta -no_init -no_splash -exit scripts/flat_timing.tcl > "$build/${mode}_$corner.log" 2>&1 &
-  done
-done
-wait
+# One sta session for each mode and corner
+export FLAT_SECONDS=$seconds
+printf '%s\n' "func slow" "func fast" "shift slow" "shift fast" |
+  xargs -P "${FLAT_JOBS:-4}" -L 1 sh -c 'FLAT_MODE=$1 FLAT_CORNER=$2 timeout "$FLAT_SECONDS" \
+    sta -no_init -no_splash -exit scripts/flat_timing.tcl > "$FLAT_REPORT_DIR/$1_$2.log" 2>&1' session
 
 # ----------------------------------------------------------------------------
 # Figures
@@ -90,21 +88,44 @@ for kind in setup hold; do
   grep -h "^PLL_PINS pin .* $kind slack " "$build"/*.log 2>/dev/null | sort -k8 -g | head -1 | cut -d' ' -f3-
 done
 
-# Tone hold from fe_clk at fast, report setup to ctl_clk at slow
-forwarded_fail=
-for check in fast:tone_hold slow:report_setup; do
-  corner=${check%%:*}
-  name=${check#*:}
-  result=$(grep "^FORWARDED result func $corner $name " "$build/func_$corner.log")
-  if [ -z "$result" ]; then
-    reason="$reason func/$corner: no $name result, see $build/func_$corner.log;"
-    continue
-  fi
-  grep "^FORWARDED path $name " "$build/func_$corner.log" | cut -d' ' -f3-
-  slack=$(field "$result" $name)
-  eval "forwarded_$name=\$slack"
-  negative "$slack" && forwarded_fail="$forwarded_fail $name $slack ns at $corner;"
+# LOCK wires, bounded like a crossing
+worst_lock=
+for mode in func shift; do
+  for corner in slow fast; do
+    for pin in u_reset_ctl.u_lock_main_sync.sampled_reg/D u_reset_ctl.u_lock_ref_sync.sampled_reg/D; do
+      result=$(grep "^PLL_PINS lock $mode $corner $pin " "$build/${mode}_$corner.log")
+      if [ -z "$result" ]; then
+        reason="$reason $mode/$corner: no LOCK path to $pin;"
+        continue
+      fi
+      echo "$result" | cut -d' ' -f3-
+      slack=$(field "$result" slack)
+      worst_lock=$(lowest "$worst_lock" "$slack")
+      negative "$slack" && pll_fail="$pll_fail $mode/$corner LOCK to $pin $slack ns;"
+    done
+  done
 done
+
+# Six forwarded-clock relations at both corners
+forwarded_fail=
+forwarded_figure=
+for name in tone_setup tone_hold report_setup report_hold ready_setup ready_hold; do
+  worst=
+  for corner in slow fast; do
+    log=$build/func_$corner.log
+    result=$(grep "^FORWARDED result func $corner $name " "$log")
+    if [ -z "$result" ]; then
+      reason="$reason func/$corner: no $name result, see $log;"
+      continue
+    fi
+    echo "$result" | cut -d' ' -f4-
+    slack=$(field "$result" $name)
+    worst=$(lowest "$worst" "$slack")
+    negative "$slack" && forwarded_fail="$forwarded_fail $name $slack ns at $corner;"
+  done
+  forwarded_figure="$forwarded_figure $name $worst,"
+done
+conditions=$(grep -h -m 1 '^FORWARDED conditions ' "$build/func_slow.log" | cut -d' ' -f5-)
 
 # ----------------------------------------------------------------------------
 # Verdicts
@@ -112,7 +133,7 @@ done
 [ -z "$reason" ] || fail "$reason"
 
 flat_figure="setup WNS $worst_setup ns, TNS $worst_tns ns at slow, worst hold $worst_hold ns"
-pll_figure="setup $worst_pll_setup ns at slow, hold $worst_pll_hold ns, against 1.5 and 0.8 ns at REF_CLK"
+pll_figure="setup $worst_pll_setup ns at slow, hold $worst_pll_hold ns, against 1.5 and 0.8 ns at REF_CLK, LOCK wires $worst_lock ns inside their bound"
 
 status=0
 if [ -n "$flat_fail" ]; then
@@ -127,7 +148,7 @@ if [ -n "$pll_fail" ]; then
 else
   echo "PLL PINS PASS: $pll_figure"
 fi
-forwarded_figure="tone hold $forwarded_tone_hold ns at fast from fe_clk, report setup $forwarded_report_setup ns at slow to ctl_clk"
+forwarded_figure="worst of slow and fast in ns:${forwarded_figure%,}; $conditions"
 if [ -n "$forwarded_fail" ]; then
   echo "FORWARDED CLOCKS FAIL:$forwarded_fail ($forwarded_figure)"
   status=1

@@ -1,5 +1,5 @@
 # ============================================================================
-# pll_pins.tcl : PLL control pins' setup and hold to REF_CLK
+# pll_pins.tcl : PLL control pins to REF_CLK, LOCK wires
 # ============================================================================
 
 # Sourced by flat_timing.tcl on the linked flat design. The slack is taken
@@ -49,3 +49,29 @@ foreach pin_name {EN TRIM[0] TRIM[1] TRIM[2] TRIM[3]} {
   }
 }
 puts [format "PLL_PINS result %s %s setup %.3f hold %.3f" $mode $corner $pll_setup $pll_hold]
+
+# ----------------------------------------------------------------------------
+# LOCK wires to the synchronizers' first stages
+# ----------------------------------------------------------------------------
+set lock_report $report_dir/${mode}_$corner.lock.rpt
+set handle [open $lock_report w]
+foreach sampled {u_reset_ctl.u_lock_main_sync.sampled_reg/D u_reset_ctl.u_lock_ref_sync.sampled_reg/D} {
+  set pin [get_pins -quiet $sampled]
+  if {$pin eq ""} {
+    cannot_run "no pin $sampled"
+  }
+  set paths [list -through [get_pins u_pll/LOCK] -to $pin -path_delay max]
+  set path_end [lindex [find_timing_paths {*}$paths] 0]
+  if {$path_end eq "" || ![$path_end is_path_delay]} {
+    cannot_run "u_pll/LOCK to $sampled has no delay bound in $mode at $corner"
+  }
+  puts [format "PLL_PINS lock %s %s %s arrival %.3f required %.3f slack %.3f" $mode $corner $sampled \
+          [expr {[$path_end data_arrival_time] * 1e9}] [expr {[$path_end data_required_time] * 1e9}] \
+          [expr {[$path_end slack] * 1e9}]]
+  with_output_to_variable report {report_checks {*}$paths -digits 3 -fields {slew cap fanout}}
+  puts $handle $report
+  foreach line [split $report "\n"] {
+    puts "PLL_PINS lock path $line"
+  }
+}
+close $handle
