@@ -1,9 +1,8 @@
 # ============================================================================
-# clock_insertion.tcl : main clock insertion and skew, flat, slow corner
+# clock_insertion.tcl : main clock insertion and skew, flat, one corner
 # ============================================================================
 
 set ::env(FLAT_MODE) func
-set ::env(FLAT_CORNER) slow
 source [file join [file dirname [info script]] flat_timing_load.tcl]
 
 set insertion_limit [setting INSERTION_LIMIT_NS 5.1]
@@ -34,7 +33,9 @@ if {$clock eq "NULL"} {
   cannot_run "no clock clk_main in $sdc"
 }
 
-# Derates of the definition, 5% late, whatever the SDC holds
+# Derates of the definition, whatever the SDC holds: 5% late for insertion,
+# none for skew and the forwarded clocks' offset
+set insertion_derate 1.05
 proc set_derates {late} {
   set_timing_derate -early 1.0   -cell_delay
   set_timing_derate -late  $late -cell_delay
@@ -75,7 +76,7 @@ proc arrival {pin {clock_name clk_main}} {
   return $latest
 }
 
-set_derates 1.05
+set_derates $insertion_derate
 update_arrivals
 
 # Arrivals count from u_pll/CLK_OUT, so a source latency in the SDC is taken off
@@ -154,11 +155,20 @@ if {[llength $sinks] == 0} {
 # Late arrivals, derated
 set latest ""
 set latest_pin ""
+set sum 0.0
 foreach pin $sinks {
   set time [expr {[arrival $pin] - $source}]
+  set sum [expr {$sum + $time}]
   if {$latest eq "" || $time > $latest} {
     set latest $time
     set latest_pin [get_full_name $pin]
+  }
+}
+set derated_mean [expr {$sum / [llength $sinks]}]
+foreach port {fe_clk ctl_clk} {
+  set pin [sta::find_pin $port]
+  if {$pin ne "NULL" && [sta::find_clock $port] ne "NULL" && [set time [arrival $pin $port]] ne ""} {
+    set derated_offset($port) [expr {$time - $source - $derated_mean}]
   }
 }
 
@@ -199,9 +209,15 @@ foreach port {fe_clk ctl_clk} {
     lappend outputs_fail "$port not reached by clk_main"
     continue
   }
+  if {![info exists derated_offset($port)]} {
+    lappend outputs_fail "$port not reached by clk_main with the late derate"
+    continue
+  }
   set time [expr {$time - $source}]
   set offset($port) [expr {$time - $mean}]
-  puts [format "INSERTION port %-8s %.3f ns, %+.3f ns from the mean, tolerance %.3f ns" $port $time $offset($port) $tolerance]
+  puts [format "INSERTION port %-5s %-8s %.3f ns, %+.3f ns from the mean, tolerance %.3f ns, no derate (%+.3f ns with both late by %.2f)" \
+          $corner $port $time $offset($port) $tolerance \
+          $derated_offset($port) $insertion_derate]
   if {abs($offset($port)) > $tolerance} {
     lappend outputs_fail [format "%s %+.3f ns from the mean, over the %.3f ns tolerance" $port $offset($port) $tolerance]
   }
@@ -210,9 +226,35 @@ foreach port {fe_clk ctl_clk} {
   }
 }
 
-puts [format "INSERTION latest  %.3f ns (derated) at %s" $latest $latest_pin]
-puts [format "INSERTION nominal %.3f to %.3f ns, mean %.3f ns, earliest at %s, latest at %s" \
-        $earliest $nominal_latest $mean $earliest_pin $nominal_latest_pin]
+puts [format "INSERTION latest  %-5s %.3f ns (late derate %.2f) at %s" $corner $latest $insertion_derate $latest_pin]
+puts [format "INSERTION nominal %-5s %.3f to %.3f ns, mean %.3f ns, earliest at %s, latest at %s" \
+        $corner $earliest $nominal_latest $mean $earliest_pin $nominal_latest_pin]
+
+# ----------------------------------------------------------------------------
+# Delay cells on the clock trees
+# ----------------------------------------------------------------------------
+# A delay cell's slow, load-dependent edge does not belong in a clock tree,
+# from either source to the sinks, partitions included.
+set clock_delay_cells {}
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_dlygate*"] {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    set clocks {}
+    foreach clock_name {clk_main clk_ref} {
+      if {[arrival $pin $clock_name] ne ""} {
+        lappend clocks $clock_name
+      }
+    }
+    if {$clocks ne ""} {
+      set name [get_full_name $cell]
+      puts "INSERTION delay cell $name ([get_property $cell ref_name]) on [join $clocks {, }]"
+      lappend clock_delay_cells $name
+    }
+  }
+}
+puts "INSERTION delay cells on clk_main and clk_ref: [llength $clock_delay_cells]"
 
 # ----------------------------------------------------------------------------
 # Verdict
@@ -234,10 +276,13 @@ if {$latest > $insertion_limit} {
 if {$skew > $skew_limit} {
   lappend faults [format "skew %.3f ns over %.1f" $skew $skew_limit]
 }
+if {$clock_delay_cells ne ""} {
+  lappend faults "[llength $clock_delay_cells] delay cells on clock nets ([join [lsort -dictionary $clock_delay_cells] {, }])"
+}
 set faults [concat $faults $outputs_fail]
 
-set figure [format "insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f), fe_clk %+.3f, ctl_clk %+.3f ns from the mean %.3f ns (tolerance %.3f), %d sinks" \
-              $latest $insertion_limit $skew $skew_limit \
+set figure [format "%s: insertion %.3f ns at late derate %.2f (limit %.1f), skew %.3f ns (limit %.1f), fe_clk %+.3f, ctl_clk %+.3f ns from the mean %.3f ns (tolerance %.3f), %d sinks" \
+              $corner $latest $insertion_derate $insertion_limit $skew $skew_limit \
               [expr {[info exists offset(fe_clk)] ? $offset(fe_clk) : 0}] \
               [expr {[info exists offset(ctl_clk)] ? $offset(ctl_clk) : 0}] $mean $tolerance [llength $sinks]]
 if {$faults ne ""} {
