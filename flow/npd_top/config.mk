@@ -40,9 +40,15 @@ export SIGNAL_LAYERS       = Metal2-TopMetal1
 export PLACE_TIMING_DRIVEN = 0
 
 # Constraint check
-# check_setup lists rst_n and the first stages of the two LOCK synchronizers,
-# which are bounded by set_max_delay alone, and the forwarded clocks fe_clk
-# and ctl_clk, which carry no data.
+# check_setup lists rst_n, which is bounded by set_max_delay alone, and the
+# forwarded clocks fe_clk and ctl_clk, which carry no data. It also lists the
+# first stages of the two LOCK synchronizers under "There are 4 unconstrained
+# endpoints", because the bound from u_pll/LOCK, a pin without an arc, starts
+# no clocked path. Both forms that clear this are refused by sign-off. An
+# input delay on the pin from a virtual clock gives "set_input_delay on an
+# inner pin replaces the paths that reach it", and a clock on the pin gives
+# "lock_async: 8.138 ns, and neither the design's clocks nor a
+# [[timing.clock]] period_ns gives its limit". The two pins stay excused.
 export CHECK_SETUP_EXCUSED = rst_n fe_clk ctl_clk u_reset_ctl.u_lock_main_sync.sampled_reg/D \
   u_reset_ctl.u_lock_ref_sync.sampled_reg/D
 
