@@ -111,9 +111,14 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   cannot_run "report_parasitic_annotation gave no count of unannotated drivers"
 }
 set unconnected 0
+set section ""
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
+  if {[regexp {^Found \d+ (partially )?unannotated drivers} $name -> partially]} {
+    set section [expr {$partially eq "" ? "unannotated" : "partial"}]
+    continue
+  }
+  if {$name eq "" || $section ne "unannotated"} {
     continue
   }
   set pin [get_pins -quiet $name]
