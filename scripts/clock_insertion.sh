@@ -34,6 +34,7 @@ printf '%s\n' $corners |
 reason=
 faults=
 figures=
+first=${corners%% *}
 for corner in $corners; do
   log=$build/clock_insertion_$corner.log
   status=$(cat "$build/clock_insertion_$corner.status" 2>/dev/null)
@@ -42,7 +43,7 @@ for corner in $corners; do
     continue
   fi
   grep '^INSERTION ' "$log" | grep -v '^INSERTION delay cell '
-  grep -m 3 '^INSERTION delay cell ' "$log"
+  [ "$corner" = "$first" ] && grep '^INSERTION delay cell ' "$log"
   error=$(grep -m 1 -E '^Error|cannot run' "$log")
   if [ -n "$error" ]; then
     reason="$reason $corner: $error, see $log;"

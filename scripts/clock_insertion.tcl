@@ -277,7 +277,11 @@ if {$skew > $skew_limit} {
   lappend faults [format "skew %.3f ns over %.1f" $skew $skew_limit]
 }
 if {$clock_delay_cells ne ""} {
-  lappend faults "[llength $clock_delay_cells] delay cells on clock nets ([join [lsort -dictionary $clock_delay_cells] {, }])"
+  set named [lrange [lsort -dictionary $clock_delay_cells] 0 9]
+  if {[llength $clock_delay_cells] > 10} {
+    lappend named "[expr {[llength $clock_delay_cells] - 10}] more"
+  }
+  lappend faults "[llength $clock_delay_cells] delay cells on clock nets ([join $named {, }])"
 }
 set faults [concat $faults $outputs_fail]
 
