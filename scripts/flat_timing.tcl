@@ -106,7 +106,14 @@ if {$mode eq "func"} {
     if {$worst eq ""} {
       cannot_run "no $name path of the forwarded clocks at $corner"
     }
-    set start [get_full_name [lindex [[$worst path] pins] end]]
+    # The path's pins run from the endpoint back through the launch clock
+    set start ""
+    foreach pin [[$worst path] pins] {
+      if {[sta::is_clock $pin]} {
+        break
+      }
+      set start [get_full_name $pin]
+    }
     set end   [get_full_name [[$worst vertex] pin]]
     puts [format "FORWARDED result %s %s %s %.3f from %s to %s endpoints %d" \
             $mode $corner $name [expr {[$worst slack] * 1e9}] $start $end $counted]
