@@ -106,6 +106,8 @@ for mode in func shift; do
   done
 done
 
+grep -h '^PLL_PINS lock path func ' "$build/func_slow.log" "$build/func_fast.log" | cut -d' ' -f4-
+
 # Six forwarded-clock relations at both corners
 forwarded_fail=
 forwarded_figure=

@@ -54,7 +54,7 @@ puts [format "PLL_PINS result %s %s setup %.3f hold %.3f" $mode $corner $pll_set
 # LOCK wires to the synchronizers' first stages
 # ----------------------------------------------------------------------------
 set lock_report $report_dir/${mode}_$corner.lock.rpt
-set handle [open $lock_report w]
+file delete $lock_report
 foreach sampled {u_reset_ctl.u_lock_main_sync.sampled_reg/D u_reset_ctl.u_lock_ref_sync.sampled_reg/D} {
   set pin [get_pins -quiet $sampled]
   if {$pin eq ""} {
@@ -68,10 +68,13 @@ foreach sampled {u_reset_ctl.u_lock_main_sync.sampled_reg/D u_reset_ctl.u_lock_r
   puts [format "PLL_PINS lock %s %s %s arrival %.3f required %.3f slack %.3f" $mode $corner $sampled \
           [expr {[$path_end data_arrival_time] * 1e9}] [expr {[$path_end data_required_time] * 1e9}] \
           [expr {[$path_end slack] * 1e9}]]
-  with_output_to_variable report {report_checks {*}$paths -digits 3 -fields {slew cap fanout}}
-  puts $handle $report
-  foreach line [split $report "\n"] {
-    puts "PLL_PINS lock path $line"
+  report_checks {*}$paths -digits 3 -fields {slew cap fanout} >> $lock_report
+}
+
+set handle [open $lock_report]
+foreach line [split [read $handle] "\n"] {
+  if {[string trim $line] ne ""} {
+    puts "PLL_PINS lock path $mode $corner $line"
   }
 }
 close $handle
