@@ -16,6 +16,9 @@ cd "$(dirname "$0")/.." || exit 2
 build=${CASES_BUILD_DIR:-build/checks/cases}
 mkdir -p "$build" || { echo "CASES FAIL: cannot run: no build folder $build"; exit 1; }
 
+# Flat timing and clock insertion cases keep their reports in folders of
+# their own, so that the checks' own reports in build/checks/flat stand.
+
 total=0
 failed=0
 for case_file in "$@"; do
@@ -26,8 +29,8 @@ for case_file in "$@"; do
   case "$name" in
     xprop_*)           command="scripts/xprop/run.sh $case_file" ;;
     scan_shift_*)      command="scripts/scan_shift.sh npd_corr $case_file" ;;
-    flat_timing_*)     command="scripts/flat_timing.sh $case_file" ;;
-    clock_insertion_*) command="scripts/clock_insertion.sh $case_file" ;;
+    flat_timing_*)     command="env FLAT_REPORT_DIR=$build/$name.reports scripts/flat_timing.sh $case_file" ;;
+    clock_insertion_*) command="env FLAT_REPORT_DIR=$build/$name.reports scripts/clock_insertion.sh $case_file" ;;
     analog_pair_*)     command="scripts/analog_pair.sh $case_file" ;;
     check_views_*)     command="scripts/check_views.sh $case_file" ;;
     floorplan_*.tcl)   command="env LEVEL=npd_top CHECK_INPUT=build/npd_top/8_final.odb CHECK_EDIT=$case_file"
