@@ -114,6 +114,48 @@ while {[check_antennas] > 0 && $round < [flow_setting ANTENNA_ITERATIONS 5]} {
   incr round
 }
 
+# A gate that the rounds leave over the limit gets a large buffer ahead of
+# it, whose gate area takes the long wire. The diode that the rounds gave
+# such a net joined it only through a higher metal (run R23).
+set left_report $build/7_route_antennas_left.rpt
+if {[check_antennas -report_file $left_report] > 0} {
+  set gates {}
+  set handle [open $left_report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      set current [string map {\\ {}} $pin]
+    } elseif {[string match *VIOLATED* $line] && $current ni $gates} {
+      lappend gates $current
+    }
+  }
+  close $handle
+
+  set buffer_cell [flow_setting ANTENNA_BUFFER sg13g2_buf_8]
+  set rewired {}
+  global_route -start_incremental
+  foreach gate $gates {
+    set pin [get_pins $gate]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    lappend rewired [get_full_name [get_nets -of_objects $pin]]
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name antenna_buffer_[llength $rewired]]
+    lappend rewired [get_full_name [get_nets -of_objects $pin]]
+    puts "Antenna buffer [get_full_name $buffer] ahead of $gate"
+  }
+  detailed_placement
+  global_connect
+  foreach name $rewired {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+}
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
