@@ -299,6 +299,32 @@ def case_overflow():
     return case, verify
 
 
+# A window on the reset values of the committed set ends every reset case.
+# The bench sends it again after each reset that it asserts in mid-traffic,
+# because a chip reset leaves no time to program the block before the first
+# tone.
+DEFAULT_PLAN = [(2, 3, 0), (7, 11, 1), (13, 6, -1), (20, 0, 2), (26, 14, -2), (31, 8, 0),
+                (35, 2, 1), (40, 12, -1), (44, 5, 0), (47, 9, 2)]
+
+
+def default_window(case, rng):
+    case.configure(repetitions=1, dshift=3, pshift=0, cell_id=0, threshold=0x30)
+    occasion = Occasion(0, 1, rng).add_noise(NOISE_POWER)
+    for start, delay, doppler in DEFAULT_PLAN:
+        occasion.add_preamble(start, delay, doppler, 3000)
+    case.occasion(occasion)
+    case.drain_check()
+
+
+def verify_default_window(detector):
+    index = len(detector.windows) - 1
+    window = detector.windows[index]["config"]
+    assert (window.repetitions, window.dshift, window.pshift, window.cell_id, window.threshold) == (1, 3, 0, 0, 0x30)
+    for start, delay, doppler in DEFAULT_PLAN:
+        expect_on_grid(detector, index, start, delay, doppler, exact=False)
+    assert len(detected_starts(detector, index)) <= 16
+
+
 def reset_case(name, description, seed, cell_id, cut):
     case = Case(name, description)
     rng = np.random.default_rng(seed)
@@ -322,15 +348,17 @@ def reset_case(name, description, seed, cell_id, cut):
     good.add_preamble(12, 5, 0, 3000).add_preamble(45, 10, -1, 2200)
     case.occasion(good)
     case.drain_check()
+    default_window(case, rng)
     case.end()
 
     def verify(detector):
         assert detector.counters[REG_FRAMING_ERRORS] == 0
-        assert detector.counters[REG_WINDOWS_DONE] == 1
-        assert [w["seq"] for w in detector.windows] == [0]
+        assert detector.counters[REG_WINDOWS_DONE] == 2
+        assert [w["seq"] for w in detector.windows] == [0, 1]
         assert any("soft reset" in line or "lock loss" in line for line in detector.log)
         expect_on_grid(detector, 0, 12, 5, 0, exact=False)
         expect_on_grid(detector, 0, 45, 10, -1, exact=False)
+        verify_default_window(detector)
     return case, verify
 
 
@@ -372,17 +400,19 @@ def case_chip_reset():
     after.add_preamble(18, 3, 1, 2500).add_preamble(33, 12, 2, 2500)
     case.occasion(after)
     case.drain_check()
+    default_window(case, rng)
     case.end()
 
     def verify(detector):
         assert detector.counters[REG_FRAMING_ERRORS] == 0
-        assert detector.counters[REG_WINDOWS_DONE] == 1
+        assert detector.counters[REG_WINDOWS_DONE] == 2
         assert detector.windows[0]["config"].pshift == 4
-        assert detector.windows[-1]["config"].pshift == 0 and detector.windows[-1]["config"].dshift == 3
+        assert detector.windows[1]["config"].pshift == 0 and detector.windows[1]["config"].dshift == 3
         expect_on_grid(detector, 0, 18, 3, 1, exact=False)
         expect_on_grid(detector, 1, 18, 3, 1, exact=False)
         expect_on_grid(detector, 1, 33, 12, 2, exact=False)
-        assert [w["seq"] for w in detector.windows] == [0, 0]
+        assert [w["seq"] for w in detector.windows] == [0, 0, 1]
+        verify_default_window(detector)
     return case, verify
 
 

@@ -202,6 +202,7 @@ module npd_tb;
   bit reset_op_active  = 1'b1;
   bit main_reset_known = 1'b0;
   int ack_ref          = 0;
+  int ack_main         = 0;
   bit main_run_seen    = 1'b0;
 
   // ==========================================================================
@@ -244,6 +245,7 @@ module npd_tb;
   bit          ready_low     = 1'b0;
   int          ready_release = 0;
   int          release_delay = -1;
+  bit          ready_sparse  = 1'b0;
 
   // Random runs of rpt_ready from an xorshift32: high for 1 to 64 cycles,
   // low for 1 to 64 or, one time in eight, for up to 512, long enough to fill
@@ -284,6 +286,8 @@ module npd_tb;
     end
     if (ready_low)
       rpt_ready = 1'b0;
+    else if (ready_sparse)
+      rpt_ready = (main_cycle % 8 == 0);
     else if (ready_random)
       rpt_ready = next_ready();
     else
@@ -401,9 +405,15 @@ module npd_tb;
     #1.0;
   endtask
 
+  // The clk_main edge that falls on the sampling clk_ref edge is counted
+  // 1 ns after it, clear of the race between the two clocks.
+  int sample_main = 0;
+
   task automatic host_sample_point();
     @(posedge ref_clk);
-    #(0.75 * ref_period_ns);
+    #1.0;
+    sample_main = main_cycle;
+    #(0.75 * ref_period_ns - 1.0);
   endtask
 
   task automatic reg_raise(input logic we, input logic [7:0] addr, input logic [15:0] wdata);
@@ -433,8 +443,13 @@ module npd_tb;
       fail($sformatf("reg_ack after %0d clk_ref edges for address %02h, earlier than the port allows",
                      waited, reg_addr));
 
-    rdata   = reg_rdata;
-    ack_ref = ref_cycle;
+    rdata    = reg_rdata;
+    ack_ref  = ref_cycle;
+    ack_main = sample_main;
+    if (restart_offset > 0) begin
+      restart_at(ack_main + restart_offset);
+      restart_offset = 0;
+    end
     if (!reg_we && reg_addr == ADDR_STATUS && rdata[STATUS_MAIN_RESET] === 1'b0)
       main_run_seen = 1'b1;
     if ($isunknown(rdata))
@@ -606,6 +621,97 @@ module npd_tb;
 
   task automatic wait_partial();
     while (partial_armed)
+      tone_point();
+  endtask
+
+  // ==========================================================================
+  // Window stream
+  // ==========================================================================
+
+  // Sends the case's last window in the background, one tone per clk_main
+  // edge and the usual gap after each repetition. A restart names the
+  // clk_main edge that must take the window's first tone, the first edge
+  // after a reset releases. The edges before it carry a stray tone_first
+  // with tone_window, which the block must ignore while in reset. Were the
+  // reset released one edge earlier, the last stray would open a repetition
+  // and the real tone_first would count a framing error. Were it released
+  // later, the window would be lost. Either shows in the phase's checks.
+  localparam int RESTART_STRAYS = 16;
+
+  bit stream_armed   = 1'b0;
+  int stream_op      = 0;
+  int stream_tones   = 0;
+  int stream_gap     = 0;
+  int restart_edge   = 0;
+  int restart_from   = 0;
+  int restart_strays = 0;
+  int restart_rx     = 0;
+  int restart_offset = 0;
+
+  always @(posedge fe_clk) begin
+    #1.0;
+    if (restart_edge != 0 && main_cycle + 1 >= restart_from) begin
+      if (main_cycle + 1 < restart_edge) begin
+        stream_armed     = 1'b0;
+        main_reset_known = 1'b1;
+        tone_valid       = 1'b1;
+        tone_first       = 1'b1;
+        tone_window      = 1'b1;
+        tone_data        = 32'h7FF0_8010 ^ 32'(main_cycle);
+        restart_strays   = restart_strays + 1;
+      end else begin
+        if (main_cycle + 1 != restart_edge)
+          fail($sformatf("the stream missed clk_main edge %0d", restart_edge));
+        if (restart_strays == 0)
+          fail($sformatf("no stray tone_first before clk_main edge %0d", restart_edge));
+        main_reset_known = 1'b0;
+        ready_low        = 1'b0;
+        ready_sparse     = 1'b0;
+        restart_rx       = rx_count;
+        restart_edge     = 0;
+        stream_start();
+      end
+    end
+
+    if (stream_armed) begin
+      if (stream_gap > 0) begin
+        tone_off();
+        stream_gap = stream_gap - 1;
+      end else if (stream_tones == last_window_reps * TONES_PER_REPETITION) begin
+        tone_off();
+        stream_armed = 1'b0;
+      end else begin
+        while (stim_mem[stream_op][51:48] != OP_TONE)
+          stream_op = stream_op + 1;
+        tone_valid   = 1'b1;
+        tone_first   = stim_mem[stream_op][32];
+        tone_window  = stim_mem[stream_op][33];
+        tone_data    = stim_mem[stream_op][31:0];
+        stream_op    = stream_op + 1;
+        stream_tones = stream_tones + 1;
+        if (stream_tones % TONES_PER_REPETITION == 0 && stream_tones < last_window_reps * TONES_PER_REPETITION)
+          stream_gap = 5400;
+      end
+    end
+  end
+
+  function automatic void stream_start();
+    stream_op    = last_window_op;
+    stream_tones = 0;
+    stream_gap   = 0;
+    stream_armed = 1'b1;
+  endfunction
+
+  task automatic restart_at(input int edge_number);
+    if (main_cycle + 2 > edge_number)
+      fail($sformatf("restart at clk_main edge %0d asked at edge %0d, too late", edge_number, main_cycle));
+    restart_strays = 0;
+    restart_from   = edge_number - RESTART_STRAYS;
+    restart_edge   = edge_number;
+  endtask
+
+  task automatic wait_stream();
+    while (stream_armed || restart_edge != 0)
       tone_point();
   endtask
 
@@ -1224,6 +1330,253 @@ module npd_tb;
   endtask
 
   // ==========================================================================
+  // Resets in mid-traffic
+  // ==========================================================================
+
+  // Each reset kind is asserted in four situations of the case's last
+  // window, which runs on the reset values of the committed set. The same
+  // window then starts on the first clk_main edge after the release, and a
+  // register access is made at the first clk_ref edge that the port takes.
+  localparam int RESET_SOFT = 0;
+  localparam int RESET_LOCK = 1;
+  localparam int RESET_CHIP = 2;
+
+  localparam int DURING_TONES    = 0;
+  localparam int DURING_LANES    = 1;
+  localparam int DURING_HELD     = 2;
+  localparam int DURING_TOGGLING = 3;
+
+  // Release edges, in clk_main edges after the clk_main edge that falls on
+  // the clk_ref edge of the acknowledge (soft reset, lock loss), or after
+  // the one before rst_n rises (chip reset). The window's first tone goes on
+  // the edge after, and the strays before it prove the count.
+  localparam int SOFT_RELEASE = 5;
+  localparam int LOCK_RELEASE = 68;
+  localparam int CHIP_RELEASE = 7;
+
+  // The clk_ref edge that takes the request may fall at most three clk_main
+  // edges after the release edge.
+  localparam int MAIN_PER_REF = 4;
+
+  localparam int WINDOW_POLLS = 600;
+
+  function automatic string reset_name(input int kind);
+    case (kind)
+      RESET_SOFT: return "soft reset";
+      RESET_LOCK: return "lock loss";
+      default:    return "chip reset";
+    endcase
+  endfunction
+
+  function automatic string situation_name(input int situation);
+    case (situation)
+      DURING_TONES: return "tones stream";
+      DURING_LANES: return "the lanes accumulate";
+      DURING_HELD:  return "a report is held with rpt_ready low";
+      default:      return "a report is held with rpt_ready toggling";
+    endcase
+  endfunction
+
+  // A report of the window: its fields and, unless any is given, its seq
+  function automatic int window_match(input logic [47:0] report, input logic [47:0] window [0:63],
+                                      input int count, input bit taken [0:63], input int seq);
+    for (int j = 0; j < count; j++)
+      if (!taken[j] && window[j][39:0] === report[39:0] && (seq < 0 || int'(report[47:40]) == seq))
+        return j;
+    return -1;
+  endfunction
+
+  task automatic midrun_reset(input int kind, input int situation);
+    logic [47:0] window [0:63];
+    bit          taken  [0:63];
+    logic [15:0] data;
+    logic [15:0] pll;
+    logic [15:0] done_before;
+    int          count;
+    int          first;
+    int          old_seq;
+    int          release_edge;
+    int          polls;
+    int          start;
+    int          index;
+    string       what;
+
+    what = $sformatf("%s while %s", reset_name(kind), situation_name(situation));
+    count = 0;
+    for (int i = group_first[group_count - 1]; i <= group_last[group_count - 1]; i++) begin
+      window[count] = exp_report[i];
+      taken[count]  = 1'b0;
+      count         = count + 1;
+    end
+    if (count == 0 || count > QUEUE_REPORTS)
+      fail($sformatf("%s: the last window has %0d reports", what, count));
+
+    // Window before the reset
+    reg_read(ADDR_WINDOWS_DONE, done_before);
+    first = rx_count;
+    if (situation == DURING_HELD)
+      ready_low = 1'b1;
+    if (situation == DURING_TOGGLING)
+      ready_sparse = 1'b1;
+    stream_start();
+    case (situation)
+      DURING_TONES: begin
+        while (stream_tones < 100)
+          tone_point();
+      end
+      DURING_LANES: begin
+        wait_stream();
+        repeat (1000) tone_point();
+        expect_read(ADDR_STATUS, 16'h0008, 16'h0008, {what, ": WINDOW_OPEN before the reset"});
+      end
+      DURING_HELD: begin
+        wait_stream();
+        start = ref_cycle;
+        do begin
+          reg_read(ADDR_WINDOWS_DONE, data);
+          if (ref_cycle - start > 4 * WINDOW_POLLS)
+            fail({what, ": the window before the reset does not complete"});
+        end while (data === done_before);
+        repeat (400) @(negedge ctl_clk);
+      end
+      default: begin
+        start = main_cycle;
+        do begin
+          @(negedge ctl_clk);
+          if (main_cycle - start > 12000)
+            fail({what, ": no report of the window waits before the reset"});
+        end while (rx_count < first + 2 || rpt_valid !== 1'b1 || rpt_ready !== 1'b0);
+      end
+    endcase
+    if (situation != DURING_TONES && stream_armed)
+      fail({what, ": the window is still being sent"});
+    if (situation == DURING_HELD) begin
+      @(negedge ctl_clk);
+      if (rpt_valid !== 1'b1)
+        fail({what, ": no report waits on rpt_data"});
+    end
+    if (situation != DURING_TOGGLING && rx_count != first)
+      fail({what, ": a report left before the reset"});
+
+    // Reset
+    reset_op_active = 1'b1;
+    case (kind)
+      RESET_SOFT: begin
+        reg_write(ADDR_CONTROL, 16'h0001);
+        if (situation == DURING_TONES && !(stream_armed && stream_tones < TONES_PER_REPETITION - 16))
+          fail({what, ": the repetition ended before the request"});
+        poll_main_reset(1'b1, what);
+        restart_offset = SOFT_RELEASE;
+        reg_write(ADDR_CONTROL, 16'h0000);
+        release_edge = ack_main + SOFT_RELEASE;
+
+        // The write's handshake ends after the release, so the next access
+        // is the first that the port can take.
+        reg_read(ADDR_STATUS, data);
+        if ((data & 16'hFFF6) !== 16'h0006)
+          fail($sformatf("%s: first access after the reset reads STATUS %04h", what, data));
+      end
+      RESET_LOCK: begin
+        reg_read(ADDR_PLL_CONTROL, pll);
+        restart_offset = LOCK_RELEASE;
+        reg_write(ADDR_PLL_CONTROL, pll ^ 16'h0010);
+        release_edge = ack_main + LOCK_RELEASE;
+        if (situation == DURING_TONES && !(stream_armed && stream_tones < TONES_PER_REPETITION - 16))
+          fail({what, ": the repetition ended before the request"});
+
+        // Request raised on the clk_ref edge before the release, so that the
+        // next clk_ref edge takes it
+        while (main_cycle + MAIN_PER_REF < release_edge)
+          host_drive_point();
+        if (main_cycle >= release_edge)
+          fail({what, ": the access after the release comes late"});
+        reg_raise(1'b0, ADDR_STATUS, 16'd0);
+        reg_finish(data, ACK_MIN, ACK_MAX);
+        if ((data & 16'hFFF4) !== 16'h0004)
+          fail($sformatf("%s: first access after the reset reads STATUS %04h", what, data));
+        expect_read(ADDR_PLL_CONTROL, 16'hFFFF, pll ^ 16'h0010, {what, ": PLL_CONTROL"});
+      end
+      default: begin
+        host_drive_point();
+        rst_n = 1'b0;
+        main_reset_known = 1'b1;
+        if (situation == DURING_TONES && !(stream_armed && stream_tones < TONES_PER_REPETITION))
+          fail({what, ": the repetition ended before the reset"});
+        #0.5;
+        if (rpt_valid !== 1'b0 || reg_ack !== 1'b0)
+          fail($sformatf("%s: rpt_valid %b and reg_ack %b do not fall with rst_n", what, rpt_valid, reg_ack));
+        host_drive_point();
+        reg_raise(1'b1, ADDR_CELL_ID, 16'h0055);
+        repeat (2) host_drive_point();
+        release_edge = main_cycle + CHIP_RELEASE;
+        restart_at(release_edge);
+        rst_n = 1'b1;
+
+        // The write raised in reset is served from the third or fourth clk_ref
+        // edge after rst_n rises, and acknowledged two to four edges later.
+        reg_finish(data, 5, 8);
+        figure_main_reset();
+        committed_repetitions = 1;
+        staged_repetitions    = 1;
+        expect_read(ADDR_CELL_ID,     16'hFFFF, 16'h0055, {what, ": CELL_ID written across the release"});
+        expect_read(ADDR_THRESHOLD,   16'hFFFF, 16'h0030, {what, ": THRESHOLD"});
+        expect_read(ADDR_PLL_CONTROL, 16'hFFFF, 16'h0081, {what, ": PLL_CONTROL"});
+      end
+    endcase
+    wait_stream();
+
+    // Reports until the release: none, or once each of the window before it
+    old_seq = -1;
+    for (int r = first; r < restart_rx; r++) begin
+      index = window_match(rx_report[r], window, count, taken, old_seq);
+      if (situation != DURING_TOGGLING || index < 0)
+        fail($sformatf("%s: report %s before the release is not due or came twice", what,
+                       report_text(rx_report[r])));
+      taken[index] = 1'b1;
+      old_seq      = int'(rx_report[r][47:40]);
+    end
+
+    // The new window gives every report once, with seq 0
+    polls = 0;
+    do begin
+      reg_read(ADDR_WINDOWS_DONE, data);
+      polls = polls + 1;
+      if (polls > WINDOW_POLLS)
+        fail($sformatf("%s: the window from clk_main edge %0d never completes (first tone ignored?)",
+                       what, release_edge));
+    end while (data === 16'd0);
+    repeat (400) @(negedge ctl_clk);
+    for (int j = 0; j < count; j++)
+      taken[j] = 1'b0;
+    for (int r = restart_rx; r < rx_count; r++) begin
+      index = window_match(rx_report[r], window, count, taken, 0);
+      if (index < 0)
+        fail($sformatf("%s: report %s after the release is not the new window's or came twice", what,
+                       report_text(rx_report[r])));
+      taken[index] = 1'b1;
+    end
+    if (rx_count - restart_rx != count)
+      fail($sformatf("%s: %0d reports after the release, expected %0d", what, rx_count - restart_rx, count));
+    expect_read(ADDR_FRAMING_ERRORS, 16'hFFFF, 16'h0000,
+                {what, ": FRAMING_ERRORS (a stray tone_first taken before the release edge?)"});
+    expect_read(ADDR_DROP_TONES,     16'hFFFF, 16'h0000, {what, ": DROP_TONES"});
+    expect_read(ADDR_LOST_WINDOWS,   16'hFFFF, 16'h0000, {what, ": LOST_WINDOWS"});
+    expect_read(ADDR_DROP_REPORTS,   16'hFFFF, 16'h0000, {what, ": DROP_REPORTS"});
+    expect_read(ADDR_WINDOWS_DONE,   16'hFFFF, 16'h0001, {what, ": WINDOWS_DONE"});
+    poll_main_reset(1'b0, what);
+    reg_write(ADDR_STATUS, 16'h0004);
+    expect_read(ADDR_STATUS, 16'hFFFF, 16'h0002, {what, ": STATUS after clearing RESET_SEEN"});
+    reset_op_active = 1'b0;
+    $display("%s: window restarted on clk_main edge %0d after %0d strays, %0d of %0d reports",
+             what, release_edge, restart_strays, rx_count - restart_rx, count);
+  endtask
+
+  task automatic midrun_resets(input int kind);
+    for (int situation = DURING_TONES; situation <= DURING_TOGGLING; situation++)
+      midrun_reset(kind, situation);
+  endtask
+
+  // ==========================================================================
   // Register port rules
   // ==========================================================================
 
@@ -1571,6 +1924,12 @@ module npd_tb;
       $display("rpt_ready rises %0d clk_main cycles after the reset request", release_cycles);
     if (test_name == "soft_reset" || test_name == "lock_loss")
       reset_with_reports(test_name == "lock_loss");
+    if (test_name == "soft_reset")
+      midrun_resets(RESET_SOFT);
+    if (test_name == "lock_loss")
+      midrun_resets(RESET_LOCK);
+    if (test_name == "chip_reset")
+      midrun_resets(RESET_CHIP);
     if (test_name == "ready_random")
       queue_capacity();
 
