@@ -1969,8 +1969,10 @@ endmodule
 // registered on edge N of the specification's latency table is seen on edge
 // N + 1.
 
-// A buffer read on edge 0 lands in exactly one partition input register on
-// edge 3, with the buffer's word, and the four input registers hold one word.
+// A buffer read on edge 0 reaches the pins of exactly one partition with the
+// buffer's word, for its input register to take on edge 3, and all four
+// partitions see one word. The check stops at the partition pins, whose
+// names the partition's netlist keeps.
 module npd_bcast_check (
   input logic        clk,
   input logic        rst_n,
@@ -1979,39 +1981,36 @@ module npd_bcast_check (
   input logic [31:0] bank0_data,
   input logic [31:0] bank1_data,
   input logic [3:0]  partition_valid,
-  input logic [48:0] word0,
-  input logic [48:0] word1,
-  input logic [48:0] word2,
-  input logic [48:0] word3
+  input logic [48:0] south_word,
+  input logic [48:0] north_word
 );
   localparam int INPUT_EDGE = 3;
 
-  logic [INPUT_EDGE+1:0] read_seen = '0;
-  logic [INPUT_EDGE+1:0] bank_seen = '0;
-  logic [31:0]           tone_seen [0:INPUT_EDGE+1];
+  logic [INPUT_EDGE:0] read_seen = '0;
+  logic [INPUT_EDGE:0] bank_seen = '0;
+  logic [31:0]         tone_seen [0:INPUT_EDGE];
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
       read_seen = '0;
     end else begin
-      read_seen = {read_seen[INPUT_EDGE:0], read_enable === 1'b1};
-      bank_seen = {bank_seen[INPUT_EDGE:0], read_bank === 1'b1};
-      for (int i = INPUT_EDGE + 1; i > 0; i--)
+      read_seen = {read_seen[INPUT_EDGE-1:0], read_enable === 1'b1};
+      bank_seen = {bank_seen[INPUT_EDGE-1:0], read_bank === 1'b1};
+      for (int i = INPUT_EDGE; i > 0; i--)
         tone_seen[i] = tone_seen[i-1];
       tone_seen[2] = bank_seen[2] ? bank1_data : bank0_data;
 
-      if (word0 !== word1 || word0 !== word2 || word0 !== word3)
-        $error("npd_bcast_check: partition input words differ: %013h %013h %013h %013h",
-               word0, word1, word2, word3);
-      if (read_seen[INPUT_EDGE + 1]) begin
+      if (south_word !== north_word)
+        $error("npd_bcast_check: partitions see different words: south %013h, north %013h", south_word, north_word);
+      if (read_seen[INPUT_EDGE]) begin
         if ($countones(partition_valid) != 1)
-          $error("npd_bcast_check: buffer read not in one partition input register on edge %0d (valid %b)",
+          $error("npd_bcast_check: buffer read not at one partition's pins for edge %0d (bc_valid %b)",
                  INPUT_EDGE, partition_valid);
-        else if (word0[31:0] !== tone_seen[INPUT_EDGE + 1])
-          $error("npd_bcast_check: partition input word %08h on edge %0d, buffer read %08h",
-                 word0[31:0], INPUT_EDGE, tone_seen[INPUT_EDGE + 1]);
-      end else if (partition_valid != 4'd0 && word0[46] === 1'b0) begin
-        $error("npd_bcast_check: tone word in a partition input register %0d edges after no buffer read",
+        else if (south_word[31:0] !== tone_seen[INPUT_EDGE])
+          $error("npd_bcast_check: partition word %08h for edge %0d, buffer read %08h",
+                 south_word[31:0], INPUT_EDGE, tone_seen[INPUT_EDGE]);
+      end else if (partition_valid != 4'd0 && south_word[46] === 1'b0) begin
+        $error("npd_bcast_check: tone word at a partition's pins for edge %0d without a buffer read",
                INPUT_EDGE);
       end
     end
@@ -2025,12 +2024,9 @@ bind npd_bcast npd_bcast_check u_bcast_check (
   .read_bank       (dut.read_bank),
   .bank0_data      (bank0_data),
   .bank1_data      (bank1_data),
-  .partition_valid ({dut.u_corr3.broadcast_valid, dut.u_corr2.broadcast_valid,
-                     dut.u_corr1.broadcast_valid, dut.u_corr0.broadcast_valid}),
-  .word0           (dut.u_corr0.broadcast_word),
-  .word1           (dut.u_corr1.broadcast_word),
-  .word2           (dut.u_corr2.broadcast_word),
-  .word3           (dut.u_corr3.broadcast_word)
+  .partition_valid ({north_valid, south_valid}),
+  .south_word      (south_data),
+  .north_word      (north_data)
 );
 
 // A tone word's first hypothesis is written into the coherent grid on edge
