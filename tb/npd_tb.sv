@@ -208,6 +208,7 @@ module npd_tb;
   bit main_reset_known = 1'b0;
   int ack_ref          = 0;
   int ack_main         = 0;
+  int restart_offset   = 0;
   bit main_run_seen    = 1'b0;
 
   // ==========================================================================
@@ -651,7 +652,6 @@ module npd_tb;
   int restart_from   = 0;
   int restart_strays = 0;
   int restart_rx     = 0;
-  int restart_offset = 0;
 
   always @(posedge fe_clk) begin
     #1.0;
@@ -1385,18 +1385,20 @@ module npd_tb;
     endcase
   endfunction
 
-  // A report of the window: its fields and, unless any is given, its seq
-  function automatic int window_match(input logic [47:0] report, input logic [47:0] window [0:63],
-                                      input int count, input bit taken [0:63], input int seq);
-    for (int j = 0; j < count; j++)
-      if (!taken[j] && window[j][39:0] === report[39:0] && (seq < 0 || int'(report[47:40]) == seq))
+  logic [47:0] midrun_window [0:63];
+  bit          midrun_taken  [0:63];
+  int          midrun_count  = 0;
+
+  // A report of the window not yet taken: its fields and, unless seq is
+  // negative, its seq
+  function automatic int window_match(input logic [47:0] report, input int seq);
+    for (int j = 0; j < midrun_count; j++)
+      if (!midrun_taken[j] && midrun_window[j][39:0] === report[39:0] && (seq < 0 || int'(report[47:40]) == seq))
         return j;
     return -1;
   endfunction
 
   task automatic midrun_reset(input int kind, input int situation);
-    logic [47:0] window [0:63];
-    bit          taken  [0:63];
     logic [15:0] data;
     logic [15:0] pll;
     logic [15:0] done_before;
@@ -1412,10 +1414,11 @@ module npd_tb;
     what = $sformatf("%s while %s", reset_name(kind), situation_name(situation));
     count = 0;
     for (int i = group_first[group_count - 1]; i <= group_last[group_count - 1]; i++) begin
-      window[count] = exp_report[i];
-      taken[count]  = 1'b0;
-      count         = count + 1;
+      midrun_window[count] = exp_report[i];
+      midrun_taken[count]  = 1'b0;
+      count                = count + 1;
     end
+    midrun_count = count;
     if (count == 0 || count > QUEUE_REPORTS)
       fail($sformatf("%s: the last window has %0d reports", what, count));
 
@@ -1536,11 +1539,11 @@ module npd_tb;
     // Reports until the release: none, or once each of the window before it
     old_seq = -1;
     for (int r = first; r < restart_rx; r++) begin
-      index = window_match(rx_report[r], window, count, taken, old_seq);
+      index = window_match(rx_report[r], old_seq);
       if (situation != DURING_TOGGLING || index < 0)
         fail($sformatf("%s: report %s before the release is not due or came twice", what,
                        report_text(rx_report[r])));
-      taken[index] = 1'b1;
+      midrun_taken[index] = 1'b1;
       old_seq      = int'(rx_report[r][47:40]);
     end
 
@@ -1555,13 +1558,13 @@ module npd_tb;
     end while (data === 16'd0);
     repeat (400) @(negedge ctl_clk);
     for (int j = 0; j < count; j++)
-      taken[j] = 1'b0;
+      midrun_taken[j] = 1'b0;
     for (int r = restart_rx; r < rx_count; r++) begin
-      index = window_match(rx_report[r], window, count, taken, 0);
+      index = window_match(rx_report[r], 0);
       if (index < 0)
         fail($sformatf("%s: report %s after the release is not the new window's or came twice", what,
                        report_text(rx_report[r])));
-      taken[index] = 1'b1;
+      midrun_taken[index] = 1'b1;
     end
     if (rx_count - restart_rx != count)
       fail($sformatf("%s: %0d reports after the release, expected %0d", what, rx_count - restart_rx, count));
