@@ -1967,7 +1967,9 @@ endmodule
 // ============================================================================
 
 // The modules that these are bound to exist only in RTL, so the netlist and
-// mutant runs leave them out. They sample in the active region of each edge,
+// mutant runs leave them out. Every checker rests while the bench's checks
+// are disarmed, before the first reset and in shift mode, where the chains
+// feed the partitions scan data. They sample in the active region of each edge,
 // where a register shows what it took on the edge before, so a value
 // registered on edge N of the specification's latency table is seen on edge
 // N + 1.
@@ -1994,7 +1996,7 @@ module npd_bcast_check (
   logic [31:0]         tone_seen [0:INPUT_EDGE];
 
   always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || !npd_tb.checks_armed) begin
       read_seen = '0;
     end else begin
       read_seen = {read_seen[INPUT_EDGE-1:0], read_enable === 1'b1};
@@ -2072,7 +2074,7 @@ module npd_lane_check (
 
   always @(posedge clk) begin
     logic [31:0] expected;
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || !npd_tb.checks_armed) begin
       since_word = -1;
       read_seen  = '0;
     end else begin
@@ -2190,7 +2192,7 @@ module npd_grid_check (
   always @(posedge clk) begin
     int cycle;
     cycle = npd_tb.main_cycle;
-    if (lane >= 0 && cycle >= 8 && write_enable === 1'b1) begin
+    if (lane >= 0 && cycle >= 8 && npd_tb.checks_armed && write_enable === 1'b1) begin
       if (coherent) begin
         npd_tb.coherent_written[lane][cycle % 8] = cycle;
       end else if (npd_tb.coherent_written[lane][(cycle - FOLD_EDGES) % 8] == cycle - FOLD_EDGES) begin
