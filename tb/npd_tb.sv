@@ -2038,7 +2038,9 @@ bind npd_bcast npd_bcast_check u_bcast_check (
 // 8, five edges after the partition input register, where the table allows
 // up to eight. The exact count is held so that one added stage shows. Every
 // grid write after a read carries that read's word plus the sample,
-// saturated, and goes to the read's address two edges later.
+// saturated, and goes to the read's address two edges later. Reads and
+// writes are taken at the macro pins, so that the lane's own registers are
+// not part of the expected value.
 module npd_lane_check (
   input logic        clk,
   input logic        rst_n,
@@ -2050,7 +2052,7 @@ module npd_lane_check (
   input logic [31:0] write_data,
   input logic        read_enable,
   input logic [8:0]  read_address,
-  input logic [31:0] read_word,
+  input logic [31:0] read_data,
   input logic [15:0] sample_i,
   input logic [15:0] sample_q
 );
@@ -2061,6 +2063,7 @@ module npd_lane_check (
   logic [8:0] first_address = '0;
   logic [1:0] read_seen     = '0;
   logic [8:0] read_at [0:1];
+  logic [31:0] read_word;
 
   function automatic logic [15:0] saturate(input logic [15:0] a, input logic [15:0] b);
     logic signed [16:0] sum;
@@ -2109,6 +2112,8 @@ module npd_lane_check (
         if (write_data !== expected)
           $error("npd_lane_check: grid write %08h to %0d, expected %08h", write_data, write_address, expected);
       end
+      if (read_seen[0])
+        read_word = read_data;
       read_seen  = {read_seen[0], read_enable === 1'b1};
       read_at[1] = read_at[0];
       read_at[0] = read_address;
@@ -2122,12 +2127,12 @@ bind npd_lane npd_lane_check u_lane_check (
   .word_valid    (word_valid),
   .word_fold     (word_fold),
   .word_address  (word_address),
-  .write_enable  (g_bank[0].u_coherent.write_enable),
-  .write_address (g_bank[0].u_coherent.write_address),
-  .write_data    (g_bank[0].u_coherent.write_data),
-  .read_enable   (g_bank[0].u_coherent.read_enable),
-  .read_address  (g_bank[0].u_coherent.read_address),
-  .read_word     (coherent_data[0]),
+  .write_enable  (g_bank[0].u_coherent.u_macro.A_MEN),
+  .write_address (g_bank[0].u_coherent.u_macro.A_ADDR),
+  .write_data    (g_bank[0].u_coherent.u_macro.A_DIN),
+  .read_enable   (g_bank[0].u_coherent.u_macro.B_MEN),
+  .read_address  (g_bank[0].u_coherent.u_macro.B_ADDR),
+  .read_data     (g_bank[0].u_coherent.u_macro.B_DOUT),
   .sample_i      (sample_i),
   .sample_q      (sample_q)
 );
