@@ -40,16 +40,50 @@ make ci-corr >"$out/flow-corr.log" 2>&1 &
 flow_pid=$!
 
 # ----------------------------------------------------------------------------
-# Sources, bench and mutants at both levels
+# Sources, bench, mutants and coverage at both levels
 # ----------------------------------------------------------------------------
+# The two levels run side by side, each its three sign-off runs in turn, since
+# the mutants alone take about ten minutes a level.
+background() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" >"$out/$name.log" 2>&1
+  echo "$? $((SECONDS - start))" >"$out/$name.status"
+}
+
+collect() {
+  local name=$1
+  local status=""
+  local seconds=""
+  [ -f "$out/$name.status" ] && read -r status seconds <"$out/$name.status"
+  echo "== $name"
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "   pass ($seconds s): $(tail -n 1 "$out/$name.log")"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL (status ${status:-none}), last lines of $out/$name.log:"
+    tail -n 15 "$out/$name.log" 2>/dev/null | sed 's/^/   | /'
+  fi
+}
+
+level_pids=()
 for level in npd_corr npd_top; do
-  step "$level-function" signoff run "signoff/$level.toml" --only lock,design,bench --out "$out/$level-function"
+  rm -f "$out/$level"-*.status
+  (
+    background "$level-function" signoff run "signoff/$level.toml" --only lock,design,bench --out "$out/$level-function"
+    background "$level-mutants" signoff run "signoff/$level.toml" --only mutants --out "$out/$level-mutants"
+    background "$level-coverage" signoff run "signoff/$level.toml" --only coverage --out "$out/$level-coverage"
+  ) &
+  level_pids+=($!)
 done
+wait "${level_pids[@]}"
 for level in npd_corr npd_top; do
-  step "$level-mutants" signoff run "signoff/$level.toml" --only mutants --out "$out/$level-mutants"
-done
-for level in npd_corr npd_top; do
-  step "$level-coverage" signoff run "signoff/$level.toml" --only coverage --out "$out/$level-coverage"
+  for run in function mutants coverage; do
+    collect "$level-$run"
+  done
 done
 
 # ----------------------------------------------------------------------------

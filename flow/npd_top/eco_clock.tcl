@@ -4,11 +4,12 @@
 
 # The band trees are balanced on placement estimates, and the routes move
 # them. Each item is measured here on extraction at the slow and the fast
-# corner against the target of that corner. An item early at both corners
-# gets buffer stages ahead of its root, and one late at both has stages of
-# its balance chain taken out. An edit that would push the other corner
-# out of its window is not made. The edits are tried in this session and
-# written to the plan.
+# corner against the target of that corner. Skew is judged at the slow
+# corner, so the slow offset decides an edit: an early item gets buffer
+# stages ahead of its root, and a late one has stages of its balance chain
+# taken out. The fast offset, scaled by the ratio of the two targets, is a
+# guard: no edit may push it out of the windows. The edits are tried in
+# this session and written to the plan.
 set early_window [flow_setting ECO_CLOCK_EARLY 0.05]
 set late_window  [flow_setting ECO_CLOCK_LATE 0.25]
 set corners {slow fast}
@@ -32,10 +33,12 @@ proc mean_arrival {pins corner} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Offsets from the targets at both corners, positive when late
+# Offsets from the targets at both corners, positive when late. The fast
+# offset is scaled to the slow target.
 proc offsets {pins} {
   global corners clock_target
-  return [lmap corner $corners {expr {[mean_arrival $pins $corner] - $clock_target($corner)}}]
+  return [lmap corner $corners {expr {([mean_arrival $pins $corner] - $clock_target($corner)) \
+    * $clock_target(slow) / $clock_target($corner)}}]
 }
 
 # Clock pins below a buffer, through buffers
@@ -140,10 +143,11 @@ proc stage_chain {root} {
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
-# Every edit is measured at both corners before the next. An item early at
-# both by more than the early window takes stages while both stay below
-# half a stage past the target. An item late at both by more than the late
-# window loses stages while both stay inside the early window.
+# Every edit is measured at both corners before the next. An item more
+# than the early window early at the slow corner takes stages while it
+# stays below half a stage past the target. One more than the late window
+# late loses stages while it stays more than half a stage late. Neither may
+# leave the scaled fast offset outside the windows.
 set settle [expr {$stage_delay / 2}]
 set clock_edits 0
 set clock_result {}
@@ -152,12 +156,12 @@ foreach item $clock_items {
   set before [offsets $sinks]
   set reached $before
 
-  while {[tcl::mathfunc::max {*}$reached] < -$early_window} {
+  while {[lindex $reached 0] < -$early_window} {
     set location [pin_location $root]
     set buffer [insert_buffer -buffer_cell $stage_cell -load_pins [list $root] -location $location \
       -buffer_name eco_clock_trial_$clock_edits]
     set trial [offsets $sinks]
-    if {[tcl::mathfunc::max {*}$trial] > $settle} {
+    if {[lindex $trial 0] > $settle || [lindex $trial 1] > $late_window} {
       set input_net  [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]
       set output_net [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
       disconnect_pin $output_net $root
@@ -171,38 +175,39 @@ foreach item $clock_items {
     set reached $trial
   }
 
-  while {[tcl::mathfunc::min {*}$reached] > $late_window} {
-    set chain [stage_chain $root]
-    if {[llength $chain] == 0} {
-      break
-    }
-    set cell [lindex $chain 0]
-    set input_net  [get_nets -of_objects [get_pins $cell/A]]
-    set output_net [get_nets -of_objects [get_pins $cell/X]]
-    set loads [get_pins -of_objects $output_net -filter "direction == input"]
-    foreach load $loads {
-      disconnect_pin $output_net $load
-      connect_pin $input_net $load
-    }
-    set trial [offsets $sinks]
-    if {[tcl::mathfunc::min {*}$trial] < -$early_window} {
-      foreach load $loads {
-        disconnect_pin $input_net $load
-        connect_pin $output_net $load
+  if {[lindex $reached 0] > $late_window} {
+    while {[lindex $reached 0] > $settle} {
+      set chain [stage_chain $root]
+      if {[llength $chain] == 0} {
+        break
       }
-      break
+      set cell [lindex $chain 0]
+      set input_net  [get_nets -of_objects [get_pins $cell/A]]
+      set output_net [get_nets -of_objects [get_pins $cell/X]]
+      set loads [get_pins -of_objects $output_net -filter "direction == input"]
+      foreach load $loads {
+        disconnect_pin $output_net $load
+        connect_pin $input_net $load
+      }
+      set trial [offsets $sinks]
+      if {[lindex $trial 0] < -$early_window || [lindex $trial 1] < -$early_window} {
+        foreach load $loads {
+          disconnect_pin $input_net $load
+          connect_pin $output_net $load
+        }
+        break
+      }
+      delete_instance [get_cells $cell]
+      delete_net $output_net
+      puts $plan [list eco_clock_remove $cell]
+      incr clock_edits
+      set reached $trial
     }
-    delete_instance [get_cells $cell]
-    delete_net $output_net
-    set root [lindex $loads 0]
-    puts $plan [list eco_clock_remove $cell]
-    incr clock_edits
-    set reached $trial
   }
   lappend clock_result $label $sinks $before
 }
 
-puts "Clock balance on extraction, nominal, offsets from the targets (ns)"
+puts "Clock balance on extraction, nominal, offsets from the targets, fast scaled to slow (ns)"
 puts [format "  %-20s %5s %8s %8s %8s %8s" item sinks "slow" "fast" "slow" "fast"]
 puts [format "  %-20s %5s %17s %17s" "" "" before after]
 foreach {label sinks before} $clock_result {
