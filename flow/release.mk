@@ -2,7 +2,7 @@
 # release.mk : full sign-off run and hand-off views
 # ============================================================================
 
-.PHONY: signoff signoff-corr signoff-top judge-corr judge-top signoff-record handoff handoff-views
+.PHONY: signoff signoff-corr signoff-top judge-corr judge-top signoff-record handoff handoff-views handoff-both
 
 HANDOFF_DIR  ?= build/handoff
 HANDOFF_JOBS ?= 4
@@ -61,6 +61,8 @@ signoff-record:
 # passing sign-off of each level, and the hand-off is refused when any of
 # them differs from what that run judged. The Liberty views and SDCs are
 # written for each mode and corner, one session each, HANDOFF_JOBS at a time.
+# The views are read from the judged netlists and extractions, so both
+# levels are written at once.
 
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typ fast
@@ -81,8 +83,7 @@ handoff:
 	sh $(COMMON)/judged.sh compare $(JUDGED)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_DIR)/npd_top $(HANDOFF_DIR)/npd_corr $(HANDOFF_DIR)/pll_122m88 $(HANDOFF_LOGS)
-	$(MAKE) -j$(HANDOFF_JOBS) LEVEL=npd_corr NUM_THREADS=1 handoff-views
-	$(MAKE) -j$(HANDOFF_JOBS) LEVEL=npd_top NUM_THREADS=1 handoff-views
+	$(MAKE) -j$(HANDOFF_JOBS) NUM_THREADS=1 handoff-both
 	cp views/pll_122m88.lef views/pll_122m88_model.sv $(foreach corner,$(HANDOFF_CORNERS),views/pll_122m88_$(corner).lib) \
 	  $(HANDOFF_DIR)/pll_122m88/
 	sh $(COMMON)/judged.sh compare $(JUDGED)
@@ -100,6 +101,12 @@ mode_of   = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 
 handoff-views: $(addprefix $(HANDOFF_DIR)/,$(call level_files,$(DESIGN)))
+
+handoff-both:
+	$(MAKE) LEVEL=npd_top handoff-views & top=$$!; \
+	$(MAKE) LEVEL=npd_corr handoff-views || status=1; \
+	wait $$top || status=1; \
+	exit $${status:-0}
 
 $(HANDOFF_LEVEL)/$(DESIGN).gds:
 	cp $(BUILD_DIR)/8_final.gds $@
@@ -120,16 +127,21 @@ $(HANDOFF_LEVEL)/$(DESIGN).lef:
 	  $(COMMON)/handoff_views.tcl
 endif
 
+# Each view is timed flat in an OpenSTA session of its own, the top with its
+# partitions' netlists and extractions. The figures against the forwarded
+# clocks go into the SDC of the same mode and corner.
 $(HANDOFF_LEVEL)/$(DESIGN)_%.lib:
-	CORNER=$(call corner_of,$*) HANDOFF_MODE=$(call mode_of,$*) \
-	  HANDOFF_SPEF=$(SIGNOFF_DIR)/parasitics/$(SPEF_NAME_$(call corner_of,$*)).spef HANDOFF_OUT=$@ \
-	  $(OPENROAD) -log $(HANDOFF_LOGS)/$(DESIGN)_$*_lib.log $(COMMON)/handoff_views.tcl
+	HANDOFF_LEVEL=$(DESIGN) CORNER=$(call corner_of,$*) HANDOFF_MODE=$(call mode_of,$*) \
+	  HANDOFF_OUT=$@ HANDOFF_FIGURES=$(HANDOFF_LOGS)/$(DESIGN)_$*.figures \
+	  sta -no_init -no_splash -exit $(COMMON)/handoff_views.tcl > $(HANDOFF_LOGS)/$(DESIGN)_$*_lib.log 2>&1 \
+	  || { tail -3 $(HANDOFF_LOGS)/$(DESIGN)_$*_lib.log; exit 1; }
+	@grep '^HANDOFF VIEW PASS' $(HANDOFF_LOGS)/$(DESIGN)_$*_lib.log
 
-$(HANDOFF_LEVEL)/$(DESIGN)_%.sdc:
+$(HANDOFF_LEVEL)/$(DESIGN)_%.sdc: $(HANDOFF_LEVEL)/$(DESIGN)_%.lib
 	SDC_LEVEL=$(DESIGN) SDC_MODE=$(call mode_of,$*) SDC_CORNER=$(call corner_of,$*) \
 	  SDC_NETLIST=$(SIGNOFF_DIR)/layout/final.v \
 	  SDC_SPEF=$(SIGNOFF_DIR)/parasitics/$(SPEF_NAME_$(call corner_of,$*)).spef \
-	  SDC_LIBS="$(LIBS_$(call corner_of,$*))" SDC_OUT=$@ \
+	  SDC_LIBS="$(LIBS_$(call corner_of,$*))" SDC_FIGURES=$(HANDOFF_LOGS)/$(DESIGN)_$*.figures SDC_OUT=$@ \
 	  sta -no_init -no_splash -exit $(COMMON)/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(DESIGN)_$*_sdc.log 2>&1 \
 	  || { tail -3 $(HANDOFF_LOGS)/$(DESIGN)_$*_sdc.log; exit 1; }
 	@grep '^HANDOFF SDC PASS' $(HANDOFF_LOGS)/$(DESIGN)_$*_sdc.log
