@@ -207,6 +207,32 @@ foreach line [split $text "\n"] {
   }
   lappend lines $line
 }
+# Figures against the forwarded clocks, from the view's session
+set figures [setting SDC_FIGURES]
+if {$figures ne ""} {
+  if {![file readable $figures]} {
+    cannot_run "missing $figures"
+  }
+  set channel [open $figures]
+  set block [string trimright [read $channel]]
+  close $channel
+  if {$block ne ""} {
+    while {[lindex $lines end] eq ""} {
+      set lines [lrange $lines 0 end-1]
+    }
+    lappend lines "" \
+      "# ----------------------------------------------------------------------------" \
+      "# Figures against the forwarded clocks" \
+      "# ----------------------------------------------------------------------------" \
+      "# Liberty cannot relate a check or a delay to an output clock pin, so the" \
+      "# ports of clk_main are given here against fe_clk or ctl_clk, in ns from" \
+      "# that clock's edge at its pin. They are flat timing at this corner with" \
+      "# the derates above and without uncertainty. An input has its setup and" \
+      "# hold, an output its latest and earliest data, each the worst of its bits." \
+      "#  ports            clock    kind     setup/max hold/min" \
+      "set forwarded_timing \{" $block "\}" ""
+  }
+}
 set delivered [join $lines "\n"]
 
 foreach forbidden {/opt/ at_mean_arrival mean_clock_arrival clock_tree_built {info script} ::env /work/ /var/ /tmp/ build/} {
