@@ -111,9 +111,6 @@ set data_inputs [get_ports -quiet [lmap port [all_inputs] {
 set outputs [get_ports -quiet [lmap port [all_outputs] {
   expr {[get_full_name $port] in $clock_ports ? [continue] : [get_full_name $port]}}]]
 
-# Nominal model: pin capacitances, clock tree and output delay tables
-write_timing_model -library_name ${level}_${mode}_$corner -cell_name $level $out.model
-
 # ----------------------------------------------------------------------------
 # Port figures with the sign-off derates
 # ----------------------------------------------------------------------------
@@ -192,6 +189,70 @@ if {$arcs eq "flat"} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Figures against the forwarded clocks
+# ----------------------------------------------------------------------------
+# A clock that starts inside the level reaches the neighbours only through
+# its generated copies on output ports, which Liberty cannot relate a check
+# or an output delay to. Its ports get figures against the copy named below
+# instead, counted from the copy's edge at its port: an input's setup and
+# hold, and an output's latest and earliest data after that edge. They go
+# into the delivered SDC. Each is the worst over the group's bits.
+set forwarded_of {rpt_* ctl_clk * fe_clk}
+if {$figures ne ""} {
+  set groups [dict create]
+  foreach clock $inner_clocks {
+    set references {}
+    foreach name $forwarded {
+      set clock_pin [lindex [get_property [get_clocks $name] sources] 0]
+      dict set references $name [list [get_property $clock_pin arrival_max_rise] \
+                                   [get_property $clock_pin arrival_min_rise]]
+    }
+    foreach figure [concat [input_figures $clock $data_inputs] [output_figures $clock $outputs]] {
+      lassign $figure port kind transition value
+      foreach {pattern reference} $forwarded_of {
+        if {[string match $pattern $port]} {
+          break
+        }
+      }
+      if {![dict exists $references $reference]} {
+        cannot_run "$port is timed to $clock, and no forwarded clock $reference is defined"
+      }
+      lassign [dict get $references $reference] late early
+      switch $kind {
+        setup      { set value [expr {$value + $late}] }
+        hold       { set value [expr {$value - $early}] }
+        output     { set value [expr {$value - $early}] }
+        output_min { set value [expr {$value - $late}] }
+      }
+      regsub {\[\d+\]$} $port {} group
+      set key [list $group $reference [expr {$kind in {setup hold} ? "input" : "output"}]]
+      set slot [expr {$kind in {setup output} ? 0 : 1}]
+      set pair [expr {[dict exists $groups $key] ? [dict get $groups $key] : {{} {}}}]
+      set held [lindex $pair $slot]
+      if {$held eq "" || ($kind eq "output_min" ? $value < $held : $value > $held)} {
+        lset pair $slot $value
+      }
+      dict set groups $key $pair
+    }
+  }
+  set file [open $figures w]
+  dict for {key pair} $groups {
+    # An input without a hold check, such as rst_n, has no early figure
+    set pair [lmap value $pair {if {$value eq ""} {string cat -} {format %.3f $value}}]
+    puts $file [format "  {%-16s %-8s %-7s %8s %8s}" {*}$key {*}$pair]
+  }
+  close $file
+}
+
+# ----------------------------------------------------------------------------
+# Nominal model, with the flat checks in place of its own
+# ----------------------------------------------------------------------------
+# write_timing_model is run after every measurement. Figures measured after
+# it in the same session came out up to 11 ps kinder than the same
+# measurement in a session without it (rpt_ready setup at the slow corner).
+write_timing_model -library_name ${level}_${mode}_$corner -cell_name $level $out.model
+
 # The model's own checks are dropped and the flat ones written in their place
 set channel [open $out.model]
 set model [split [read $channel] "\n"]
@@ -248,62 +309,6 @@ set file [open $out.partial w]
 puts -nonewline $file [join $lines "\n"]
 close $file
 file delete $out.model
-
-# ----------------------------------------------------------------------------
-# Figures against the forwarded clocks
-# ----------------------------------------------------------------------------
-# A clock that starts inside the level reaches the neighbours only through
-# its generated copies on output ports, which Liberty cannot relate a check
-# or an output delay to. Its ports get figures against the copy named below
-# instead, counted from the copy's edge at its port: an input's setup and
-# hold, and an output's latest and earliest data after that edge. They go
-# into the delivered SDC. Each is the worst over the group's bits.
-set forwarded_of {rpt_* ctl_clk * fe_clk}
-if {$figures ne ""} {
-  set groups [dict create]
-  foreach clock $inner_clocks {
-    set references {}
-    foreach name $forwarded {
-      set clock_pin [lindex [get_property [get_clocks $name] sources] 0]
-      dict set references $name [list [get_property $clock_pin arrival_max_rise] \
-                                   [get_property $clock_pin arrival_min_rise]]
-    }
-    foreach figure [concat [input_figures $clock $data_inputs] [output_figures $clock $outputs]] {
-      lassign $figure port kind transition value
-      foreach {pattern reference} $forwarded_of {
-        if {[string match $pattern $port]} {
-          break
-        }
-      }
-      if {![dict exists $references $reference]} {
-        cannot_run "$port is timed to $clock, and no forwarded clock $reference is defined"
-      }
-      lassign [dict get $references $reference] late early
-      switch $kind {
-        setup      { set value [expr {$value + $late}] }
-        hold       { set value [expr {$value - $early}] }
-        output     { set value [expr {$value - $early}] }
-        output_min { set value [expr {$value - $late}] }
-      }
-      regsub {\[\d+\]$} $port {} group
-      set key [list $group $reference [expr {$kind in {setup hold} ? "input" : "output"}]]
-      set slot [expr {$kind in {setup output} ? 0 : 1}]
-      set pair [expr {[dict exists $groups $key] ? [dict get $groups $key] : {{} {}}}]
-      set held [lindex $pair $slot]
-      if {$held eq "" || ($kind eq "output_min" ? $value < $held : $value > $held)} {
-        lset pair $slot $value
-      }
-      dict set groups $key $pair
-    }
-  }
-  set file [open $figures w]
-  dict for {key pair} $groups {
-    # An input without a hold check, such as rst_n, has no early figure
-    set pair [lmap value $pair {if {$value eq ""} {string cat -} {format %.3f $value}}]
-    puts $file [format "  {%-16s %-8s %-7s %8s %8s}" {*}$key {*}$pair]
-  }
-  close $file
-}
 
 file rename -force $out.partial $out
 puts "HANDOFF VIEW PASS: [file tail $out], $arcs check arcs, [llength $port_clocks] port clocks, inner clocks: $inner_clocks"
