@@ -47,8 +47,12 @@ proc require {path} {
 # and the same load on both sides. Setup is the data's late arrival less the
 # capture clock's early arrival plus the setup time, hold the clock's late
 # arrival plus the hold time less the data's early arrival, both from the
-# edge at the clock port. Arcs are written one a line:
-#   arc PORT CLOCK_PORT setup|hold|output rise|fall VALUE
+# edge at the clock port. An output's late and early arrival follow. The
+# uncertainty is left out on both sides, because the integrator applies it
+# once at the view's pins. Arcs are written one a line:
+#   arc PORT CLOCK_PORT setup|hold|output|output_min rise|fall VALUE
+# and a figure stated against a forwarded clock as
+#   figure GROUP CLOCK setup|hold|output|output_min VALUE
 proc worst_end {ends side} {
   set worst ""
   foreach path_end $ends {
@@ -87,13 +91,15 @@ proc measure {clock port_clock data_inputs outputs channel} {
   foreach port $outputs {
     set name [get_full_name $port]
     foreach transition {rise fall} {
-      set path_end [worst_end [find_timing_paths -from [get_clocks $clock] -${transition}_to $port \
-                                 -path_delay max -group_path_count 1] max]
-      if {$path_end eq ""} {
-        continue
+      foreach {side kind} {max output min output_min} {
+        set path_end [worst_end [find_timing_paths -from [get_clocks $clock] -${transition}_to $port \
+                                   -path_delay $side -group_path_count 1] $side]
+        if {$path_end eq ""} {
+          continue
+        }
+        puts $channel [format "arc %s %s %s %s %.4f" $name $port_clock $kind $transition \
+                         [expr {[$path_end data_arrival_time] * 1e9}]]
       }
-      puts $channel [format "arc %s %s output %s %.4f" $name $port_clock $transition \
-                       [expr {[$path_end data_arrival_time] * 1e9}]]
     }
   }
   unset_input_delay -clock [get_clocks $clock] $data_inputs
@@ -134,7 +140,7 @@ if {$side eq "netlist"} {
   proc set_input_delay {args} {}
   proc set_output_delay {args} {}
   proc set_driving_cell {args} {}
-  read_sdc [require $dir/$level/${level}_${mode}_$corner.sdc]
+  read_sdc [require [setting VIEWS_SDC $dir/$level/${level}_${mode}_$corner.sdc]]
   rename set_input_delay {}
   rename set_output_delay {}
   rename sdc_set_input_delay set_input_delay
@@ -192,24 +198,53 @@ if {$side eq "netlist"} {
     measure $clock $port $data_inputs $outputs $channel
   }
 
-  # Port paths of clocks from inside the level
+  # Ports of clocks from inside the level, against the forwarded clock
+  # that the delivered SDC states for their group. A port that no group
+  # covers keeps its inner clock, which no view arc or figure can match.
+  set stated {}
+  if {[info exists ::forwarded_timing]} {
+    set stated $::forwarded_timing
+  }
   foreach clock $inner_clocks {
-    set_input_delay 0 -clock $clock $data_inputs
-    set_output_delay 0 -clock $clock $outputs
-    set inner_ports {}
-    foreach port $data_inputs {
-      if {[llength [find_timing_paths -from $port -to [get_clocks $clock] -group_path_count 1]] > 0} {
-        lappend inner_ports [get_full_name $port]
+    set references {}
+    foreach entry $stated {
+      set name [lindex $entry 1]
+      if {[get_clocks -quiet $name] eq ""} {
+        cannot_run "the delivered SDC states figures against $name, which is no clock"
       }
+      set source [lindex [get_property [get_clocks $name] sources] 0]
+      dict set references $name [list [get_property $source arrival_max_rise] \
+                                   [get_property $source arrival_min_rise]]
     }
-    foreach port $outputs {
-      if {[llength [find_timing_paths -from [get_clocks $clock] -to $port -group_path_count 1]] > 0} {
-        lappend inner_ports [get_full_name $port]
+    set inner_file [open $arcs.inner w]
+    measure $clock $clock $data_inputs $outputs $inner_file
+    close $inner_file
+    set inner_file [open $arcs.inner]
+    foreach line [split [read $inner_file] "\n"] {
+      if {[lindex $line 0] ne "arc"} {
+        continue
       }
+      lassign $line - port - kind transition value
+      regsub {\[\d+\]$} $port {} group
+      set reference $clock
+      foreach entry $stated {
+        if {[lindex $entry 0] eq $group} {
+          set reference [lindex $entry 1]
+        }
+      }
+      if {$reference ne $clock} {
+        lassign [dict get $references $reference] late early
+        switch $kind {
+          setup      { set value [expr {$value + $late}] }
+          hold       { set value [expr {$value - $early}] }
+          output     { set value [expr {$value - $early}] }
+          output_min { set value [expr {$value - $late}] }
+        }
+      }
+      puts $channel [format "arc %s %s %s %s %.4f" $port $reference $kind $transition $value]
     }
-    puts $channel "inner $clock [llength $inner_ports] [lsort -dictionary $inner_ports]"
-    unset_input_delay -clock [get_clocks $clock] $data_inputs
-    unset_output_delay -clock [get_clocks $clock] $outputs
+    close $inner_file
+    file delete $arcs.inner
   }
   close $channel
   file rename -force $arcs.partial $arcs
@@ -282,14 +317,20 @@ foreach entry $port_clocks {
 set_propagated_clock [all_clocks]
 set_load $load [all_outputs]
 
-# The delivered SDC's derates, as the integrator applies them to the view
-set channel [open [require $dir/$level/${level}_${mode}_$corner.sdc]]
-foreach line [split [read $channel] "\n"] {
+# The delivered SDC's derates, as the integrator applies them to the view,
+# and its figures against the forwarded clocks
+set channel [open [require [setting VIEWS_SDC $dir/$level/${level}_${mode}_$corner.sdc]]]
+set text [read $channel]
+close $channel
+foreach line [split $text "\n"] {
   if {[regexp {^\s*set_timing_derate\s} $line]} {
     eval $line
   }
 }
-close $channel
+set stated {}
+if {[regexp {\nset forwarded_timing \{\n(.*?)\n\}} $text -> block]} {
+  set stated $block
+}
 
 set data_inputs [get_ports -quiet [lmap port [all_inputs] {
   expr {[get_full_name $port] in $clock_ports ? [continue] : [get_full_name $port]}}]]
@@ -300,6 +341,19 @@ set channel [open $arcs.partial w]
 foreach entry $port_clocks {
   lassign $entry clock port period
   measure $clock $port $data_inputs $outputs $channel
+}
+
+# Figures that the delivered SDC states against the forwarded clocks
+set figures 0
+foreach entry $stated {
+  lassign $entry group clock direction late early
+  set kinds [expr {$direction eq "input" ? {setup hold} : {output output_min}}]
+  foreach kind $kinds value [list $late $early] {
+    if {$value ne "-"} {
+      puts $channel "figure $group $clock $kind $value"
+    }
+  }
+  incr figures
 }
 close $channel
 file rename -force $arcs.partial $arcs
