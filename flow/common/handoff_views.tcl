@@ -47,6 +47,17 @@ if {$level ni {npd_corr npd_top} || ![info exists cell_corner($corner)] || $out 
   cannot_run "level '$level', corner '$corner', arcs '$arcs' or output '$out' is not known"
 }
 
+# The nominal model is written by write_timing_model in a session of its
+# own, started here. In the session that measured the figures, it changed
+# them by up to 11 ps when it ran first, and its own output arcs by up to
+# 55 ps when it ran last.
+set phase [setting HANDOFF_PHASE figures]
+if {$phase eq "figures"} {
+  file delete -force $out.model
+  set model_job [exec env HANDOFF_PHASE=model sta -no_init -no_splash -exit [info script] \
+                   > $out.model.log 2>@1 &]
+}
+
 # Only this corner's libraries are loaded, because with several corners the
 # model of a fast corner was written with slow delays.
 read_liberty [require [setting FLOW_HOME]/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner($corner).lib]
@@ -86,6 +97,13 @@ if {$level eq "npd_top"} {
   }
 }
 set_clock_uncertainty 0 [all_clocks]
+
+# Nominal model: pin capacitances, clock tree and output delay tables
+if {$phase eq "model"} {
+  write_timing_model -library_name ${level}_${mode}_$corner -cell_name $level $out.model.partial
+  file rename -force $out.model.partial $out.model
+  exit 0
+}
 
 # ----------------------------------------------------------------------------
 # Clocks at the ports
@@ -248,10 +266,15 @@ if {$figures ne ""} {
 # ----------------------------------------------------------------------------
 # Nominal model, with the flat checks in place of its own
 # ----------------------------------------------------------------------------
-# write_timing_model is run after every measurement. Figures measured after
-# it in the same session came out up to 11 ps kinder than the same
-# measurement in a session without it (rpt_ready setup at the slow corner).
-write_timing_model -library_name ${level}_${mode}_$corner -cell_name $level $out.model
+set waited 0
+while {![file exists $out.model] && ![catch {exec kill -0 $model_job}] && $waited < 3600} {
+  after 2000
+  incr waited 2
+}
+if {![file exists $out.model]} {
+  cannot_run "the model session wrote no model, see [file tail $out.model.log]"
+}
+file delete $out.model.log
 
 # The model's own checks are dropped and the flat ones written in their place
 set channel [open $out.model]
