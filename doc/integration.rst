@@ -518,7 +518,8 @@ GDS             ``LEVEL.gds``                            layout of the final dat
 LEF             ``LEVEL.lef``                            abstract, the partition's as the top used it
 netlist         ``LEVEL.v``                              sign-off's final netlist
 SPEF            ``LEVEL_CORNER.spef``                    sign-off's extraction, one per corner
-Liberty         ``LEVEL_MODE_CORNER.lib``                timing model of one mode at one corner
+Liberty         ``LEVEL_MODE_CORNER.lib``                timing model of one mode at one corner,
+                                                         read as Section 9.1 gives
 SDC             ``LEVEL_MODE_CORNER.sdc``                constraints of Section 4
 PLL             ``pll_122m88.lef``,                      abstract, behavioral model and timing
                 ``pll_122m88_model.sv``,                 views at the three corners
@@ -532,7 +533,117 @@ passing sign-off of each level. The hand-off must be given the name of the run
 that made the views, and it compares every file with the record that sign-off
 wrote, before and after it writes the views. It refuses to deliver a file that
 differs from what that run judged. Each Liberty view is then timed against its
-netlist and extraction, arc by arc, at every mode and corner.
+netlist and extraction, arc by arc, at every mode and corner (Section 9.3).
+
+9.1 Timing views
+----------------
+
+Each Liberty view is written from flat timing of the signed-off netlists and
+extractions in a timer session that loads its own corner alone. The top is
+timed with its partitions' netlists and extractions, not with their views.
+The setup and hold arcs are the flat figures with the sign-off derates of 5%
+(late 1.05 and early 0.95 on cell and net delays), taken from a zero input
+delay at the clock pin with no driving cell. The output arcs are nominal
+delay tables over the load, and the clock pins keep the nominal insertion
+of the tree. No arc holds clock uncertainty.
+
+The chip's timer must read the views as listed below.
+
+====================== ==================================================================
+Item                   Rule
+====================== ==================================================================
+corner                 each view in the analysis of its own mode and corner, for setup
+                       and hold alike
+cell delay derate      late 1.05 and early 0.95 on the block's instances, as in the
+                       delivered SDC, which turns each output arc into the late and the
+                       early output time of flat timing
+check derate           none, because the setup and hold arcs already carry the derates
+clock uncertainty      3% of the period for setup and 0.05 ns for hold on the clocks at
+                       the block's pins, applied once by the chip
+input driver           the chip's own driver and wire, timed by the chip
+====================== ==================================================================
+
+A chip timer that derates the block's cells by more than 5% stays on the safe
+side. One that reads the views without a cell derate sees the output arcs up
+to 5% early for setup and 5% late for hold.
+
+9.2 Ports of the forwarded clocks
+---------------------------------
+
+In functional mode the ports of ``clk_main`` (``tone_*``, ``rpt_*``,
+``scan_in[7:0]``, ``scan_out[7:0]`` and the release of ``rst_n``) are timed
+to a clock that starts inside the block, at the PLL output. The chip sees
+that clock only at ``fe_clk`` and ``ctl_clk``, which are output pins, and
+Liberty relates a check or a delay to an input clock pin only. The
+functional views therefore hold no arcs for these ports. Each delivered SDC
+of the functional mode states their timing instead, in the list
+``forwarded_timing``, one entry for each port or bus:
+
+* the ports, the forwarded clock and ``input`` or ``output``,
+* for an input, its setup and hold against the clock's rising edge at its
+  pin,
+* for an output, its latest and earliest data after that edge.
+
+Each figure is flat timing at the SDC's corner with the derates of Section
+9.1 and without uncertainty, and is the worst over the bus. The report side
+counts from ``ctl_clk`` and every other port from ``fe_clk``, since both
+carry ``clk_main``. ``rst_n`` has no hold figure, since it has no hold check.
+The chip must meet each figure with its own launch and capture from that
+clock pin, and add its uncertainty. The figures of run R22 are given below,
+in ns, as setup / hold for an input and latest / earliest data for an
+output.
+
+================== ========= ======= =============== =============== ===============
+Ports              Clock     Kind    Slow            Typical         Fast
+================== ========= ======= =============== =============== ===============
+``tone_valid``     fe_clk    in      1.741 / -0.895  1.056 / -0.531  0.685 / -0.330
+``tone_first``     fe_clk    in      1.849 / -1.015  1.108 / -0.583  0.701 / -0.354
+``tone_window``    fe_clk    in      1.781 / -0.960  1.066 / -0.551  0.681 / -0.340
+``tone_data``      fe_clk    in      2.056 / -0.764  1.232 / -0.452  0.779 / -0.282
+``rpt_ready``      ctl_clk   in      3.175 / -0.973  2.007 / -0.604  1.351 / -0.392
+``rpt_valid``      ctl_clk   out     1.471 / 0.772   0.928 / 0.486   0.624 / 0.326
+``rpt_data``       ctl_clk   out     2.340 / 0.636   1.412 / 0.357   0.896 / 0.209
+``scan_in[7:0]``   fe_clk    in      2.717 / -0.862  1.794 / -0.476  1.270 / -0.276
+``scan_out[7:0]``  fe_clk    out     3.379 / 0.912   2.296 / 0.559   1.648 / 0.364
+``rst_n``          fe_clk    in      1.536 / -       0.937 / -       0.612 / -
+================== ========= ======= =============== =============== ===============
+
+In shift mode these ports are timed to ``clk_test``, which enters at
+``test_clk``, so the shift views hold their arcs.
+
+9.3 View check
+--------------
+
+``make check-views`` reads every view back into the timer, in a wrapper with
+the netlist's ports, with the derates of the delivered SDC and without
+uncertainty. It compares every arc, and every figure of Section 9.2, with
+the same measurement on the delivered netlists, extractions and SDC. A view
+fails when an arc or a figure is kinder than flat timing by more than
+0.010 ns, when the netlist times a port that has neither an arc nor a figure,
+and when the view holds an arc that the netlist lacks. For each group of
+arcs (port or bus, clock and kind) it prints the least and the largest
+pessimism, which is the view's figure less the netlist's, or the reverse for
+an output's earliest data. Its bad inputs are a partition view written with
+the timing model's own check arcs, which leave the derates out, a view
+without one arc, and a functional SDC without the ``tone_data`` figures. All
+three must fail.
+
+The check's results on the views written from run R22 are given below. The
+pessimism is the least over every arc of the views named, in ns.
+
+=========================== ====== ===================== =======================================
+Views                       Arcs   Least pessimism       Where
+=========================== ====== ===================== =======================================
+``npd_top``, func, each     586    -0.0007               a ``reg_rdata`` output, late
+``npd_top``, shift, each    586    -0.0008 to -0.0009    an ``rpt_data`` output, late
+``npd_corr``, func, each    322    -0.0005 to -0.0006    a ``res_data`` output, late
+``npd_corr``, shift, each   321    -0.0005 to -0.0006    a ``res_data`` output, late
+=========================== ====== ===================== =======================================
+
+The figures of Section 9.2 lie within 0.0005 ns of flat timing on their
+worst bit and up to 1.8 ns above it on the other bits of a bus. The least
+pessimism lies on late output arcs, which the views give as nominal tables,
+and is far inside the check's 0.010 ns.
 
 10 Known limits
 ===============
@@ -604,15 +715,15 @@ below.
 10.3 Hand-off views
 -------------------
 
-The top's functional Liberty view cannot carry the ``tone_*`` and ``rpt_*``
-ports, because they are timed to ``clk_main``, which starts inside the block
-at the PLL output. The chip must time those ports from the delivered SDC with
+The top's functional Liberty views carry no arcs for the ports of
+``clk_main``. Their timing is given only as the figures of Section 9.2, each
+the worst of its bus, so the chip must check them in its own scripts or with
 the block's netlist and extraction.
 
-The Liberty views leave out the OCV derates, so their setup and hold arcs are
-up to 0.16 ns optimistic at the slow corner against flat timing. The view
-check requires every arc to lie within 2% of its clock's period of the
-netlist's figure.
+The output arcs are right only when the chip derates the block's cells as
+Section 9.1 requires. The views' pins hold no ``VDD`` and ``VSS``, which the
+LEF gives, and their area is the area of the block's cells, not of its
+outline.
 
 The PLL's views are written from its stated figures and must be checked
 against the views of the PLL's owners before the chip is signed off.
