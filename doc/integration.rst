@@ -558,8 +558,8 @@ cell delay derate      late 1.05 and early 0.95 on the block's instances, as in 
                        delivered SDC, which turns each output arc into the late and the
                        early output time of flat timing
 check derate           none, because the setup and hold arcs already carry the derates
-clock uncertainty      3% of the period for setup and 0.05 ns for hold on the clocks at
-                       the block's pins, applied once by the chip
+clock uncertainty      the delivered SDC's figures on the clocks at the block's pins
+                       (Section 4), applied once by the chip
 input driver           the chip's own driver and wire, timed by the chip
 ====================== ==================================================================
 
