@@ -312,7 +312,7 @@ Edge   Event                                                             Require
 2      broadcast register (channel mouth for SW, SE; cross for NW, NE)
 3      partition input register ``bc_*``                                 within 4 edges of the read
 4..7   phase, sine table, products, derotated sample, grid read
-<= 11  first hypothesis written into the coherent grid                   within 8 edges of edge 3
+8      first hypothesis written into the coherent grid                   within 8 edges of edge 3
 ====== ================================================================= ============================
 
 The coherent read-modify-write reads the word on port B, registers the read
@@ -322,11 +322,11 @@ once in each 480-cycle pass over the grid (six slots of 80 cycles), so no
 forwarding is built. An assertion in the RTL checks that no word is read while
 its write is pending.
 
-The partition input register at edge 3 is one edge inside the limit of 4. With
-the grid read latched at edge 7 at the latest, the read data is registered at
-edge 8 and the sum is written at edge 9. Where the products are split over two
-stages the write moves to edge 10, which still leaves one edge of the limit of
-11.
+The partition input register at edge 3 is one edge inside the limit of 4. The
+first sum is written at edge 8, five edges after the partition input register,
+which leaves three edges of the limit of 11. The bench's latency checkers hold
+both figures to exactly these edges, so that one added stage fails although it
+would stay within the limits.
 
 4.5 Results
 -----------
