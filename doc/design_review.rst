@@ -13,7 +13,7 @@ they could show with a failing case. The plan was corrected, and the
 Ingalls-NPD preamble detector specification and the Ingalls-NPD interface hold
 the corrected rules.
 
-The last column names the test or run that covers each case. Section 4 gives
+The last column names the test or run that covers each case. Section 5 gives
 what those runs have shown so far.
 
 1 First review
@@ -363,7 +363,142 @@ A review of the design as first signed off found the cases below.
      - Clock insertion and flat timing checks on the release run.
 
 
-4 Status of the covering runs
+4 Review of the hand-off
+========================
+
+A review of release 1.0, made as a chip team reads a block before it accepts
+the hand-off, found the cases below. Each was mended at its cause for release
+1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - U1
+     - high
+     - The hand-off Liberty views left out OCV and were up to 0.16 ns kinder
+       than the design, more than the thinnest margins (+0.068 ns partition
+       hold, +0.078 ns flat setup). The view check accepted 2% of the period
+       either way, and the top's ``tone_*`` and ``rpt_*`` ports, timed to the
+       forwarded clocks, printed only a note.
+     - Setup and hold arcs are taken from flat timing with the sign-off
+       derates, one corner a session, and the forwarded ports' timing is
+       stated per corner in the hand-off SDC and the integration notes. The
+       check is one-sided: an arc or figure kinder than flat timing by over
+       10 ps, or a timed port with neither, fails.
+     - View check in ``make handoff``, with the release 1.0 view without OCV
+       and a view without the forwarded figures as bad inputs.
+   * - U2
+     - high
+     - Flat timing judged only tone hold at the fast corner and report setup
+       at the slow one from the forwarded clock pins. Tone setup, report hold
+       and both ``rpt_ready`` checks were never timed from ``fe_clk`` or
+       ``ctl_clk``, and their offset from the registers' mean was measured at
+       the slow corner only, without derates.
+     - All six relations are timed from the pins at the slow and fast
+       corners with the sign-off derates and uncertainty, and the offset is
+       measured at every corner and stated per corner in the interface.
+     - Flat timing check, with a bad input that fails each relation once.
+   * - U3
+     - high
+     - Every reset in the bench started after the tone input had gone quiet,
+       and no case sent ``tone_first`` on the first edge after a main-domain
+       reset or accessed the register port on the first edge it accepts.
+     - The chip reset, the soft reset and the lock loss are each asserted
+       alone while tones stream, while the lanes accumulate, with a report
+       held and with ``rpt_ready`` toggling, and each ends with a window on
+       the first edge after release and a register access on the first edge
+       accepted. Stray ``tone_first`` pulses on the earlier edges show that
+       the stimulus hit that edge.
+     - Bench runs ``chip_reset``, ``soft_reset`` and ``lock_loss`` on RTL and
+       on the final netlists.
+   * - U4
+     - medium
+     - Nothing checked the three latencies that the requirements name as
+       risks.
+     - Checkers bound from the bench hold the broadcast to every partition's
+       pins on edge 3 with one word, the first grid write to edge 8 and the
+       write after each read to that read's word plus the sample, saturated.
+       Each fails on a copy of the RTL with one stage added
+       (``tests/cases/delay_stage.sh``).
+     - Every bench run; the delay cases.
+   * - U5
+     - medium
+     - The top's sinks were balanced with delay cells, whose slow edges
+       follow the corners unlike the partitions' buffered trees. The clock of
+       ``u_tbuf1`` ran through 12 of them, and fast-corner skew was never
+       measured.
+     - Balance chains of ``sg13g2_buf_2`` stages replace the delay cells. The
+       ECO decides its clock edits at the slow corner, with the fast corner,
+       scaled to the slow target, as a guard. The clock insertion check
+       reports insertion and skew at the slow, typical and fast corners and
+       fails on any delay cell in a clock tree.
+     - Clock insertion check, with a bad input holding one delay cell.
+   * - U6
+     - low
+     - The proof of the bound on the two ``u_pll/LOCK`` wires was cited from
+       the previous outline, and the constraint check excused both
+       synchronizers' first stages without the timer's message.
+     - A virtual clock with an input delay on the pin cleared the excuse but
+       sign-off's constraint check refuses an input delay on an inner pin,
+       so the bound stays a ``set_max_delay`` and the excuse quotes both
+       messages. The flat timing check reports both wires' paths at the slow
+       and fast corners and fails on a missed bound.
+     - Flat timing check, with a bad input that misses the bound.
+   * - U7
+     - medium
+     - Mutants of the lane clock gate's test enable, of ``busy`` and of the
+       coherent write enable survived, and the records disagreed on the
+       partition's control count (16 or 17 of 20).
+     - The bench counts lane clock edges while the lane is idle and expects
+       none, and checks that the coherent grid is written only in update
+       slots. The release run's survivors are listed one by one in its
+       record.
+     - Sign-off ``mutants`` at both levels.
+   * - U8
+     - medium
+     - Timing-driven global placement was off at the top, which cost setup
+       margin.
+     - The placer's trial buffering on the scan nets had broken the top's own
+       chain stitcher, and the resizer state that it left made repair_design
+       crash after the stitch. The top now places timing-driven and keeps
+       none of the trial buffers.
+     - Top placement report, before and after.
+   * - U9
+     - medium
+     - The floorplan check accepted any strap of a net with a PLL pin inside
+       the keep-out, and with the stricter rule the top's grid failed: a
+       TopMetal2 pair and eight TopMetal1 straps lay in the keep-out's north
+       strip.
+     - Only the wires of one route from the keep-out edge to a PLL pin may
+       lie in the keep-out. The grid is blocked on TopMetal1 and TopMetal2
+       over the keep-out, its first TopMetal2 pair lies just north of it, and
+       the PLL's Metal2 supply feeds run straight through it to that pair.
+     - Floorplan check on the final top, with three bad inputs.
+   * - U10
+     - low
+     - The top's scan-chain limit of 1,300 was the synthesized estimate, not a
+       derived figure, and the longest chain held 1,266 flops against the
+       plan's 1,000.
+     - The chains are balanced within one flop of the shortest that nine
+       ports allow (1,265), so the limit is derived from a shift-time budget
+       of 52 us a load at 40 ns in the specification's test section.
+     - Scan flush and floorplan check.
+   * - U11
+     - low
+     - After timing-driven placement one broadcast net into the cross kept a
+       Metal2 antenna ratio of 336 against 200 through five diode rounds,
+       because its diode joined it only through Metal3.
+     - The route stage puts a large buffer ahead of a gate that the diode
+       rounds leave over the limit, whose gate area takes the long wire.
+     - Antenna check in the route stage.
+
+5 Status of the covering runs
 =============================
 
 The status of each case is given below. A bench run counts as passing when
