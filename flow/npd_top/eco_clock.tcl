@@ -69,34 +69,39 @@ set stage_delay 0.12
 # ----------------------------------------------------------------------------
 # Target
 # ----------------------------------------------------------------------------
-# As in clock_tree.tcl: the partition pins' arrival plus the middle of the
-# partition's own clock paths from its slow view.
 set corr_pins [get_pins -of_objects [get_cells -quiet u_corr*] -filter "name == clk"]
 if {[llength $corr_pins] != 4} {
   flow_fault "found [llength $corr_pins] partition clock pins, not 4"
 }
+# The partition's own mean clock latency, from its routed netlist and
+# extraction, with the slew that the top's tree gives its clock pins. The
+# views' clock tree paths assume an ideal edge at the pin, and with 0.10 ns
+# of slew there the mean came out 0.05 ns later (run R23).
+set corr_dir ""
+foreach lib [flow_setting EXTRA_LIBS_SLOW] {
+  if {[file tail $lib] eq "npd_corr_slow.lib"} {
+    set corr_dir [file dirname $lib]
+  }
+}
+sta::worst_slack_cmd max
+set corr_slew(slow) [get_property [lindex $corr_pins 0] slew_max_rise]
+set corr_slew(fast) [get_property [lindex $corr_pins 0] slew_min_rise]
 foreach corner $corners {
-  set bounds {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set value ""
-    foreach lib [flow_setting EXTRA_LIBS_[string toupper $corner]] {
-      if {[file tail $lib] eq "npd_corr_$corner.lib"} {
-        set handle [open $lib]
-        set pattern [string cat "timing_type : $type;" {\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
-        regexp $pattern [read $handle] -> value
-        close $handle
-      }
-    }
-    if {$value eq ""} {
-      flow_fault "no $type in the partition's $corner view"
-      set value 0.0
-    }
-    lappend bounds $value
+  set latency ""
+  if {[catch {exec env CORNER=$corner CORR_NETLIST=$corr_dir/npd_corr.v \
+      CORR_SPEF=$corr_dir/8_final_$corner.spef CORR_CLOCK_SLEW=$corr_slew($corner) \
+      sta -no_init -no_splash -exit $level_dir/partition_clock.tcl 2>@1} output]} {
+    flow_fault "partition clock latency at $corner: [lindex [split $output \n] end]"
+  }
+  regexp {PARTITION CLOCK \S+ ([0-9.]+) ns} $output -> latency
+  if {$latency eq ""} {
+    flow_fault "no partition clock latency at $corner"
+    set latency 0.0
   }
   set pin_arrival [mean_arrival $corr_pins $corner]
-  set clock_target($corner) [expr {$pin_arrival + ([lindex $bounds 0] + [lindex $bounds 1]) / 2}]
-  puts [format "Clock balance, %s: partition pins at %.3f ns, clock paths %.3f to %.3f ns, target %.3f ns" \
-    $corner $pin_arrival {*}$bounds $clock_target($corner)]
+  set clock_target($corner) [expr {$pin_arrival + $latency}]
+  puts [format "Clock balance, %s: partition pins at %.3f ns with %.3f ns slew, mean latency inside %.3f ns, target %.3f ns" \
+    $corner $pin_arrival $corr_slew($corner) $latency $clock_target($corner)]
 }
 
 # ----------------------------------------------------------------------------
