@@ -42,4 +42,5 @@ R21   npd_corr   sign-off     +0.118    0         +0.068    0          0     361
 R21   npd_top    sign-off     +0.105    0         +0.079    0          0     315,433       r21_release_run.rst
 R22   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r22_release_run.rst
 R22   npd_top    sign-off     +0.105    0         +0.079    0          0     315,433       r22_release_run.rst
+R23   npd_top    final        +0.344    0         +0.070    0          0     --            r23_top_timing_driven.rst
 ===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================
