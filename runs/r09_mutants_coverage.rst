@@ -25,6 +25,10 @@ npd_corr    29 of 30      17 of 20         100%     98.4%
 npd_top     29 of 30      16 of 20         100%     99.2%
 =========== ============= ================ ======== ===========
 
+These are this run's figures. The release runs that followed caught 16 of
+20 control mutants in the partition (R22), and each release record gives its
+own figures and survivors.
+
 A second draw (seed 2) caught 26 and 27 of 30. One exclusion stands in both
 configurations: phases are multiples of 32, so only sine-table rows 0, 32, ...
 256 are ever read. Three branches stay uncovered without an exclusion: the two

@@ -27,8 +27,9 @@ check-clock-insertion:
 check-analog-pair:
 	bash scripts/analog_pair.sh
 
-# Hand-off Liberty views against their netlists and extractions, and the
-# check's bad input, a view with one arc removed
+# Hand-off Liberty views against flat timing of their netlists and
+# extractions, and the check's bad inputs: a view with one arc removed, a
+# view without OCV and a top view without its forwarded-clock figures
 .PHONY: check-views
 check-views:
 	sh scripts/check_views.sh
