@@ -71,7 +71,7 @@ collect() {
 
 level_pids=()
 for level in npd_corr npd_top; do
-  rm -f "$out/$level"-*.status
+  rm -f "$out/$level"-*.status "$out"/bench-checkers.status "$out"/delay_*.status
   (
     background "$level-function" signoff run "signoff/$level.toml" --only lock,design,bench --out "$out/$level-function"
     background "$level-mutants" signoff run "signoff/$level.toml" --only mutants --out "$out/$level-mutants"
@@ -79,11 +79,28 @@ for level in npd_corr npd_top; do
   ) &
   level_pids+=($!)
 done
+
+# The bench's own runs with the latency and lane checkers, which the
+# sign-off bench leaves out, and each checker seen to fail once on a copy of
+# the RTL with one stage added
+(
+  background bench-checkers bash tb/run.sh
+  for patch in tests/cases/delay_*.patch; do
+    name=$(basename "$patch" .patch)
+    background "$name" bash tests/cases/delay_stage.sh "$patch" "build/delay/$name"
+  done
+) &
+level_pids+=($!)
+
 wait "${level_pids[@]}"
 for level in npd_corr npd_top; do
   for run in function mutants coverage; do
     collect "$level-$run"
   done
+done
+collect bench-checkers
+for patch in tests/cases/delay_*.patch; do
+  collect "$(basename "$patch" .patch)"
 done
 
 # ----------------------------------------------------------------------------

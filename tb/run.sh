@@ -34,7 +34,7 @@ models="views/pll_122m88_model.sv tb/sg13g2_slgcp_1.sv
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-bench=tb/npd_tb.sv
+bench="tb/npd_tb.sv tb/npd_checks.sv"
 
 if [ $# -eq 0 ]; then
   set -- $(python3 -c '

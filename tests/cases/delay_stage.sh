@@ -40,7 +40,7 @@ models="views/pll_122m88_model.sv tb/sg13g2_slgcp_1.sv
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps -y "$folder/rtl" \
   --top-module npd_tb -Mdir "$folder/obj" -o npd_tb \
-  $rtl $models tb/npd_tb.sv > "$folder/build.log" 2>&1 || { echo "FAIL build, see $folder/build.log"; exit 1; }
+  $rtl $models tb/npd_tb.sv tb/npd_checks.sv > "$folder/build.log" 2>&1 || { echo "FAIL build, see $folder/build.log"; exit 1; }
 
 # Run
 "$folder/obj/npd_tb" +test=workload +period_ns=32.552 > "$folder/run.log" 2>&1 || true
