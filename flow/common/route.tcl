@@ -130,6 +130,9 @@ if {[check_antennas -report_file $left_report] > 0} {
   }
   close $handle
 
+  # The global-route parasitics are stale after detailed routing, and the
+  # resizer refuses them (EST-0104), so placement estimates stand in.
+  estimate_parasitics -placement
   set buffer_cell [flow_setting ANTENNA_BUFFER sg13g2_buf_8]
   set rewired {}
   global_route -start_incremental
