@@ -71,7 +71,7 @@ collect() {
 
 level_pids=()
 for level in npd_corr npd_top; do
-  rm -f "$out/$level"-*.status "$out"/bench-checkers.status "$out"/delay_*.status
+  rm -f "$out/$level"-*.status "$out"/bench-checkers.status "$out"/delay_*.status "$out"/mutant_*.status
   (
     background "$level-function" signoff run "signoff/$level.toml" --only lock,design,bench --out "$out/$level-function"
     background "$level-mutants" signoff run "signoff/$level.toml" --only mutants --out "$out/$level-mutants"
@@ -82,12 +82,12 @@ done
 
 # The bench's own runs with the latency and lane checkers, which the
 # sign-off bench leaves out, and each checker seen to fail once on a copy of
-# the RTL with one stage added
+# the RTL with one stage added or with a surviving mutant written in
 (
   background bench-checkers bash tb/run.sh
-  for patch in tests/cases/delay_*.patch; do
+  for patch in tests/cases/delay_*.patch tests/cases/mutant_*.patch; do
     name=$(basename "$patch" .patch)
-    background "$name" bash tests/cases/delay_stage.sh "$patch" "build/delay/$name"
+    background "$name" bash tests/cases/checker_case.sh "$patch" "build/checker/$name"
   done
 ) &
 level_pids+=($!)
@@ -99,7 +99,7 @@ for level in npd_corr npd_top; do
   done
 done
 collect bench-checkers
-for patch in tests/cases/delay_*.patch; do
+for patch in tests/cases/delay_*.patch tests/cases/mutant_*.patch; do
   collect "$(basename "$patch" .patch)"
 done
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 // The sign-off bench may not reach inside the design, so these checkers are
-// built only by tb/run.sh and the delay cases, on RTL.
+// built only by tb/run.sh and the checker cases, on RTL.
 
 // Icarus has no bind, so its build runs without these checkers.
 `ifndef __ICARUS__
@@ -167,6 +167,8 @@ module npd_lane_check (
   end
 endmodule
 
+// A grid checker case leaves this one out, since it sees the same write first
+`ifndef NPD_NO_LANE_CHECK
 bind npd_lane npd_lane_check u_lane_check (
   .clk           (clk),
   .rst_n         (rst_n),
@@ -182,6 +184,7 @@ bind npd_lane npd_lane_check u_lane_check (
   .sample_i      (sample_i),
   .sample_q      (sample_q)
 );
+`endif
 
 // ============================================================================
 // Cell and macro checkers

@@ -1,11 +1,12 @@
 #!/bin/sh
 # ============================================================================
-# delay_stage.sh : one added stage must trip the bench's checkers
+# checker_case.sh : a patched RTL copy must trip a bench checker
 # ============================================================================
 
-# tests/cases/delay_stage.sh PATCH FOLDER applies PATCH to a copy of rtl/ in
+# tests/cases/checker_case.sh PATCH FOLDER applies PATCH to a copy of rtl/ in
 # FOLDER, builds the bench on it with Verilator and runs the workload, which
-# must fail on the checker that the patch names in its first line.
+# must fail on the checker that the patch names in its first line. A
+# "# define: NAME" line adds a Verilog define to the build.
 
 set -e
 cd "$(dirname "$0")/../.."
@@ -20,6 +21,8 @@ if [ -z "$checker" ]; then
   echo "FAIL $patch_file names no checker"
   exit 1
 fi
+
+defines=$(sed -n 's/^# define: /-D/p' "$patch_file")
 
 # Copy
 rm -rf "$folder"
@@ -39,7 +42,7 @@ models="views/pll_122m88_model.sv tb/sg13g2_slgcp_1.sv
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps -y "$folder/rtl" \
-  --top-module npd_tb -Mdir "$folder/obj" -o npd_tb \
+  --top-module npd_tb -Mdir "$folder/obj" -o npd_tb $defines \
   $rtl $models tb/npd_tb.sv tb/npd_checks.sv > "$folder/build.log" 2>&1 || { echo "FAIL build, see $folder/build.log"; exit 1; }
 
 # Run
