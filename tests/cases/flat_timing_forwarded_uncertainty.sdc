@@ -10,5 +10,5 @@ set_clock_uncertainty -setup 3.0 -from [get_clocks fe_clk]   -to [get_clocks clk
 set_clock_uncertainty -hold  0.5 -from [get_clocks fe_clk]   -to [get_clocks clk_main]
 set_clock_uncertainty -setup 2.0 -from [get_clocks clk_main] -to [get_clocks ctl_clk]
 set_clock_uncertainty -hold  0.5 -from [get_clocks clk_main] -to [get_clocks ctl_clk]
-set_clock_uncertainty -setup 1.0 -from [get_clocks ctl_clk]  -to [get_clocks clk_main]
+set_clock_uncertainty -setup 1.5 -from [get_clocks ctl_clk]  -to [get_clocks clk_main]
 set_clock_uncertainty -hold  0.6 -from [get_clocks ctl_clk]  -to [get_clocks clk_main]
