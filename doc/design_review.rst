@@ -425,8 +425,9 @@ the hand-off, found the cases below. Each was mended at its cause for release
        pins on edge 3 with one word, the first grid write to edge 8 and the
        write after each read to that read's word plus the sample, saturated.
        Each fails on a copy of the RTL with one stage added
-       (``tests/cases/delay_stage.sh``).
-     - Every bench run; the delay cases.
+       (``tests/cases/checker_case.sh``). The sign-off bench may not reach
+       inside the design, so the checkers are built only by ``tb/run.sh``.
+     - Every case of ``tb/run.sh`` on RTL, and the checker cases, both in CI.
    * - U5
      - medium
      - The top's sinks were balanced with delay cells, whose slow edges
@@ -455,11 +456,12 @@ the hand-off, found the cases below. Each was mended at its cause for release
      - Mutants of the lane clock gate's test enable, of ``busy`` and of the
        coherent write enable survived, and the records disagreed on the
        partition's control count (16 or 17 of 20).
-     - The bench counts lane clock edges while the lane is idle and expects
-       none, and checks that the coherent grid is written only in update
-       slots. The release run's survivors are listed one by one in its
-       record.
-     - Sign-off ``mutants`` at both levels.
+     - Bound checkers count lane clock edges while the lane is idle and
+       expect none, and check that the coherent grid is written only in
+       update slots. Being bound inside the design, they run only in
+       ``tb/run.sh``, so sign-off's mutant count does not include them. The
+       release run's survivors are listed one by one in its record.
+     - ``tb/run.sh`` in CI; sign-off ``mutants`` at both levels.
    * - U8
      - medium
      - Timing-driven global placement was off at the top, which cost setup
@@ -511,58 +513,80 @@ R1     bench runs ``framing``, ``overflow``, ``soft_reset`` and ``lock_loss`` pa
 R2     bench run ``scale128`` passes (hypothesis 56, no saturation)
 R3     bench run ``fullscale`` passes, including the windows at DSHIFT 0
 R4     bench run ``antenna0`` passes, and the four-state reset run shows no unknown
-       control output (run R22)
+       control output (run R27)
 R5     bench runs with ``rpt_ready`` held high and random pass; the ``rpt_ready``
-       path has +0.105 ns of setup slack at the top's sign-off and +0.078 ns in
-       flat timing at the slow corner in ``func`` (run R22)
+       setup path from the ``ctl_clk`` pin has +1.000 ns of slack in flat timing
+       at the slow corner in ``func`` (run R27)
 R6     bench runs ``soft_reset``, ``lock_loss`` and ``commit`` pass
 R7     the scan flush passed through all nine chains of the routed top with the
-       four partitions (10,366 flops, run R22)
-R8     on the routed flat design insertion is 3.137 ns and skew 0.308 ns at the
-       slow corner, over 10,259 flop and 34 SRAM clock pins (run R22)
+       four partitions (10,366 flops, run R27)
+R8     on the routed flat design insertion is 3.223 ns (late derate 1.05) and skew
+       0.384 ns at the slow corner, over 10,259 flop and 34 SRAM clock pins
+       (run R27)
 R9     synthesis gave 22,606 cells per partition, ``LANES`` stays 2, and the routed
-       partition fills 52.8% (run R22)
-R10    the top routes globally without overflow (runs R10 and R22), with the
+       partition fills 52.8% (run R27)
+R10    the top routes globally without overflow (runs R10 and R27), with the
        congestion map in run R10's record
-R11    ``LANES`` is 2 and the workload run measures 4,876 cycles (run R22)
-S1     on the routed flat design ``fe_clk`` lies 0.037 ns and ``ctl_clk`` 0.001 ns
-       before the registers' mean arrival, and the port budgets pass at sign-off
-       (run R22)
+R11    ``LANES`` is 2 and the workload run measures 4,876 cycles (run R27)
+S1     on the routed flat design ``fe_clk`` lies 0.004 ns and ``ctl_clk`` 0.033 ns
+       after the registers' mean arrival at the slow corner, and the port budgets
+       pass at sign-off (run R27)
 S2     bench run ``silent`` passes
 S3     bench runs ``soft_reset`` and ``lock_loss`` pass, with a report in flight
 S4     bench run ``commit`` passes
 S5     bench runs ``soft_reset`` and ``lock_loss`` pass
 T1     the routed partition fills 52.8% at the 251-row outline that the die-area
        goal allows, and sign-off passes both goals, 1,359,227 and 7,856,206 um2
-       (run R22)
-T2     the SDC and the interface carry the 0.20 ns tolerance; fe_clk lies 0.037 ns
-       and ctl_clk 0.001 ns ahead of the mean, the tone hold from the fe_clk pin
-       is +0.252 ns and the report setup to the ctl_clk pin +1.291 ns, and the
-       check's bad inputs fail (run R22)
+       (run R27)
+T2     the SDC and the interface carry the 0.20 ns tolerance, both forwarded
+       clocks lie within 0.055 ns of the mean at every corner, and the check's
+       bad inputs fail (run R27)
 T3     the partition's hold is +0.068 ns alone and +0.068 ns inside the flat
-       design (run R22)
-T4     the top's static drop on VSS is 3.45 mV (0.29%) and on VDD 2.89 mV
-       (0.24%), both at the PLL's pins (run R22)
-T5     sign-off timing passes with the LOCK bound in place (run R22); the paths
-       were shown on the previous outline (7.009 and 7.014 ns of slack)
+       design (run R27)
+T4     the top's static drop on VSS is 4.75 mV (0.40%) and on VDD 4.19 mV
+       (0.35%), both at the PLL's pins, with the feeds now crossing the keep-out
+       (run R27)
+T5     both ``u_pll/LOCK`` wires meet their bound with 7.126 and 7.110 ns of slack
+       at the slow corner, and the paths stand in run R27's record
 T6     the partition's flow and sign-off agree within 7 ps of setup and 0 ps of
-       hold (runs R18 and R22); at the top the flow's final read +0.054 ns of
-       setup and +0.071 ns of hold against sign-off's +0.105 and +0.079 ns (run R20)
+       hold (runs R18 and R27); at the top the flow's final and sign-off both
+       read +0.344 ns of setup (run R27)
 T7     the partition holds 14 clusters (210 cells) and the top 11 (165 cells),
-       and both pass LVS and DRC (run R22)
+       and both pass LVS and DRC (run R27)
 T8     bench run ``overflow`` passes at both levels on RTL and the final netlists
-       (run R22)
-T9     runs R14, R18, R21 and R22 are recorded; all but R14 compared the lock
+       (run R27)
+T9     runs R14, R18, R21, R22, R25 and R27 are recorded; all but R14 compared
+       the lock, and R24 was stopped before its end
 T10    CI passes with the placed partition's views in their own folder; the
-       hand-off of run R22 compared every file with the judged record
-T11    the scan flush passes on R22's netlists with equal counts (10,366 flops),
+       hand-off of run R27 compared every file with the judged record
+T11    the scan flush passes on R27's netlists with equal counts (10,366 flops),
        and its bad inputs fail
-T12    the floorplan check passes on both final databases of run R22, and its
-       keep-out bad input fails
-T13    clock insertion on run R22 counts 10,259 main and 258 ref flop clock pins,
+T12    the floorplan check passes on both final databases of run R27, and its
+       keep-out bad inputs fail
+T13    clock insertion on run R27 counts 10,259 main and 258 ref flop clock pins,
        none unclocked
-T14    kept, with the figures in the design review; tone hold +0.252 ns from the
-       fe_clk pin (run R22)
-T15    flat skew 0.308 ns and flat setup +0.078 ns after the ECO's rebalance
-       (runs R20 and R22)
+T14    kept, with the figures in the design review; tone hold +0.274 ns from the
+       ``fe_clk`` pin at the fast corner (run R27)
+T15    flat skew 0.384 ns and flat setup +0.344 ns after the ECO's rebalance
+       (run R27)
+U1     the views of run R27 passed the one-sided check, and its three bad inputs
+       failed (run R27, 5,445 arcs)
+U2     all six relations pass at the slow and fast corners, the worst being
+       report hold at the fast corner, +0.244 ns (run R27)
+U3     bench runs ``chip_reset``, ``soft_reset`` and ``lock_loss`` pass on RTL and
+       the final netlists at both levels (run R27)
+U4     the three latency checkers pass in ``tb/run.sh`` and each fails on its
+       delay case (CI)
+U5     no delay cell on ``clk_main`` or ``clk_ref``; flat skew 0.384 ns slow and
+       0.137 ns fast (run R27)
+U6     the LOCK paths of run R27 are in its record
+U7     sign-off caught 29 of 30 and 16 of 20 at each level; the bound checkers
+       fail on the two survivor patches (CI); survivors listed in run R27's
+       record
+U8     the top placed timing-driven: setup -0.060 ns after placement repair
+       against -0.220 ns untimed (runs R23 and R27)
+U9     the keep-out item passes on the final top and its bad inputs fail (run R27)
+U10    the longest top chain holds 1,266 flops, within the 1,300 that the
+       shift-time budget allows (run R27)
+U11    the routed top has no antenna violation (run R27)
 ====== =========================================================================

@@ -34,7 +34,7 @@ at its south-west corner. The GDS refers to the cell ``pll_122m88`` but holds
 no layout for it, so the layout from the PLL's owners is merged into that cell
 at the chip.
 
-The block is signed off by the release run R22 (the Ingalls-NPD release 1.0
+The block is signed off by the release run R27 (the Ingalls-NPD release 1.1
 notes give the status), and the figures in these notes come from that run
 unless another run is named.
 
@@ -139,8 +139,8 @@ The current that the ring must deliver is given below.
 =============================================== ============ ========
 Figure                                          Value        Run
 =============================================== ============ ========
-power at the workload, typical corner           116.0 mW     R22
-current per rail, ``I = P / V`` at 1.2 V        96.7 mA      R22
+power at the workload, typical corner           116.9 mW     R27
+current per rail, ``I = P / V`` at 1.2 V        97.4 mA      R27
 =============================================== ============ ========
 
 The current is an estimate. It rests on the typical corner and on the SRAMs'
@@ -172,10 +172,14 @@ to the pins comes on top of it.
 ============================================ ================ ============= ========
 Figure                                       Value            Limit         Run
 ============================================ ================ ============= ========
-drop on the pair at 3.0 mA, own check        0.68 mV          12 mV         R22
-drop on each of ``avdd`` and ``avss``        0.29 mV          12 mV         R22
-worst current density                        3% of the limit  LEF DC limit  R22
+drop on the pair at 3.0 mA, own check        0.68 mV          12 mV         R27
+drop on each of ``avdd`` and ``avss``        0.29 mV          12 mV         R27
+current in each strap, own check             3.0 mA           90 mA         R27
 ============================================ ================ ============= ========
+
+The 90 mA is the technology LEF's DC current limit of a 6 um TopMetal1
+strap, so each strap carries 3% of its limit. Each strap is 32.24 um long
+and has 0.113 ohm.
 
 3 Clocks
 ========
@@ -196,18 +200,25 @@ Pin            Dir   Frequency    Use
 The main clock ``clk_main`` starts at the PLL output ``u_pll/CLK_OUT`` and is
 asynchronous to ``ref_clk``. Its tree (the Ingalls-NPD preamble detector
 specification, Section 12) gave the figures below on the routed flat design
-at the slow corner.
+of run R27, over 10,259 flop and 34 SRAM clock pins. Insertion is taken
+with a 5% late derate and the rest without derate. The tree holds no delay
+cell.
 
-============================================ ================== ================= ========
-Figure                                       Value              Limit             Run
-============================================ ================== ================= ========
-latest insertion from ``u_pll/CLK_OUT``      3.137 ns           5.1 ns            R22
-skew over flop and SRAM clock pins           0.308 ns           0.6 ns            R22
-mean arrival at the registers                2.825 ns                             R22
-``fe_clk`` against the mean arrival          0.037 ns early     0.20 ns           R22
-``ctl_clk`` against the mean arrival         0.001 ns early     0.20 ns           R22
-clock pins measured                          10,293                               R22
-============================================ ================== ================= ========
+============================================ ============ ============ ============
+Figure                                       Slow         Fast         Limit
+============================================ ============ ============ ============
+latest insertion from ``u_pll/CLK_OUT``      3.223 ns     1.381 ns     5.1 ns
+skew over flop and SRAM clock pins           0.384 ns     0.137 ns     0.6 ns
+mean arrival at the registers                2.849 ns     1.246 ns
+``fe_clk`` against the mean arrival, ns      0.004 late   0.055 early  0.20
+``ctl_clk`` against the mean arrival, ns     0.033 late   0.002 late   0.20
+============================================ ============ ============ ============
+
+The latest clock pin at the slow corner is that of the tone buffer SRAM
+``u_tbuf1``, about 0.22 ns behind the mean. Sign-off's own clock figures
+(latency 3.293 ns and skew 0.564 ns at the top, run R27) are taken over the
+top's own 2,663 clock pins with the partitions as abstracts, and are not the
+figures of the specification's insertion and skew targets.
 
 The use of ``fe_clk`` and ``ctl_clk`` at the ports, and the tolerance of
 0.20 ns early or late against the registers' mean arrival, are given in the
@@ -327,7 +338,7 @@ same document.
 The block has nine chains at the top. Chains 0 to 7 are in the main domain,
 and each passes through two chains of one partition and then through some of
 the top's flops. Chain 8 holds the ref-domain flops. The chains and their
-lengths from the scan flush of the release run R22 are given below.
+lengths from the scan flush of the release run R27 are given below.
 
 ====== ============= ========= ============================================== ==========
 Chain  Ports         Clock     Contents                                       Flops
@@ -344,7 +355,7 @@ Chain  Ports         Clock     Contents                                       Fl
 ====== ============= ========= ============================================== ==========
 
 The ports are ``scan_in`` and ``scan_out`` with the index given. The
-partition's chains hold 485, 485, 485 and 482 flops (R22). The flush found
+partition's chains hold 485, 485, 485 and 482 flops (R27). The flush found
 all 10,366 scan flops of the top and its four partitions in the chains. The
 reset control (reset synchronizers and stages, the soft-reset bit and the LOCK
 synchronizers) and the spare flops are kept out of the chains.
@@ -381,36 +392,36 @@ its cell area, spread over its logic so that they follow its density. A
 cluster's cells and their tie-offs are given in the Ingalls-NPD preamble
 detector specification, Section 9.5.
 
-The clusters of both levels are given below, from the placement of run R18,
-which the release run R22 repeated exactly.
+The clusters of both levels are given below, from the placement of the
+release run R27.
 
 =================== ========= ====== =========== ====================== ======
 Level               Clusters  Cells  Spare area  Share of cell area     Run
 =================== ========= ====== =========== ====================== ======
-``npd_corr``, each  14        210    3,277 um2   0.98% of 333,302 um2   R18
-``npd_top``, own    11        165    2,575 um2   1.04% of 247,183 um2   R18
+``npd_corr``, each  14        210    3,277 um2   0.98% of 333,302 um2   R27
+``npd_top``, own    11        165    2,575 um2   1.04% of 247,183 um2   R27
 =================== ========= ====== =========== ====================== ======
 
 The cluster sites in each partition are listed below, in the partition's own
 coordinates, and those of the top in the top's. Detailed placement legalizes
 the cells around each site, and each partition copy at the top follows its
 orientation (the Ingalls-NPD preamble detector specification, Section 9.2).
-The sites are those of the release run R22.
+The sites are those of the release run R27.
 
 ============= ============ ============ ============ ============
 Cluster       npd_corr x   npd_corr y   npd_top x    npd_top y
 ============= ============ ============ ============ ============
-``spare_0``   277.1        379.4        932.5        1,316.0
-``spare_1``   271.3        553.3        745.8        2,366.0
-``spare_2``   194.4        659.7        757.6        2,407.4
-``spare_3``   509.5        328.3        1,369.6      281.7
-``spare_4``   510.2        479.5        1,386.8      1,353.8
-``spare_5``   521.3        622.7        1,321.9      2,394.4
-``spare_6``   765.6        317.1        1,613.9      852.2
-``spare_7``   733.8        498.5        1,635.2      1,357.0
-``spare_8``   760.3        648.2        1,784.6      2,385.3
-``spare_9``   1,020.6      326.8        2,383.7      1,312.8
-``spare_10``  1,035.5      494.1        2,197.8      2,363.9
+``spare_0``   277.1        379.4        822.4        1,311.5
+``spare_1``   271.3        553.3        727.2        2,360.0
+``spare_2``   194.4        659.7        719.4        2,407.0
+``spare_3``   509.5        328.3        1,322.6      288.9
+``spare_4``   510.2        479.5        1,331.7      1,352.2
+``spare_5``   521.3        622.7        1,277.7      2,397.8
+``spare_6``   765.6        317.1        1,619.6      773.3
+``spare_7``   733.8        498.5        1,708.6      1,346.9
+``spare_8``   760.3        648.2        1,810.0      2,385.3
+``spare_9``   1,020.6      326.8        2,367.8      1,313.6
+``spare_10``  1,035.5      494.1        2,253.2      2,367.3
 ``spare_11``  1,033.3      635.2        --           --
 ``spare_12``  1,264.8      397.3        --           --
 ``spare_13``  1,265.0      593.7        --           --
@@ -460,12 +471,12 @@ given below.
 ============================================== =========== ========
 Part                                           Power (mW)  Run
 ============================================== =========== ========
-four partitions, 4 x 20.92                     83.7        R22
-of which the 16 grid SRAMs, 4 x 4.32           17.3        R22
-two tone buffer SRAMs                          0.27        R22
-PLL, from its timing view                      3.6         R22
-top's own cells                                28.5        R22
-total                                          116.0       R22
+four partitions, 4 x 20.92                     83.7        R27
+of which the 16 grid SRAMs, 4 x 4.32           17.3        R27
+two tone buffer SRAMs                          0.27        R27
+PLL, from its timing view                      3.6         R27
+top's own cells                                29.4        R27
+total                                          116.9       R27
 ============================================== =========== ========
 
 The top's sign-off reads 87.6 mW in its macros (the partitions, the tone
@@ -480,15 +491,18 @@ specification, Section 10.1).
 ========= ============================ ============================ ==========
 Rail      ``npd_corr``, limit 2.0%     ``npd_top``, limit 1.0%      Sum
 ========= ============================ ============================ ==========
-VDD       0.075% (0.90 mV), R22        0.24% (2.89 mV), R22         0.32%
-VSS       0.074% (0.89 mV), R22        0.29% (3.45 mV), R22         0.36%
-``avdd``                               0.024% (0.29 mV), R22
-``avss``                               0.024% (0.29 mV), R22
+VDD       0.075% (0.90 mV), R27        0.35% (4.19 mV), R27         0.42%
+VSS       0.074% (0.89 mV), R27        0.40% (4.75 mV), R27         0.47%
+``avdd``                               0.024% (0.29 mV), R27
+``avss``                               0.024% (0.29 mV), R27
 ========= ============================ ============================ ==========
 
 The top's worst drop on both core rails lies at the PLL's core supply pins,
 which the feeds widened to 8 um brought from 11.6 mV (VSS, run R13) to
-3.45 mV (the Ingalls-NPD design review, Section 3, case T4).
+3.45 mV (the Ingalls-NPD design review, Section 3, case T4). Since release
+1.1 the grid is kept out of the PLL's keep-out, so the feeds run through the
+keep-out to the first TopMetal2 pair north of it, and the drop there rose to
+4.75 mV (run R27).
 
 The figures below rest on an abstract or a typical-only model and are
 estimates.
@@ -501,7 +515,7 @@ estimates.
   stated figures and not from the PLL's own design.
 * The top's sign-off reads the partitions through their abstract and Liberty
   views. Flat timing of both netlists with extraction confirms the figures
-  across the levels (run R22).
+  across the levels (run R27).
 
 9 Hand-off views
 ================
@@ -589,23 +603,23 @@ Each figure is flat timing at the SDC's corner with the derates of Section
 counts from ``ctl_clk`` and every other port from ``fe_clk``, since both
 carry ``clk_main``. ``rst_n`` has no hold figure, since it has no hold check.
 The chip must meet each figure with its own launch and capture from that
-clock pin, and add its uncertainty. The figures of run R22 are given below,
+clock pin, and add its uncertainty. The figures of run R27 are given below,
 in ns, as setup / hold for an input and latest / earliest data for an
 output.
 
 ================== ========= ======= =============== =============== ===============
 Ports              Clock     Kind    Slow            Typical         Fast
 ================== ========= ======= =============== =============== ===============
-``tone_valid``     fe_clk    in      1.741 / -0.895  1.056 / -0.531  0.685 / -0.330
-``tone_first``     fe_clk    in      1.849 / -1.015  1.108 / -0.583  0.701 / -0.354
-``tone_window``    fe_clk    in      1.781 / -0.960  1.066 / -0.551  0.681 / -0.340
-``tone_data``      fe_clk    in      2.056 / -0.764  1.232 / -0.452  0.779 / -0.282
-``rpt_ready``      ctl_clk   in      3.175 / -0.973  2.007 / -0.604  1.351 / -0.392
-``rpt_valid``      ctl_clk   out     1.471 / 0.772   0.928 / 0.486   0.624 / 0.326
-``rpt_data``       ctl_clk   out     2.340 / 0.636   1.412 / 0.357   0.896 / 0.209
-``scan_in[7:0]``   fe_clk    in      2.717 / -0.862  1.794 / -0.476  1.270 / -0.276
-``scan_out[7:0]``  fe_clk    out     3.379 / 0.912   2.296 / 0.559   1.648 / 0.364
-``rst_n``          fe_clk    in      1.536 / -       0.937 / -       0.612 / -
+``tone_valid``     fe_clk    in      2.029 / -1.103  1.224 / -0.651  0.786 / -0.408
+``tone_first``     fe_clk    in      1.835 / -1.046  1.102 / -0.618  0.710 / -0.386
+``tone_window``    fe_clk    in      1.609 / -0.844  0.967 / -0.495  0.621 / -0.305
+``tone_data``      fe_clk    in      2.329 / -0.855  1.405 / -0.502  0.907 / -0.309
+``rpt_ready``      ctl_clk   in      2.589 / -0.971  1.598 / -0.600  1.053 / -0.391
+``rpt_valid``      ctl_clk   out     1.509 / 0.800   0.945 / 0.499   0.631 / 0.329
+``rpt_data``       ctl_clk   out     2.336 / 0.686   1.411 / 0.390   0.892 / 0.230
+``scan_in[7:0]``   fe_clk    in      2.740 / -0.975  1.830 / -0.541  1.315 / -0.325
+``scan_out[7:0]``  fe_clk    out     2.769 / 0.704   1.793 / 0.451   1.232 / 0.301
+``rst_n``          fe_clk    in      1.554 / -       0.906 / -       0.549 / -
 ================== ========= ======= =============== =============== ===============
 
 In shift mode these ports are timed to ``clk_test``, which enters at
@@ -628,22 +642,25 @@ the timing model's own check arcs, which leave the derates out, a view
 without one arc, and a functional SDC without the ``tone_data`` figures. All
 three must fail.
 
-The check's results on the views written from run R22 are given below. The
+The check's results on the views written from run R27 are given below. The
 pessimism is the least over every arc of the views named, in ns.
 
 =========================== ====== ===================== =======================================
 Views                       Arcs   Least pessimism       Where
 =========================== ====== ===================== =======================================
-``npd_top``, func, each     586    -0.0007               a ``reg_rdata`` output, late
-``npd_top``, shift, each    586    -0.0008 to -0.0009    an ``rpt_data`` output, late
+``npd_top``, func, each     586    -0.0006 to -0.0007    a ``reg_rdata`` output, late
+``npd_top``, shift, each    586    -0.0008               a ``reg_rdata`` or ``rpt_data`` output,
+                                                         late
 ``npd_corr``, func, each    322    -0.0005 to -0.0006    a ``res_data`` output, late
 ``npd_corr``, shift, each   321    -0.0005 to -0.0006    a ``res_data`` output, late
 =========================== ====== ===================== =======================================
 
-The figures of Section 9.2 lie within 0.0005 ns of flat timing on their
-worst bit and up to 1.8 ns above it on the other bits of a bus. The least
-pessimism lies on late output arcs, which the views give as nominal tables,
-and is far inside the check's 0.010 ns.
+The least pessimism lies on late output arcs, which the views give as
+nominal tables, and is far inside the check's 0.010 ns. The check's three bad
+inputs failed as they must: the view without OCV with 218 arcs kinder than
+flat timing (the worst by 0.161 ns, on ``rst_n`` setup), the view without
+one arc, and the functional SDC without the ``tone_data`` figures, which
+leaves 128 of the netlist's checks with neither an arc nor a figure.
 
 10 Known limits
 ===============
@@ -656,15 +673,15 @@ The thinnest margins are listed below.
 ============================================== ================== ================ ========
 Figure                                         Value              Limit            Run
 ============================================== ================== ================ ========
-flat hold inside a partition, fast corner      +0.068 ns          0                R22
-partition hold alone, fast corner              +0.068 ns          0                R22
-flat setup, ``rpt_ready`` to the report queue  +0.078 ns          0                R22
-top hold, fast corner                          +0.079 ns          0                R22
-top setup, slow corner                         +0.105 ns          0                R22
-PLL control pins, hold slack over 0.8 ns       0.160 ns           0                R22
-top static drop, VSS                           0.29%              1.0%             R22
-flat skew of ``clk_main``                      0.308 ns           0.6 ns           R22
-longest top chain                              1,266 flops        1,300            R22
+flat hold inside a partition, fast corner      +0.068 ns          0                R27
+partition hold alone, fast corner              +0.068 ns          0                R27
+top hold, fast corner                          +0.097 ns          0                R27
+PLL control pins, hold slack over 0.8 ns       0.170 ns           0                R27
+report hold at the ``ctl_clk`` pin, fast       +0.244 ns          0                R27
+top setup, slow corner                         +0.344 ns          0                R27
+top static drop, VSS                           0.40%              1.0%             R27
+flat skew of ``clk_main``, slow                0.384 ns           0.6 ns           R27
+longest top chain                              1,266 flops        1,300            R27
 ============================================== ================== ================ ========
 
 The flat hold margin is on a grid SRAM's ``A_DIN[24]`` and equals the
@@ -673,10 +690,10 @@ partition's alone.
 10.2 Surviving mutants
 ----------------------
 
-The release run caught 29 of 30 mutants and 16 of 20 in control logic at
-both levels (R22), the counts of run R13. The survivors that runs R09 and
-R13 examined leave the behaviour at the ports unchanged, for the reasons
-below.
+Sign-off caught 29 of 30 mutants and 16 of 20 in control logic at each level
+in run R27. Its survivors are listed below. Those that change no port are
+caught by checkers bound inside the design, which run in ``tb/run.sh`` and
+CI but may not stand in the sign-off bench.
 
 .. list-table::
    :header-rows: 1
@@ -684,33 +701,33 @@ below.
 
    * - Mutant
      - Reason
-     - Run
-   * - Coherent write enable stuck at 1
-     - The extra writes land on fold steps or on address 480, outside the
-       grid, and every word written during a fold is rewritten in group 0
-       before it is read.
-     - R09
-   * - Lane clock gate test enable stuck at 1, ``busy`` stuck at 1
-     - The lane clock runs throughout, and every stage is still qualified by
+     - Caught by
+   * - ``npd_corr`` 9, ``npd_top`` 98: lane clock gate's test enable
+       inverted, ``busy`` held at 1
+     - The lane clock runs while idle, and every stage is still qualified by
        its valid flag.
-     - R09
-   * - Lost resets of ``broadcast_valid``, ``product_valid``,
-       ``product_last``, ``product_first``, ``res_valid`` and ``delay_count``
-     - Each flop takes a 0 or is reloaded before use within the reset.
-     - R09
-   * - The peak picker's ``closing`` hold path stuck at 0
+     - lane-clock checker
+   * - ``npd_corr`` 105, ``npd_top`` 4 and 102: coherent write enabled
+       outside update slots
+     - The extra writes land on fold steps or outside the grid, and every
+       word written in a fold is rewritten in group 0 before it is read.
+     - grid-write checker
+   * - ``npd_corr`` 96, ``npd_top`` 103 and 104: ``res_valid``,
+       ``broadcast_valid`` and ``product_valid`` never reset
+     - Each flop takes a 0 or is reloaded before use while the reset lasts.
+     - none
+   * - ``npd_corr`` 100: the peak picker's ``closing`` hold path stuck at 0
      - Its valid runs for 480 consecutive steps, and ``closing`` clears on the
        last.
-     - R09
-   * - Bit 1 of ``doppler_count`` inverted in ``doppler_count + 3'd1``
+     - none
+   * - ``npd_corr`` 92: bit 1 of ``doppler_count`` inverted in its increment
      - The counter steps 0, 3, 2, 1, 4 instead of 0 to 4 and is only compared
        with 4, while the Doppler phase advances on its own.
-     - R13
-   * - With the second seed only: a bit of ``delay_count + 1``,
-       ``!acknowledge`` in the status copy, ``LOST_WINDOWS`` saturation
-     - Words always arrive back to back, the same snapshot is reloaded, and
-       65,536 lost windows would be needed.
-     - R09
+     - none
+
+The reasons for the survivors that nothing catches rest on reading the RTL,
+not on a proof. ``LOST_WINDOWS`` saturation is not tested, since 65,536 lost
+windows, each with a full repetition, would be needed.
 
 10.3 Hand-off views
 -------------------

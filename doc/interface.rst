@@ -56,38 +56,37 @@ and widen each window by that 0.20 ns, so that it holds at the pins of
 change at the ``fe_clk`` edge itself, and a report is valid 3.738 ns after the
 ``ctl_clk`` edge, as the table states.
 
-The forwarded clocks of release run R22 are given below for each corner, in
+The forwarded clocks of release run R27 are given below for each corner, in
 ns from ``u_pll/CLK_OUT``, without derate. The mean is taken over every
 ``clk_main`` clock pin of the flat design (10,259 flops and 34 SRAM clock
 pins), with the partitions' registers included. Sign-off times the top with
 the partitions as abstracts and takes its mean over the top's own registers,
-so its offsets for the same ports can differ from these. The figures will
-be replaced by those of the release 1.1 run.
+so its offsets for the same ports can differ from these.
 
 =========== ========== =========== ============= ================ =================
 Corner      ``fe_clk`` ``ctl_clk`` Register mean ``fe_clk`` from  ``ctl_clk`` from
                                                  the mean         the mean
 =========== ========== =========== ============= ================ =================
-slow        2.788      2.824       2.825         -0.037           -0.001
-typical     1.736      1.789       1.805         -0.069           -0.016
-fast        1.169      1.229       1.239         -0.070           -0.010
+slow        2.853      2.882       2.849         +0.004           +0.033
+typical     1.770      1.821       1.818         -0.048           +0.003
+fast        1.191      1.249       1.246         -0.055           +0.002
 =========== ========== =========== ============= ================ =================
 
-With a 5% late derate on the tree the offsets move by at most 4 ps. The port
+With a 5% late derate on the tree the offsets move by at most 3 ps. The port
 timing below is also met at the pins themselves, timed from ``fe_clk`` and
 ``ctl_clk`` on the flat design with 5% derates and 0.245 ns setup and 0.050 ns
-hold uncertainty. The slack of each relation in release run R22 is given
+hold uncertainty. The slack of each relation in release run R27 is given
 below in ns.
 
 =================================================== ======= =======
 Relation at the pins                                Slow    Fast
 =================================================== ======= =======
-``tone_*`` setup, from ``fe_clk``                   2.534   3.816
-``tone_*`` hold, from ``fe_clk``                    0.763   0.252
-``rpt_valid``, ``rpt_data`` setup, to ``ctl_clk``   1.291   2.660
-``rpt_valid``, ``rpt_data`` hold, to ``ctl_clk``    0.725   0.222
-``rpt_ready`` setup, from ``ctl_clk``               0.424   2.194
-``rpt_ready`` hold, from ``ctl_clk``                1.088   0.412
+``tone_*`` setup, from ``fe_clk``                   2.260   3.687
+``tone_*`` hold, from ``fe_clk``                    0.841   0.274
+``rpt_valid``, ``rpt_data`` setup, to ``ctl_clk``   1.300   2.665
+``rpt_valid``, ``rpt_data`` hold, to ``ctl_clk``    0.779   0.244
+``rpt_ready`` setup, from ``ctl_clk``               1.000   2.490
+``rpt_ready`` hold, from ``ctl_clk``                1.107   0.417
 =================================================== ======= =======
 
 The port timing at the pins is given below in ns, counted from the rising

@@ -43,4 +43,10 @@ R21   npd_top    sign-off     +0.105    0         +0.079    0          0     315
 R22   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r22_release_run.rst
 R22   npd_top    sign-off     +0.105    0         +0.079    0          0     315,433       r22_release_run.rst
 R23   npd_top    final        +0.344    0         +0.070    0          0     --            r23_top_timing_driven.rst
+R24   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r24_release_run.rst
+R24   npd_top    lvs          --        --        --        0          0     --            r24_release_run.rst
+R25   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r25_release_run.rst
+R25   npd_top    sign-off     +0.344    0         +0.097    0          0     316,495       r25_release_run.rst
+R27   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r27_release_run.rst
+R27   npd_top    sign-off     +0.344    0         +0.097    0          0     316,495       r27_release_run.rst
 ===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================

@@ -4,15 +4,6 @@
 
 # Ingalls-NPD
 
-**Release 1.0, signed off.** The release run R22, `make signoff` and
-`make handoff` from a clean clone of commit 0de0e3f with the specification's
-locked limits beside it, gave `SIGNOFF PASS npd_corr` (29 passed) and
-`SIGNOFF PASS npd_top` (30 passed), with the lock compared and both
-die-area goals met, and every own check passed, its bad-input cases
-included. The hand-off views were written from that run and checked.
-`signoff/pending` holds no item. The known limits are listed in the release
-notes.
-
 Ingalls-NPD is the NB-IoT random-access (NPRACH) preamble detector of a LEO
 satellite's uplink baseband, in IHP SG13G2 at 122.88 MHz. It correlates the
 front end's FFT tones of a 48-subcarrier, 3.75 kHz allocation on two antennas
@@ -24,50 +15,65 @@ each) in a 2x2 array, a ping-pong tone buffer of two single-port SRAMs, the
 sequencer, collector, report queue, register file and the PLL `pll_122m88` as
 a black box.
 
-![Routed npd_top](runs/npd_top_final_r21.png)
+![Routed npd_top](runs/npd_top_final_r27.png)
 
-The picture shows the routed top of the release runs (R21, equal to R22): the four partitions hatched,
-the TopMetal2 straps, the tone buffer SRAMs and the PLL with its keep-out on
-the south edge, and the top's units by colour in the bands and channels.
+The picture shows the routed top of release run R27: the four partitions
+hatched, the TopMetal2 straps, which stop short of the PLL's keep-out, the
+tone buffer SRAMs and the PLL on the south edge, and the top's units by
+colour in the bands and channels (`make LEVEL=npd_top final_image`).
 
 ## Status
 
+**Release 1.1, signed off.** The release run R27, `make signoff` and
+`make handoff` from a clean clone of commit 631f4b7 with the specification's
+locked limits beside it, gave `SIGNOFF PASS npd_corr` (29 passed) and
+`SIGNOFF PASS npd_top` (30 passed), with the lock compared and both
+die-area goals met, and every own check passed, its bad-input cases
+included. The hand-off views were written from that run and passed their
+check. `signoff/pending` holds no item. Later commits change only documents
+and run records. Changes from release 1.0 and the open items are listed in
+the release notes. Release 1.0 stays buildable from commit 51263dc.
+
 The partition's die is 1,421.28 x 956.34 um, the largest that the die-area
 goal allows, where the routed partition fills 52.8%, and the top's die
-follows at 3,195.84 x 2,458.26 um. The top's clock groups are balanced again
-on the extracted routes in the ECO stage, which took the flat skew from
-0.636 to 0.308 ns (runs R19 and R20). Release run R21 of commit edd0ae4
-passed sign-off at both levels and every own check, but two of the checks'
-bad-input cases did not show their outcome, and R22 repeated the run after
-their fix. The RTL is frozen at commit 1fae46a, the last change to `rtl/`.
+follows at 3,195.84 x 2,458.26 um. The RTL is frozen at commit 1fae46a, the
+last change to `rtl/`.
 
 ## Targets and results
 
 The targets come from the requirements. Each figure names the run that made
-it (records in `runs/`). Figures of the previous outline are marked with its
-runs.
+it (records in `runs/`). The own checks time the routed flat design, both
+levels with their extraction, and the sign-off command times each level with
+the partitions as abstracts at the top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Repetition of both antennas | at most 5,000 cycles | 4,876 cycles | R22, bench `test=workload` |
-| Partition size (estimate) | about 17,000 cells | 22,606 cells | R22, sign-off `synth_cells` |
-| Top's own logic (estimate) | about 10,000 cells | 10,694 cells | R22, sign-off `synth_cells` |
-| Partition utilization | 52% | 52.8% (the die-area goal allows no closer figure) | R22, floorplan check on the routed partition |
-| Partition die area (goal) | at most 1,360,000 um2 | 1,359,227 um2 | R22, sign-off `goals` |
-| Top die area (goal) | at most 7,860,000 um2 | 7,856,206 um2 | R22, sign-off `goals` |
-| Partition setup, slow corner, 5% OCV, 3% uncertainty | slack >= 0 | +0.118 ns | R22 |
-| Partition hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.068 ns | R22 |
-| Top setup and hold, port budgets (3.3 / 4.4 / 16 ns, 0.20 ns forwarded-clock tolerance) | slack >= 0 | +0.105 ns setup (slow), +0.079 ns hold (fast) | R22 |
-| Flat setup and hold, both levels extracted | slack >= 0 | +0.078 ns setup (slow), +0.068 ns hold (fast) | R22, flat timing |
-| PLL control pins to REF_CLK, flat | 1.5 ns setup, 0.8 ns hold | met with 27.0 ns and 0.160 ns to spare | R22, flat timing |
-| Main-clock insertion, flat | at most 5.1 ns | 3.137 ns | R22, clock insertion |
-| Main-clock skew, flat | at most 0.6 ns | 0.308 ns | R22, clock insertion |
-| Static IR drop | 2.0% partition, 1.0% top (shares of 3%) | 0.075% partition; top VSS 0.29%, VDD 0.24% | R22 |
-| Analog pair | at most 12 mV at 3 mA, LEF current limits | 0.68 mV, 3% of the limit | R22 |
-| DRC and LVS | clean | clean at both levels | R22 |
-| Sign-off | SIGNOFF PASS in one clean run | PASS at both levels, lock compared | R22 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 at both levels | R22, sign-off `mutants` |
-| Line and branch coverage | 90% | 100% and 98.4% (partition), 100% and 99.2% (top) | R22, sign-off `coverage` |
+| Repetition of both antennas | at most 5,000 cycles | 4,876 cycles | R27, bench `test=workload` |
+| Partition size (estimate) | about 17,000 cells | 22,606 cells | R27, sign-off `synth_cells` |
+| Top's own logic (estimate) | about 10,000 cells | 10,694 cells | R27, sign-off `synth_cells` |
+| Partition utilization | 52% | 52.8% (the die-area goal allows no closer figure) | R27, floorplan check on the routed partition |
+| Partition die area (goal) | at most 1,360,000 um2 | 1,359,227 um2 | R27, sign-off `goals` |
+| Top die area (goal) | at most 7,860,000 um2 | 7,856,206 um2 | R27, sign-off `goals` |
+| Partition setup, slow corner, 5% OCV, 3% uncertainty | slack >= 0 | +0.118 ns | R27 |
+| Partition hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.068 ns | R27 |
+| Top setup and hold, port budgets (3.3 / 4.4 / 16 ns, 0.20 ns forwarded-clock tolerance) | slack >= 0 | +0.344 ns setup (slow), +0.097 ns hold (fast) | R27 |
+| Flat setup and hold, both levels extracted | slack >= 0 | +0.344 ns setup (slow), +0.068 ns hold (fast) | R27, flat timing |
+| Forwarded-clock relations at the `fe_clk` and `ctl_clk` pins, slow and fast | slack >= 0 | worst +0.244 ns (report hold, fast) | R27, flat timing |
+| PLL control pins to REF_CLK, flat | 1.5 ns setup, 0.8 ns hold | met with 26.3 ns and 0.170 ns to spare | R27, flat timing |
+| Main-clock insertion, flat, late derate 1.05 | at most 5.1 ns | 3.223 ns (slow), 1.381 ns (fast) | R27, clock insertion |
+| Main-clock skew, flat | at most 0.6 ns | 0.384 ns (slow), 0.137 ns (fast) | R27, clock insertion |
+| Static IR drop | 2.0% partition, 1.0% top (shares of 3%) | 0.075% partition; top VSS 0.40%, VDD 0.35% | R27 |
+| Analog pair drop | at most 12 mV at 3 mA | 0.68 mV | R27, analog pair |
+| Analog pair current | LEF DC limit of each strap, 90 mA | 3.0 mA, 3% of the limit | R27, analog pair |
+| DRC and LVS | clean | clean at both levels | R27 |
+| Sign-off | SIGNOFF PASS in one clean run | PASS at both levels, lock compared | R27 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 at each level | R27, sign-off `mutants` |
+| Line and branch coverage | 90% | 100% and 98.4% (partition), 100% and 99.2% (top) | R27, sign-off `coverage` |
+
+The sign-off command's own clock figures at the top, latency 3.293 ns and
+skew 0.564 ns (R27), are taken over the top's 2,663 clock pins with the
+partitions as abstracts. The insertion and skew targets are met on the flat
+design above.
 
 ## Use
 
@@ -83,7 +89,8 @@ the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make LEVEL=npd_top gds` | the top from RTL to GDS, with the ECO stage on the routed database |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff --record` on each (the partition beside the top's flow) and the own checks |
 | `make handoff RUN=Rnn` | writes GDS, LEF, Liberty per mode and corner, SDC and SPEF per corner and netlists into `build/handoff/` from the last passing sign-off, with a manifest of SHA-256 sums, and checks the Liberty views against the netlists; it refuses files that differ from what that sign-off judged |
-| `bash tb/run.sh` | the bench's twelve runs in Verilator |
+| `bash tb/run.sh` | the bench's twelve runs in Verilator, with the latency, lane-clock and grid-write checkers bound inside the design |
+| `sh tests/cases/checker_case.sh PATCH FOLDER` | one checker case: the bench on a patched copy of `rtl/` must fail on the checker that the patch names |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the reference model |
 
 `build/` is a scratch folder and may be a link to a cache folder.
@@ -112,9 +119,18 @@ Each prints PASS or FAIL with its figure and fails on a bad input kept in
 `tests/cases/` (`make check-cases`). They are the four-state reset
 simulation, the scan flush through every chain with the count of stitched
 flops, the floorplan and scan-plan check on the placed and the final
-databases, flat timing of both levels with the PLL pins and the forwarded
-clocks, clock insertion and skew with the forwarded clocks' tolerance, the
-analog pair, and the hand-off views' check (`make check-views`). The
+databases with the PLL keep-out, flat timing of both levels with the PLL
+pins, the `u_pll/LOCK` bound and the six forwarded-clock relations at the
+slow and fast corners, clock insertion and skew at every corner with the
+forwarded clocks' tolerance and no delay cell on a clock, the analog pair,
+and the hand-off views' one-sided check (`make check-views`). The
 four-state simulation, the floorplan check on the placed partition and the
 bad inputs of the first and the analog pair run in CI. All of them, with
-every bad input, passed on the final databases of release run R22.
+every bad input, passed on the final databases of release run R27.
+
+The bench's checkers bound inside the design (`tb/npd_checks.sv`) hold the
+broadcast, first-write and accumulate latencies, the lane clock while idle
+and the coherent grid's write slots. The sign-off bench may not reach inside
+the design, so they run only in `tb/run.sh`, and each is seen to fail on a
+patched copy of the RTL (`tests/cases/delay_*.patch`,
+`tests/cases/mutant_*.patch`). CI runs both.
