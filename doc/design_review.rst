@@ -590,3 +590,73 @@ U10    the longest top chain holds 1,266 flops, within the 1,300 that the
        shift-time budget allows (run R27)
 U11    the routed top has no antenna violation (run R27)
 ====== =========================================================================
+
+6 Corrections for release 1.2
+=============================
+
+A review of release 1.1 found the cases below in the documents and the run
+records. Each is mended for release 1.2, and for a document the corrected
+section is its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - low
+     - The specification placed the tone input registers beside their
+       west-edge pins. In the layout of run R27 the tone input's control
+       logic lies west of the channel mouth, with the ``tone_valid`` and
+       ``tone_first`` registers about 1.2 to 1.3 mm from their pins, and the
+       data registers 0.49 to 1.0 mm from theirs.
+     - The specification describes the layout as built, with the tone
+       relations' margins at the ``fe_clk`` pin (setup +2.260 ns at the slow
+       corner, hold +0.274 ns at the fast corner, run R27). Moving the
+       registers to their pins changes cells and is listed for the next
+       base-layer release, since the current release changes metal only.
+     - The Ingalls-NPD preamble detector specification, Section 9.2. The
+       forwarded-clock relations of the flat timing check.
+   * - V2
+     - low
+     - The top's scan-chain limit of 1,300 flops was justified by a
+       shift-time budget of 52 us, which is only 1,300 cycles of 40 ns, so
+       the limit was derived from itself (case U10's fix).
+     - The floor is derived from the nine port pairs. Chain 8 takes the 251
+       ref-domain flops, and the other 10,115 share eight chains, so the
+       longest holds at least 1,265. The limit of 1,300 is stated as the
+       design's own choice above that floor, with the shift time of a
+       pattern (1,266 x 40 ns = 50.6 us, 52.0 us at the limit). No limit or
+       flow setting changes.
+     - The Ingalls-NPD preamble detector specification, Section 13, and the
+       integration notes, Section 6. The scan flush and the floorplan check.
+   * - V3
+     - medium
+     - The specification let the tester drive ``ref_clk`` at up to
+       30.72 MHz in shift, while the specification's limits and the shift
+       constraints time ``clk_ref`` at 40 ns, so a tester that followed it
+       would shift chain 8 faster than sign-off judged.
+     - The specification and the integration notes state 25 MHz (40 ns) for
+       ``ref_clk`` in shift, and the note of the disagreement is removed. The
+       constraints and the limits are unchanged.
+     - The Ingalls-NPD preamble detector specification, Section 6.3, and the
+       integration notes, Sections 3 and 6. Sign-off timing in ``shift``.
+   * - V4
+     - low
+     - The records disagreed. The record of run R27 said it repeated R27
+       where it repeated R25. Run R26, named in R25's record, was missing
+       from the table of runs. The record of run R23 gave release 1.0's
+       ``rpt_ready`` setup slack as +0.078 ns, which is R22's flat worst
+       setup over the whole design, while R25's record gave +0.424 ns,
+       which is the relation's slack from the ``ctl_clk`` pin in R22.
+     - R27's record names R25. The table of runs holds R26 (the partition's
+       route stage, stopped when R25's second bad input needed a further
+       commit), with its cell area marked as not recorded. R23's record
+       gives +0.424 ns for the relation and names +0.078 ns as the flat
+       worst setup, and R25's record names the run and corner of its
+       figure.
+     - The records of runs R23, R25 and R27, and the table of runs.

@@ -190,7 +190,7 @@ The clocks at the block's pins are listed below.
 Pin            Dir   Frequency    Use
 ============== ===== ============ ================================================================
 ``ref_clk``    in    30.72 MHz    PLL reference, register port and register file. In shift mode
-                                  it shifts the ref-domain chain, timed at 25 MHz.
+                                  it must run at 25 MHz (40 ns) and shifts the ref-domain chain.
 ``test_clk``   in    25 MHz       shift mode only, into the main domain through the PLL bypass.
                                   The chip must hold it low in functional mode.
 ``fe_clk``     out   122.88 MHz   ``clk_main`` for the front end's tone registers
@@ -370,13 +370,22 @@ Pin            Shift mode
 ``scan_en``    1 while shifting. It also holds the lane clock gates open.
 ``rst_n``      held high
 ``test_clk``   25 MHz, shifts chains 0 to 7 and appears on ``fe_clk`` and ``ctl_clk``
-``ref_clk``    25 MHz, shifts chain 8
+``ref_clk``    25 MHz (40 ns), shifts chain 8
 ``scan_in``    sampled on the rising edge of the chain's clock
 ``scan_out``   changes after the rising edge of the chain's clock
 ============== ======================================================================
 
-A load of the longest chain takes 1,266 cycles, or 50.6 us at 40 ns. Chain 8
-shifts on its own clock and is loaded in 251 cycles. Sign-off times shift at
+The chain lengths follow from the nine port pairs. Chain 8 takes the 251
+ref-domain flops, since no chain crosses a domain, and the other 10,115 share
+chains 0 to 7, so the longest main-domain chain holds at least 1,265 flops.
+The limit of 1,300 flops on a top chain is the design's own choice above that
+floor, which leaves room for registers that a later change may add. It is
+not set by a tester budget.
+
+A pattern shifts for as many cycles as the longest chain holds, 40 ns each.
+The delivered chains take ``1,266 x 40 ns = 50.6`` us for each pattern, and
+a chain at the limit would take 52.0 us. Chain 8 shifts on its own clock at
+the same time and is loaded in 251 cycles (10.0 us). Sign-off times shift at
 40 ns on both clocks, with the port budgets of Section 4. In functional mode
 ``test_mode`` and ``scan_en`` are held at 0, and ``scan_in`` must not float.
 Sign-off times no capture mode.
@@ -744,10 +753,6 @@ outline.
 
 The PLL's views are written from its stated figures and must be checked
 against the views of the PLL's owners before the chip is signed off.
-
-Sign-off times ``ref_clk`` in shift at 25 MHz only, although the Ingalls-NPD
-preamble detector specification, Section 6.3, lets the tester drive it at up
-to 30.72 MHz.
 
 10.4 Pending items
 ------------------

@@ -460,7 +460,8 @@ drives the reset pin of every main-domain and partition register from
 ``rst_n`` through a multiplexer after the partition reset stage. The reset
 stages, the soft-reset bit and the LOCK synchronizers are kept out of the scan
 chains. The eight main-domain chains shift on ``clk_test``. The ref-domain chain
-shifts on ``ref_clk``, which the tester drives at 25 to 30.72 MHz in this mode.
+shifts on ``ref_clk``, which the tester must drive at 25 MHz (40 ns) in this
+mode, the rate at which ``shift`` is timed.
 
 7 Register file
 ===============
@@ -656,9 +657,32 @@ register file           sequencer, collector   static                           
 The sequencer and the broadcast source lie at the channel mouth between the
 tone buffer and the PLL, with the broadcast registers of the SW and SE
 partitions. The broadcast registers of the NW and NE partitions lie at the
-channel cross, so both pairs are reached in one cycle from edge 2. The tone
-input registers lie beside their pins. The counters lie in the north band
-beside their shadows, and only their increment strobes cross the channel.
+channel cross, so both pairs are reached in one cycle from edge 2. The
+counters lie in the north band beside their shadows, and only their
+increment strobes cross the channel.
+
+The tone input (``u_tone_in``) does not lie beside its pins, because no
+region of the floorplan holds it there. Its pins lie on the west edge at
+y = 153 to 300 um. In the released layout (run R27) its control logic lies
+in the south band west of the channel mouth, above the east end of
+``u_tbuf1`` (x = 1,230 to 1,480 um), with the ``tone_valid`` and
+``tone_first`` registers about 1.2 to 1.3 mm from their pins. The 32
+``tone_data`` registers and the ``tone_window`` register lie above and west
+of ``u_tbuf0``, 0.49 to 1.0 mm from their pins. The wires to them fit
+within the port budget, and the tone relations keep the margins below at
+the ``fe_clk`` pin (run R27).
+
+======================================= ========= ========
+Relation at the ``fe_clk`` pin          Slack     Corner
+======================================= ========= ========
+``tone_*`` setup                        2.260 ns  slow
+``tone_*`` hold                         0.274 ns  fast
+======================================= ========= ========
+
+Moving the tone input registers beside their pins changes cells and needs
+a clock branch of its own near the west edge, so it is listed for the next
+base-layer release. The current release changes metal only and keeps them
+where they are.
 
 9.3 Channels
 ------------
@@ -948,17 +972,25 @@ No chain crosses a domain.
 With ``F_p`` flip-flops in a partition and ``F_t`` in the top's main domain, a
 main-domain chain holds ``F_p / 2 + F_t / 8``. The plan of about 1,000
 assumed 1,600 flip-flops in each. The synthesized partition has 1,937 (four
-chains of 482 to 485) and the top's main domain 2,367, so no stitch of
-nine chains can keep the longest under 1,265 flip-flops, and the stitched
-chains hold 1,263 to 1,266. Rebalancing cannot shorten them, so the chain
-limit is derived from a shift-time budget instead.
+chains of 482 to 485) and the top's main domain 2,367, and the stitched
+chains hold 1,263 to 1,266.
 
-The budget for one scan load is 52 us at the 40 ns test clock, which is
-1,300 shift cycles. It leaves 34 flip-flops in each chain for later ECO
-registers. A longer chain would need a tenth scan port pair, which the
-plan's pin list does not hold. The floorplan check and the scan flush
-hold every top chain to 1,300 flip-flops and every partition chain to
-1,100.
+The chain lengths are set by the nine scan port pairs. The top and its
+partitions hold 10,366 scan flip-flops. Chain 8 takes the 251 of the ref
+domain, and the other ``4 x 1,937 + 2,367 = 10,115`` share chains 0 to 7,
+so the longest main-domain chain holds at least ``10,115 / 8``, rounded up
+to 1,265. Rebalancing cannot go below that, and shorter chains would need
+more port pairs than the pin list holds. The limit of 1,300 flip-flops on a
+top chain is the design's own choice above that floor. It leaves 34 over
+the longest stitched chain for registers that a later change may add. The
+partition's limit of 1,100 is 10% over the plan's 1,000. The floorplan
+check and the scan flush hold every top chain and every partition chain to
+these limits.
+
+A pattern shifts for as many cycles as the longest chain holds, at 40 ns on
+both shift clocks. The stitched chains take ``1,266 x 40 ns = 50.6`` us for
+each pattern, and a chain at the limit would take 52.0 us. Chain 8 shifts at
+the same time in ``251 x 40 ns = 10.0`` us.
 
 In ``shift``, ``rst_n`` must be held high, because ``test_mode`` drives every
 main-domain and partition reset pin from it.

@@ -2,9 +2,9 @@
 .. r23_top_timing_driven.rst : top placed timing-driven, clock without delay cells
 .. ============================================================================
 
-================================================
+=================================================
 R23 Top placed timing-driven, no clock delay cell
-================================================
+=================================================
 
 Stage run R23 rebuilt the top from synthesis to its final database on the
 partition of release run R22 (views, netlist and extraction copied), at 8
@@ -112,5 +112,8 @@ Own checks on R23's final database:
 
 Skew rose from R22's 0.308 ns to 0.384 ns, because the ``u_tbuf1`` clock
 stays 0.216 ns late: a further stage out would have put its fast corner
-more than 0.05 ns early. The ``rpt_ready`` setup path rose from +0.078 ns to
-+1.000 ns.
+more than 0.05 ns early. The ``rpt_ready`` setup relation, timed from the
+``ctl_clk`` pin at the slow corner, rose from +0.424 ns in release run R22
+to +1.000 ns. The +0.078 ns of R22 in the table above is the flat worst
+setup over the whole design, not a figure of that relation, and R22's
+record does not name its endpoint.

@@ -41,7 +41,8 @@ Bad inputs
 The case adds inter-clock uncertainty that must fail each of the six
 forwarded-clock relations once. Its 1.0 ns on the ``rpt_ready`` setup
 relation was set against release 1.0's slack. Timing-driven placement took
-that slack from +0.424 to +1.000 ns, so the relation kept +0.245 ns. Commit
+that relation's slack at the slow corner from +0.424 ns (run R22) to
++1.000 ns, so the relation kept +0.245 ns. Commit
 45d97b0 sets 1.5 ns, and the case then failed every relation on R25's own
 databases:
 

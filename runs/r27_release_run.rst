@@ -11,9 +11,9 @@ with the lock beside it and an empty build folder, followed by
 ``make handoff RUN=R27``. The run holds the changes of release 1.1:
 timing-driven placement at the top, clock balance by buffer stages, the grid
 kept out of the PLL keep-out, the one-sided views and the new own checks.
-It repeats run R27, whose two bad inputs missed their outcome, with both
+It repeats run R25, whose two bad inputs missed their outcome, with both
 cases mended (``r25_release_run.rst``). The flow and the sign-off command
-read the same files as in R27.
+read the same files as in R25.
 
 Verdicts
 ========

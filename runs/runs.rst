@@ -47,6 +47,18 @@ R24   npd_corr   sign-off     +0.118    0         +0.068    0          0     361
 R24   npd_top    lvs          --        --        --        0          0     --            r24_release_run.rst
 R25   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r25_release_run.rst
 R25   npd_top    sign-off     +0.344    0         +0.097    0          0     316,495       r25_release_run.rst
+R26   npd_corr   route        +0.120    0         +0.101    0          --    not recorded  r25_release_run.rst
 R27   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r27_release_run.rst
 R27   npd_top    sign-off     +0.344    0         +0.097    0          0     316,495       r27_release_run.rst
 ===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================
+
+Run R26 has no record of its own, and release run R25's record names it.
+It repeated R25 with ``make signoff NUM_THREADS=12`` on a clean clone of
+commit 45d97b0, which mends the first of R25's two bad inputs. It was
+stopped after 17 minutes, when the second bad input was found to need a
+further commit, and release run R27 was started from that commit. The
+partition was then in its route stage, at the detailed router's pin
+access, so the top was not built and neither sign-off nor the hand-off ran.
+Its figures are the flow's on the partition's global routes after repair,
+setup at the slow corner and hold at the fast corner. Its cell area was not
+recorded.
