@@ -42,8 +42,8 @@ for corner in $corners; do
     reason="$reason $corner: sta ran past $FLAT_SECONDS s, see $log;"
     continue
   fi
-  grep '^INSERTION ' "$log" | grep -v '^INSERTION delay cell '
-  [ "$corner" = "$first" ] && grep '^INSERTION delay cell ' "$log"
+  grep '^INSERTION ' "$log" | grep -v -E '^INSERTION (delay cell |derated \S+ method)'
+  [ "$corner" = "$first" ] && grep -E '^INSERTION (delay cell |derated \S+ method)' "$log"
   error=$(grep -m 1 -E '^Error|cannot run' "$log")
   if [ -n "$error" ]; then
     reason="$reason $corner: $error, see $log;"

@@ -34,13 +34,15 @@ if {$clock eq "NULL"} {
 }
 
 # Derates of the definition, whatever the SDC holds: 5% late for insertion,
-# none for skew and the forwarded clocks' offset
+# the sign-off pair for the derated skew, none for the nominal spread and the
+# forwarded clocks' offset
 set insertion_derate 1.05
-proc set_derates {late} {
-  set_timing_derate -early 1.0   -cell_delay
-  set_timing_derate -late  $late -cell_delay
-  set_timing_derate -early 1.0   -net_delay
-  set_timing_derate -late  $late -net_delay
+set early_derate     0.95
+proc set_derates {early late} {
+  set_timing_derate -early $early -cell_delay
+  set_timing_derate -late  $late  -cell_delay
+  set_timing_derate -early $early -net_delay
+  set_timing_derate -late  $late  -net_delay
 }
 
 # Arrivals are read from the timer's graph, which a slack query brings up to date
@@ -48,16 +50,15 @@ proc update_arrivals {} {
   sta::worst_slack_cmd max
 }
 
-# Latest arrival at a pin of the edge that leaves u_pll/CLK_OUT rising, in
-# ns, whichever edge it becomes at the pin; empty if none. At fe_clk and
-# ctl_clk the edge belongs to the generated clock of the port, whose
-# propagated source latency is the arrival from u_pll/CLK_OUT.
-proc arrival {pin {clock_name clk_main}} {
-  set latest ""
-  set rise_time [[sta::find_clock $clock_name] time rise]
+# Latest (max) or earliest (min) path at a pin of the edge that leaves
+# u_pll/CLK_OUT rising, whichever edge it becomes at the pin; empty if none.
+# At fe_clk and ctl_clk the edge belongs to the generated clock of the port,
+# whose propagated source latency is the arrival from u_pll/CLK_OUT.
+proc clock_path {pin {clock_name clk_main} {side max}} {
+  set found ""
   set vertex [lindex [$pin vertices] 0]
   foreach edge {rise fall} {
-    set paths [$vertex path_iterator $edge max]
+    set paths [$vertex path_iterator $edge $side]
     while {[$paths has_next]} {
       set path [$paths next]
       if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock} [$path tag] -> name mark]} {
@@ -66,17 +67,26 @@ proc arrival {pin {clock_name clk_main}} {
       if {$name ne $clock_name || $mark ne "^"} {
         continue
       }
-      set time [expr {([$path arrival] - $rise_time) * 1e9}]
-      if {$latest eq "" || $time > $latest} {
-        set latest $time
+      if {$found eq "" || ($side eq "max" ? [$path arrival] > [$found arrival] : [$path arrival] < [$found arrival])} {
+        set found $path
       }
     }
     $paths finish
   }
-  return $latest
+  return $found
 }
 
-set_derates $insertion_derate
+# Arrival of that path in ns from the clock's rising edge; empty if none
+proc arrival {pin {clock_name clk_main} {side max}} {
+  set path [clock_path $pin $clock_name $side]
+  if {$path eq ""} {
+    return ""
+  }
+  set rise_time [[sta::find_clock $clock_name] time rise]
+  return [expr {([$path arrival] - $rise_time) * 1e9}]
+}
+
+set_derates $early_derate $insertion_derate
 update_arrivals
 
 # Arrivals count from u_pll/CLK_OUT, so a source latency in the SDC is taken off
@@ -172,8 +182,109 @@ foreach port {fe_clk ctl_clk} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Derated skew, common path pessimism removed
+# ----------------------------------------------------------------------------
+# A pair of sinks is skewed by the late arrival of one less the early arrival
+# of the other, less the late-early gap at their last common pin. The pairs
+# that part at a tree pin are taken from two different branches below it,
+# with the latest late arrival of one branch and the earliest early arrival
+# of another. Every pair parts at exactly one pin, so the largest value over
+# the tree's branching pins is the largest over every pair of sinks.
+array set late_below {}
+array set early_below {}
+array set branches {}
+foreach pin $sinks {
+  set late_path  [clock_path $pin clk_main max]
+  set early_path [clock_path $pin clk_main min]
+  if {$early_path eq ""} {
+    cannot_run "no early arrival of clk_main at [get_full_name $pin]"
+  }
+  set route($pin) [$late_path pins]
+  if {$route($pin) ne [$early_path pins]} {
+    cannot_run "clk_main reaches [get_full_name $pin] by different late and early paths, where the skew method needs a tree"
+  }
+  set late  [$late_path arrival]
+  set early [$early_path arrival]
+  set below ""
+  foreach node $route($pin) {
+    if {![info exists late_below($node)] || $late > [lindex $late_below($node) 0]} {
+      set late_below($node) [list $late $pin]
+    }
+    if {![info exists early_below($node)] || $early < [lindex $early_below($node) 0]} {
+      set early_below($node) [list $early $pin]
+    }
+    if {$below ne ""} {
+      set branches($node,$below) 1
+    }
+    set below $node
+  }
+}
+array set branches_of {}
+foreach key [array names branches] {
+  lassign [split $key ,] node below
+  lappend branches_of($node) $below
+}
+
+set derated_skew ""
+foreach node [array names branches_of] {
+  if {[llength $branches_of($node)] < 2} {
+    continue
+  }
+  set late_node  [arrival $node clk_main max]
+  set early_node [arrival $node clk_main min]
+  if {$late_node eq "" || $early_node eq ""} {
+    cannot_run "no late and early arrival of clk_main at tree pin [get_full_name $node]"
+  }
+  set late_branches  [lsort -real -decreasing -index 0 [lmap below $branches_of($node) {concat $late_below($below) $below}]]
+  set early_branches [lsort -real -increasing -index 0 [lmap below $branches_of($node) {concat $early_below($below) $below}]]
+  foreach {late_entry early_entry} [list [lindex $late_branches 0] [lindex $early_branches 0] \
+                                         [lindex $late_branches 0] [lindex $early_branches 1] \
+                                         [lindex $late_branches 1] [lindex $early_branches 0]] {
+    lassign $late_entry late late_sink late_branch
+    lassign $early_entry early early_sink early_branch
+    if {$late_branch eq $early_branch} {
+      continue
+    }
+    set value [expr {($late - $early) * 1e9 - ($late_node - $early_node)}]
+    if {$derated_skew eq "" || $value > $derated_skew} {
+      set derated_skew $value
+      set skew_late_sink $late_sink
+      set skew_early_sink $early_sink
+    }
+  }
+}
+if {$derated_skew eq ""} {
+  cannot_run "the clk_main tree has no branching pin"
+}
+
+# The pair's own common pin and figure, which must agree with the tree's
+foreach node $route($skew_late_sink) {
+  if {$node in $route($skew_early_sink)} {
+    set common_pin $node
+    break
+  }
+}
+set late_latest    [expr {[arrival $skew_late_sink clk_main max] - $source}]
+set early_earliest [expr {[arrival $skew_early_sink clk_main min] - $source}]
+set credit [expr {[arrival $common_pin clk_main max] - [arrival $common_pin clk_main min]}]
+set pair_skew [expr {$late_latest - $early_earliest - $credit}]
+if {abs($pair_skew - $derated_skew) > 1e-6} {
+  cannot_run [format "derated skew %.6f ns of the tree and %.6f ns of its pair disagree" $derated_skew $pair_skew]
+}
+set source_node [lindex $route($skew_late_sink) end]
+set uncredited [expr {([lindex $late_below($source_node) 0] - [lindex $early_below($source_node) 0]) * 1e9}]
+set skew_latest_pin   [get_full_name $skew_late_sink]
+set skew_earliest_pin [get_full_name $skew_early_sink]
+
+puts [format "INSERTION derated %-5s clk_main skew %.3f ns (early %.2f, late %.2f, common path pessimism %.3f ns removed at %s), %.3f ns without the removal" \
+        $corner $derated_skew $early_derate $insertion_derate $credit [get_full_name $common_pin] $uncredited]
+puts [format "INSERTION derated %-5s latest  %s late %.3f ns" $corner $skew_latest_pin $late_latest]
+puts [format "INSERTION derated %-5s earliest %s early %.3f ns" $corner $skew_earliest_pin $early_earliest]
+puts "INSERTION derated $corner method: the latest late arrival down one branch of each branching pin of the clk_main tree, less the earliest early arrival down another branch and less the pin's own late-early gap, taken at its largest over the tree, which is the largest over every pair of sinks"
+
 # Nominal arrivals
-set_derates 1.0
+set_derates 1.0 1.0
 update_arrivals
 set source [arrival $source_pin]
 
@@ -273,8 +384,11 @@ if {$stray_flops ne ""} {
 if {$latest > $insertion_limit} {
   lappend faults [format "insertion %.3f ns over %.1f" $latest $insertion_limit]
 }
-if {$skew > $skew_limit} {
-  lappend faults [format "skew %.3f ns over %.1f" $skew $skew_limit]
+# The derated skew of a pair is never below its nominal skew, so the nominal
+# spread is only reported
+if {$derated_skew > $skew_limit} {
+  lappend faults [format "clk_main skew %.3f ns over %.1f, derated early %.2f late %.2f with the common path pessimism removed (latest %s, earliest %s)" \
+                    $derated_skew $skew_limit $early_derate $insertion_derate $skew_latest_pin $skew_earliest_pin]
 }
 if {$clock_delay_cells ne ""} {
   set named [lrange [lsort -dictionary $clock_delay_cells] 0 9]
@@ -285,8 +399,8 @@ if {$clock_delay_cells ne ""} {
 }
 set faults [concat $faults $outputs_fail]
 
-set figure [format "%s: insertion %.3f ns at late derate %.2f (limit %.1f), skew %.3f ns (limit %.1f), fe_clk %+.3f, ctl_clk %+.3f ns from the mean %.3f ns (tolerance %.3f), %d sinks" \
-              $corner $latest $insertion_derate $insertion_limit $skew $skew_limit \
+set figure [format "%s: insertion %.3f ns at late derate %.2f (limit %.1f), clk_main skew %.3f ns derated with common path removed (limit %.1f), nominal spread %.3f ns, fe_clk %+.3f, ctl_clk %+.3f ns from the mean %.3f ns (tolerance %.3f), %d sinks" \
+              $corner $latest $insertion_derate $insertion_limit $derated_skew $skew_limit $skew \
               [expr {[info exists offset(fe_clk)] ? $offset(fe_clk) : 0}] \
               [expr {[info exists offset(ctl_clk)] ? $offset(ctl_clk) : 0}] $mean $tolerance [llength $sinks]]
 if {$faults ne ""} {
