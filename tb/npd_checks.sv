@@ -86,12 +86,16 @@ bind npd_bcast npd_bcast_check u_bcast_check (
 // grid write after a read carries that read's word plus the sample,
 // saturated, and goes to the read's address two edges later. Reads and
 // writes are taken at the macro pins, so that the lane's own registers are
-// not part of the expected value.
-module npd_lane_check (
+// not part of the expected value. Each coherent bank has its own checker,
+// which expects the first write of exactly the tone words that select it.
+module npd_lane_check #(
+  parameter int BANK = 0
+) (
   input logic        clk,
   input logic        rst_n,
   input logic        word_valid,
   input logic        word_fold,
+  input logic        word_bank,
   input logic [8:0]  word_address,
   input logic        write_enable,
   input logic [8:0]  write_address,
@@ -132,18 +136,22 @@ module npd_lane_check (
         since_word = since_word + 1;
       if (write_enable === 1'b1 && since_word >= 0 && write_address === first_address) begin
         if (since_word > WRITE_LIMIT)
-          $error("npd_lane_check: first grid write %0d edges after the partition input register, over the limit of %0d",
-                 since_word, WRITE_LIMIT);
+          $error("npd_lane_check: first grid write %0d edges after the partition input register in bank %0d, over the limit of %0d",
+                 since_word, BANK, WRITE_LIMIT);
         else if (since_word != WRITE_EDGES)
-          $error("npd_lane_check: first grid write %0d edges after the partition input register, expected %0d",
-                 since_word, WRITE_EDGES);
+          $error("npd_lane_check: first grid write %0d edges after the partition input register in bank %0d, expected %0d",
+                 since_word, BANK, WRITE_EDGES);
         since_word = -1;
       end
       if (word_valid === 1'b1 && word_fold === 1'b0) begin
         if (since_word >= 0)
-          $error("npd_lane_check: no grid write of hypothesis 0 at address %0d before the next word", first_address);
-        since_word    = 1;
-        first_address = word_address;
+          $error("npd_lane_check: no grid write of hypothesis 0 at address %0d in bank %0d before the next word",
+                 first_address, BANK);
+        since_word = -1;
+        if (word_bank === 1'(BANK)) begin
+          since_word    = 1;
+          first_address = word_address;
+        end
       end
 
       // Accumulate in one cycle
@@ -151,12 +159,14 @@ module npd_lane_check (
         if (read_seen[1]) begin
           expected = {saturate(read_word[31:16], sample_i), saturate(read_word[15:0], sample_q)};
           if (write_address !== read_at[1])
-            $error("npd_lane_check: grid write to %0d two edges after a read of %0d", write_address, read_at[1]);
+            $error("npd_lane_check: grid write to %0d two edges after a read of %0d in bank %0d",
+                   write_address, read_at[1], BANK);
         end else begin
           expected = {sample_i, sample_q};
         end
         if (write_data !== expected)
-          $error("npd_lane_check: grid write %08h to %0d, expected %08h", write_data, write_address, expected);
+          $error("npd_lane_check: grid write %08h to %0d in bank %0d, expected %08h",
+                 write_data, write_address, BANK, expected);
       end
       if (read_seen[0])
         read_word = read_data;
@@ -167,22 +177,56 @@ module npd_lane_check (
   end
 endmodule
 
+// One lane checker per coherent bank. The macro pins are named upward from
+// the lane, since a port of the bind itself would have to name bank 1, which
+// a lane of one bank does not have.
+module npd_lane_banks #(
+  parameter int BANKS = 1
+) (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        word_valid,
+  input logic        word_fold,
+  input logic        word_bank,
+  input logic [8:0]  word_address,
+  input logic [15:0] sample_i,
+  input logic [15:0] sample_q
+);
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_watch
+    npd_lane_check #(
+      .BANK (bank)
+    ) u_check (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .word_valid    (word_valid),
+      .word_fold     (word_fold),
+      .word_bank     (word_bank),
+      .word_address  (word_address),
+      .write_enable  (g_bank[bank].u_coherent.u_macro.A_MEN),
+      .write_address (g_bank[bank].u_coherent.u_macro.A_ADDR),
+      .write_data    (g_bank[bank].u_coherent.u_macro.A_DIN),
+      .read_enable   (g_bank[bank].u_coherent.u_macro.B_MEN),
+      .read_address  (g_bank[bank].u_coherent.u_macro.B_ADDR),
+      .read_data     (g_bank[bank].u_coherent.u_macro.B_DOUT),
+      .sample_i      (sample_i),
+      .sample_q      (sample_q)
+    );
+  end
+endmodule
+
 // A grid checker case leaves this one out, since it sees the same write first
 `ifndef NPD_NO_LANE_CHECK
-bind npd_lane npd_lane_check u_lane_check (
-  .clk           (clk),
-  .rst_n         (rst_n),
-  .word_valid    (word_valid),
-  .word_fold     (word_fold),
-  .word_address  (word_address),
-  .write_enable  (g_bank[0].u_coherent.u_macro.A_MEN),
-  .write_address (g_bank[0].u_coherent.u_macro.A_ADDR),
-  .write_data    (g_bank[0].u_coherent.u_macro.A_DIN),
-  .read_enable   (g_bank[0].u_coherent.u_macro.B_MEN),
-  .read_address  (g_bank[0].u_coherent.u_macro.B_ADDR),
-  .read_data     (g_bank[0].u_coherent.u_macro.B_DOUT),
-  .sample_i      (sample_i),
-  .sample_q      (sample_q)
+bind npd_lane npd_lane_banks #(
+  .BANKS (BANKS)
+) u_lane_check (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .word_valid   (word_valid),
+  .word_fold    (word_fold),
+  .word_bank    (word_bank),
+  .word_address (word_address),
+  .sample_i     (sample_i),
+  .sample_q     (sample_q)
 );
 `endif
 
