@@ -660,3 +660,87 @@ section is its cover.
        worst setup, and R25's record names the run and corner of its
        figure.
      - The records of runs R23, R25 and R27, and the table of runs.
+
+6.1 Review of the register-file ECO
+-----------------------------------
+
+Release 1.2 changes the top's register file by a metal-only ECO. It adds the
+PLL disable interlock on ``PLL_CONTROL.ENABLE`` and ``REVISION`` at 0x09, as
+given in the Ingalls-NPD interface, Section 5. The change was reviewed before
+its patch was finalized, by a reviewer who had no part in it. The reviewer
+worked the cases cycle by cycle through the register port, the reset control
+and the synchronizers, by hand and in a separate simulation of those units
+with the PLL model, and found the cases below. The interlock stays as the
+release defines it, on ``MAIN_RESET`` alone and with ``TRIM`` written as
+before, so E1 and E2 are documented outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - medium
+     - A write of a new ``TRIM`` drops LOCK and resets the main domain. A
+       disable written within three ``clk_ref`` edges after that reset
+       releases still sees ``STATUS.MAIN_RESET`` at 1, because the status
+       lags the release through its synchronizer. The disable is taken, and
+       ``clk_main`` stops with the main domain out of reset, before a window
+       can open. ``STATUS`` reads 0x0004.
+     - None in the RTL. The block recovers, because the low LOCK of the
+       restart resets the main domain. The host's procedure cannot meet the
+       case, since ``SOFT_RESET`` held at 1 keeps the reset from releasing.
+       Requiring ``SOFT_RESET`` for a disable as well would close the
+       window, but it departs from the interlock as defined and would refuse
+       a disable during a loss of lock. The Ingalls-NPD interface, Sections
+       5 and 7, gives the lag and the outcome.
+     - Bench case ``pll_disable_lock_loss``, which steps a disable across
+       the end of a loss of lock, accepts either outcome and checks the
+       recovery.
+   * - E2
+     - medium
+     - While the main domain runs, a stray ``PLL_CONTROL`` write with
+       ``ENABLE`` at 0 and a new ``TRIM`` (0x0000 is the likeliest) is
+       refused as a disable, but ``TRIM`` is written. LOCK drops, the main
+       domain is reset, the open window is abandoned, the queued reports are
+       discarded and the counters clear.
+     - None in the RTL. ``TRIM`` is written as in release 1.1 by the
+       release's definition. The Ingalls-NPD interface, Section 7, gives the
+       outcome, one reset with ``ENABLE`` left at 1.
+     - Bench case ``pll_interlock``. Disables with the same ``TRIM`` during
+       a window leave its reports and ``RESET_SEEN`` unchanged. A disable
+       with a new ``TRIM`` leaves ``ENABLE`` at 1, reads back the new
+       ``TRIM`` and gives exactly one reset with ``fe_clk`` running.
+   * - E3
+     - low
+     - The interface still said that clearing ``ENABLE`` while the main
+       domain runs was not allowed, and gave the outcome of release 1.1. It
+       did not list 0x09 and gave no bound on the lag of ``MAIN_RESET``, so
+       the interlock could not be verified from it.
+     - The Ingalls-NPD interface, Sections 4, 5 and 7, and the Ingalls-NPD
+       preamble detector specification, Sections 6.2, 7.2 and 8, state the
+       interlock, ``REVISION``, the bounds of ``MAIN_RESET`` and the
+       outcomes where a disable meets a reset, with the differences from
+       release 1.1.
+     - Bench cases ``revision``, ``pll_disable``, ``pll_disable_lock_loss``
+       and ``pll_interlock``, and ``chip_reset``, which reads ``REVISION``
+       and ``PLL_CONTROL`` (0x0081) after every chip reset.
+
+The reviewer's other cases held: the timing of ``MAIN_RESET`` after
+``SOFT_RESET`` = 1, a reset that asserts during the write, a disable during a
+loss of lock followed by an enable, a chip reset during or after the write,
+the single edge on which a write takes effect, ``REVISION``, the reset value
+of ``ENABLE``, shift mode, in which the bypass ignores EN, and the one new
+path in the ref domain.
+
+The bench cases ``pll_interlock``, ``pll_disable``,
+``pll_disable_lock_loss``, ``revision`` and ``chip_reset`` pass on the RTL
+with the ECO's patch applied (Verilator). In ``pll_disable_lock_loss`` the
+disables written 0 to 9 ``clk_ref`` cycles after the ``TRIM`` write are taken
+with the main domain in reset, those at 10 and 11 are taken with it out of
+reset (``STATUS`` 0x0004), and those at 12 to 15 are ignored. These runs are
+on RTL only.

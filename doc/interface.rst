@@ -193,7 +193,7 @@ domain, which may be running, in reset or without a clock. The host holds
 ``reg_ack`` rises, and reads ``reg_rdata`` only while ``reg_ack`` is high.
 Every address is acknowledged, including those that are not listed.
 
-A write takes effect in the register file by the edge on which ``reg_ack``
+A write takes effect in the register file on the edge on which ``reg_ack``
 rises. Its effects in the main domain follow through the synchronizers of
 both domains, so the host polls ``STATUS`` to see them.
 
@@ -212,7 +212,7 @@ Address Name            Bits    Access  Reset       Function
 0x02    STATUS          1       RO      --          PLL_LOCK, synchronized
 0x02    STATUS          2       W1C     1           RESET_SEEN: set while MAIN_RESET is 1
 0x02    STATUS          3       RO      0           WINDOW_OPEN, shadow
-0x03    PLL_CONTROL     0       RW      1           ENABLE, drives PLL EN
+0x03    PLL_CONTROL     0       RW      1           ENABLE, drives PLL EN, interlocked (below)
 0x03    PLL_CONTROL     7:4     RW      8           TRIM, drives PLL TRIM[3:0]
 0x04    REPETITIONS     6:0     RW      0           repetitions per window minus 1, staged
 0x05    SHIFTS          1:0     RW      3           DSHIFT, staged
@@ -220,6 +220,7 @@ Address Name            Bits    Access  Reset       Function
 0x06    CELL_ID         8:0     RW      0           cell identity for the hop, staged
 0x07    THRESHOLD       15:0    RW      0x0030      detection threshold, 4 fraction bits, staged
 0x08    COMMIT          0       WO      --          write 1: staged set to committed set
+0x09    REVISION        15:0    RO      0x0001      metal revision of the base layers
 0x10    DROP_TONES      15:0    RO      0           tones dropped with both banks full, shadow
 0x11    FRAMING_ERRORS  15:0    RO      0           partial repetitions discarded, shadow
 0x12    LOST_WINDOWS    15:0    RO      0           windows closed without reports, shadow
@@ -241,6 +242,12 @@ follows.
   follows a chip reset, and writing 1 clears it while ``MAIN_RESET`` is 0. It
   shows a reset that was too short for ``MAIN_RESET`` to be read.
 * ``WINDOW_OPEN`` is 1 while the sequencer has an open window.
+* A write to ``PLL_CONTROL`` with ``ENABLE`` at 0 clears ``ENABLE`` only if
+  ``MAIN_RESET`` is 1 on the edge on which the write takes effect. Otherwise
+  ``ENABLE`` keeps its value. ``TRIM`` is written in both cases, and a write
+  with ``ENABLE`` at 1 always takes effect. The host reads ``PLL_CONTROL``
+  back to see whether a disable was taken.
+* ``REVISION`` reads 0x0001, the first metal revision of these base layers.
 * ``WINDOWS_DONE`` counts windows that reached their last fold, with or
   without detections.
 * The counters saturate at 65,535 and clear on every main-domain reset.
@@ -249,6 +256,32 @@ The shadows (``WINDOW_OPEN`` and the counters at 0x10 to 0x14) follow the main
 domain within 32 ``clk_ref`` cycles while it runs, and keep their last values
 while it is in reset. A shadow changes in one ``clk_ref`` cycle, so a read
 returns either its old or its new value, never a mix of the two.
+
+``MAIN_RESET`` passes through a two-flop synchronizer into ``clk_ref``. Its
+lag behind the main-domain reset is bounded as follows, in ``clk_ref`` edges.
+
+* ``MAIN_RESET`` rises only after the main-domain reset has asserted, so a 1
+  seen while a reset asserts means that the main domain is in reset.
+* After a write of ``SOFT_RESET`` = 1 while ``clk_main`` runs, every access
+  that takes effect from the fourth edge on sees ``MAIN_RESET`` at 1 for as
+  long as ``SOFT_RESET`` stays 1. Two accesses take effect at least five
+  edges apart, so the first access after that write already sees 1.
+* After the main-domain reset releases, ``MAIN_RESET`` can still read 1 on
+  the next three edges.
+* While ``clk_main`` is stopped, ``MAIN_RESET`` changes only to catch up
+  with the last ``clk_main`` edge, within three edges, and to 1 on a chip
+  reset.
+
+To stop the PLL, the host sets ``SOFT_RESET``, reads ``MAIN_RESET`` as 1 and
+then clears ``ENABLE``. The main-domain reset cannot release while
+``SOFT_RESET`` is 1, so a disable made this way always finds the main domain
+in reset. A disable that meets the end of a reset caused by LOCK alone can
+find it running (Section 7).
+
+Release 1.1 differs in two ways. It does not list 0x09, which reads 0. A write
+of ``ENABLE`` = 0 takes effect whatever ``MAIN_RESET`` reads, so a disable
+while the main domain runs stops ``clk_main`` with the main domain out of
+reset.
 
 6 Resets at the ports
 =====================
@@ -360,11 +393,47 @@ below. Where the outcome is free, a testbench must accept either.
    * - ``SOFT_RESET`` set while LOCK is low, or LOCK lost during a soft reset
      - One main-domain reset, which ends when ``SOFT_RESET`` is 0 and LOCK is
        high.
-   * - ``PLL_CONTROL.ENABLE`` cleared while the main domain runs
-     - Not allowed. The host first sets ``SOFT_RESET`` and waits for
-       ``STATUS.MAIN_RESET``. Otherwise the main domain stops in whatever
-       state it had, ``rpt_valid`` and ``rpt_data`` hold, and the main domain
-       is reset once the PLL runs again.
+   * - A write of ``ENABLE`` = 0 while the main domain runs and
+       ``MAIN_RESET`` reads 0
+     - Ignored, and ``ENABLE`` stays 1. ``TRIM`` is written. With the same
+       ``TRIM`` nothing else changes. A new ``TRIM`` drops LOCK for the lock
+       time, so the main domain goes through one reset, as for any loss of
+       lock.
+   * - A write of ``ENABLE`` = 0 while a soft reset or a loss of lock asserts
+     - Taken if ``MAIN_RESET`` already reads 1 on its edge, and ignored
+       otherwise. Which one is free. If it is taken, the main domain is
+       already in reset.
+   * - A write of ``ENABLE`` = 0 after ``SOFT_RESET`` = 1, with
+       ``MAIN_RESET`` read as 1
+     - Taken. ``fe_clk`` and ``ctl_clk`` stop low, LOCK falls and
+       ``MAIN_RESET`` stays 1. After a write of ``ENABLE`` = 1, LOCK rises
+       after the lock time and the main domain stays in reset until
+       ``SOFT_RESET`` is 0.
+   * - A write of ``ENABLE`` = 0 during a loss of lock, with ``MAIN_RESET``
+       at 1
+     - Taken, with the main domain in reset. ``fe_clk`` and ``ctl_clk`` stop
+       low and ``MAIN_RESET`` stays 1. After a write of ``ENABLE`` = 1 the
+       main domain leaves reset by itself once LOCK is high.
+   * - A write of ``ENABLE`` = 0 within three ``clk_ref`` edges after the
+       reset of a loss of lock releases, while ``MAIN_RESET`` still reads 1
+     - Taken, with the main domain out of reset. ``clk_main`` stops and the
+       main domain keeps whatever state it had, with ``rpt_valid`` and
+       ``rpt_data`` held. ``STATUS`` then reads 0 for ``MAIN_RESET`` and
+       ``PLL_LOCK``. After a write of ``ENABLE`` = 1 the main domain runs for
+       a few cycles until the low LOCK of the restart reaches it, is then
+       reset, and leaves reset once LOCK is high. The host avoids this case
+       by setting ``SOFT_RESET`` before it stops the PLL.
+   * - ``SOFT_RESET`` cleared while the PLL is disabled
+     - The main domain stays in reset and ``MAIN_RESET`` stays 1. After a
+       write of ``ENABLE`` = 1 it leaves reset once LOCK is high.
+   * - ``rst_n`` falls during a write of ``ENABLE`` = 0, or while the PLL is
+       disabled
+     - ``ENABLE`` returns to 1 and ``TRIM`` to 8 at once, so
+       ``PLL_CONTROL`` reads 0x0081 and the PLL restarts while ``rst_n`` is
+       low. The main domain leaves reset once ``rst_n`` is high and LOCK is
+       high.
+   * - A write to ``REVISION``
+     - Ignored. ``REVISION`` reads 0x0001 and no other register changes.
 
 8 Partition ports
 =================

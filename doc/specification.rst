@@ -433,8 +433,9 @@ low. The request is synchronized into ``clk_main``. One cycle after the
 synchronized request rises, ``rpt_valid`` is cleared through its D input and
 ``tone_*`` is ignored. Two cycles later the main-domain reset asserts. It
 releases two cycles after the request falls. ``clk_main`` must run meanwhile,
-so the host sets ``SOFT_RESET`` and waits for ``STATUS.MAIN_RESET`` before it
-clears ``PLL_CONTROL.ENABLE``.
+so ``PLL_CONTROL.ENABLE`` can be cleared only while ``STATUS.MAIN_RESET`` is 1
+(Section 8). To stop the PLL, the host sets ``SOFT_RESET`` and reads
+``MAIN_RESET`` as 1 before it clears ``ENABLE``.
 
 A main-domain reset alone does the following.
 
@@ -479,6 +480,8 @@ given in the Ingalls-NPD interface, Section 4.
 
 The registers are listed in the Ingalls-NPD interface, Section 5. The whole
 register file is in the ref domain, so every access is served there.
+``REVISION`` (0x09) is a constant 0x0001, the first metal revision of these
+base layers. Release 1.1 does not list 0x09, which reads 0 there.
 
 7.3 Configuration
 -----------------
@@ -525,6 +528,29 @@ TRIM change, and a TRIM change drops LOCK for those 16 cycles while CLK_OUT
 keeps running. The Liberty views give an arc from BYP_CLK to CLK_OUT for the
 bypass and no arc from REF_CLK to CLK_OUT. BYPASS is driven by ``test_mode``
 alone.
+
+EN and TRIM come from ``PLL_CONTROL``, held in ``npd_pll_ctl`` on
+``clk_ref``. A write with ``ENABLE`` at 1 always takes effect. A write with
+``ENABLE`` at 0 clears it only if ``STATUS.MAIN_RESET`` is 1 on the edge on
+which the write takes effect, and otherwise leaves it at 1. ``TRIM`` is
+written in both cases. A disable written while ``MAIN_RESET`` reads 0
+therefore leaves ``clk_main`` running, but one that carries a new ``TRIM``
+still drops LOCK and gives one main-domain reset.
+
+``MAIN_RESET`` is taken through a two-flop synchronizer from a register of
+the reset sequence that rises one ``clk_main`` cycle before the reset asserts
+and falls with its release. It therefore rises only after the reset has
+asserted, but it lags the release by up to three ``clk_ref`` edges. While
+``SOFT_RESET`` is 1 the reset cannot release, so a disable made after the
+host has read ``MAIN_RESET`` as 1 in a soft reset always finds the main
+domain in reset.
+After a reset caused by LOCK alone, a disable within those three edges stops
+``clk_main`` with the main domain out of reset. The main domain then holds its
+state, and it is reset again by the low LOCK when the PLL restarts. The
+Ingalls-NPD interface, Section 7, lists these outcomes.
+
+Release 1.1 has no interlock. A write with ``ENABLE`` at 0 clears it whatever
+``MAIN_RESET`` reads.
 
 The PLL is 240 x 180 um and is placed in R0 with its signal pins facing north.
 A keep-out of 30 um surrounds it, so it occupies 300 x 240 um of the floorplan.
