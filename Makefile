@@ -257,14 +257,18 @@ $(STAMPS)/gds: $(BUILD_DIR)/8_final.odb FORCE | settings
 	  $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map "KLAYOUT=$(shell klayout -v)"
 
 # The sign-off configuration reads the same file as 8_final.gds.
-$(BUILD_DIR)/$(DESIGN).gds: $(STAMPS)/gds
+define stream_gds
 	klayout -b -r $(COMMON)/stream.py -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" \
-	  -rd def_file=$(BUILD_DIR)/8_final.def -rd top=$(DESIGN) -rd out_file=$@.partial \
-	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(BUILD_DIR)/gds.log 2>&1 || { tail $(BUILD_DIR)/gds.log; exit 1; }
+	  -rd def_file=$(1)/8_final.def -rd top=$(DESIGN) -rd out_file=$@.partial \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(1)/gds.log 2>&1 || { tail $(1)/gds.log; exit 1; }
 	mv $@.partial $@
-	ln -f $@ $(BUILD_DIR)/8_final.gds
-	@grep -E '^\[(INFO\] wrote|ERROR)' $(BUILD_DIR)/gds.log
+	ln -f $@ $(1)/8_final.gds
+	@grep -E '^\[(INFO\] wrote|ERROR)' $(1)/gds.log
+endef
+
+$(BUILD_DIR)/$(DESIGN).gds: $(STAMPS)/gds
+	$(call stream_gds,$(BUILD_DIR))
 
 # Views for the level above, one session for each corner
 $(STAMPS)/view_%: $(BUILD_DIR)/$(VIEW_SOURCE) FORCE | settings
@@ -307,3 +311,5 @@ ci:
 -include flow/npd_top/rules.mk
 -include scripts/checks.mk
 -include flow/release.mk
+-include flow/derated.mk
+-include flow/eco.mk

@@ -2,12 +2,12 @@
 # release.mk : full sign-off run and hand-off views
 # ============================================================================
 
-.PHONY: signoff signoff-corr signoff-top judge-corr judge-top signoff-record handoff handoff-views handoff-both
+.PHONY: signoff signoff-corr signoff-top judge-corr judge-top signoff-record record-figures handoff handoff-views handoff-both
 
 HANDOFF_DIR  ?= build/handoff
 HANDOFF_JOBS ?= 4
 JUDGED_DIR   ?= build/signoff
-JUDGED       := $(JUDGED_DIR)/npd_corr.judged $(JUDGED_DIR)/npd_top.judged
+JUDGED       := $(JUDGED_DIR)/npd_corr.judged $(JUDGED_DIR)/npd_top.judged $(JUDGED_DIR)/npd_top_eco1.judged
 RUN          ?=
 
 # ----------------------------------------------------------------------------
@@ -16,25 +16,34 @@ RUN          ?=
 # Each level is rebuilt to GDS, then judged by the sign-off command, then by
 # the project's own checks. A failing level does not stop the next one, so one
 # run shows every open item; the target fails at the end if any step failed.
-# Each level's figures are recorded in runs/signoff.csv. After SIGNOFF PASS
-# the views that were judged are recorded for the hand-off.
+# Each level's figures are held to those committed in runs/signoff.csv,
+# which the run leaves as it is. After a change that moves them, make
+# record-figures writes them anew for a commit. After SIGNOFF PASS the views
+# that were judged are recorded for the hand-off.
 # The old record goes first, so that a failed run leaves none.
 
 # The partition is judged while the top is built from its views, since the
-# top needs only those.
+# top needs only those. The top is judged while its ECO is made, and the
+# own checks of both tops run side by side. A failing own check does not
+# stop the others.
 signoff:
 	@status=0; \
 	rm -f $(JUDGED); \
-	$(MAKE) LEVEL=npd_corr VIEW_SOURCE=8_final.odb gds views || status=1; \
+	$(MAKE) LEVEL=npd_corr VIEW_SOURCE=8_final.odb gds views derated-views || status=1; \
 	$(MAKE) judge-corr & partition=$$!; \
 	$(MAKE) LEVEL=npd_top gds || status=1; \
 	wait $$partition || status=1; \
-	$(MAKE) judge-top || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) judge-top & top=$$!; \
+	$(MAKE) eco-source eco-synth eco-gds || status=1; \
+	$(MAKE) judge-eco || status=1; \
+	wait $$top || status=1; \
+	$(MAKE) -k own-checks & checks=$$!; \
+	$(MAKE) -k own-checks-eco || status=1; \
+	wait $$checks || status=1; \
 	exit $$status
 
 signoff-corr:
-	$(MAKE) LEVEL=npd_corr VIEW_SOURCE=8_final.odb gds views
+	$(MAKE) LEVEL=npd_corr VIEW_SOURCE=8_final.odb gds views derated-views
 	$(MAKE) judge-corr
 
 signoff-top:
@@ -43,13 +52,17 @@ signoff-top:
 
 judge-corr:
 	rm -f $(JUDGED_DIR)/npd_corr.judged
-	signoff run signoff/npd_corr.toml --record
+	signoff run signoff/npd_corr.toml $(SIGNOFF_ARGS)
 	$(MAKE) LEVEL=npd_corr signoff-record
 
 judge-top:
 	rm -f $(JUDGED_DIR)/npd_top.judged
-	signoff run signoff/npd_top.toml --record
+	signoff run signoff/npd_top.toml $(SIGNOFF_ARGS)
 	$(MAKE) LEVEL=npd_top signoff-record
+
+# Judging of every level with --record, for a change that moves the figures
+record-figures:
+	$(MAKE) judge-corr judge-top judge-eco SIGNOFF_ARGS=--record
 
 signoff-record:
 	sh $(COMMON)/judged.sh record $(DESIGN) $(JUDGED_DIR)/$(DESIGN).judged
@@ -64,6 +77,10 @@ signoff-record:
 # The views are read from the judged netlists and extractions, so both
 # levels are written at once.
 
+# The top is handed off from its ECO, or with HANDOFF_TOP=npd_top from the
+# release 1.1 layout.
+HANDOFF_TOP     ?= npd_top-eco1
+HANDOFF_JUDGED  := $(JUDGED_DIR)/npd_corr.judged $(JUDGED_DIR)/$(subst -,_,$(HANDOFF_TOP)).judged
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_LEVEL   := $(HANDOFF_DIR)/$(DESIGN)
@@ -80,20 +97,27 @@ HANDOFF_FILES := $(call level_files,npd_top) $(call level_files,npd_corr) \
 handoff:
 	@test -n "$(RUN)" || { echo "handoff: name the run that made the views, as in make handoff RUN=R20"; exit 1; }
 	@test -n "$(HANDOFF_DIR)" || { echo "handoff: HANDOFF_DIR is empty"; exit 1; }
-	sh $(COMMON)/judged.sh compare $(JUDGED)
+	sh $(COMMON)/judged.sh compare $(HANDOFF_JUDGED)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_DIR)/npd_top $(HANDOFF_DIR)/npd_corr $(HANDOFF_DIR)/pll_122m88 $(HANDOFF_LOGS)
 	$(MAKE) -j$(HANDOFF_JOBS) NUM_THREADS=1 handoff-both
 	cp views/pll_122m88.lef views/pll_122m88_model.sv $(foreach corner,$(HANDOFF_CORNERS),views/pll_122m88_$(corner).lib) \
 	  $(HANDOFF_DIR)/pll_122m88/
-	sh $(COMMON)/judged.sh compare $(JUDGED)
+	sh $(COMMON)/judged.sh compare $(HANDOFF_JUDGED)
 	sh $(COMMON)/handoff_manifest.sh $(HANDOFF_DIR) $(RUN) $(HANDOFF_FILES)
 	VIEWS_DIR=$(HANDOFF_DIR) $(MAKE) check-views
 
 # One level, from its judged files
 # No file here depends on a flow target, so that a hand-off never starts a
 # stage. The comparison with the judged record stands in for that.
+ifeq ($(DESIGN),npd_top)
+SIGNOFF_DIR   := build/signoff/$(HANDOFF_TOP)
+HANDOFF_BUILD := $(if $(filter npd_top-eco1,$(HANDOFF_TOP)),build/npd_top_eco1,$(BUILD_DIR))
+else
 SIGNOFF_DIR   := build/signoff/$(DESIGN)
+HANDOFF_BUILD := $(BUILD_DIR)
+endif
+export HANDOFF_RUN := $(notdir $(SIGNOFF_DIR))
 SPEF_NAME_slow := slow_1p08V_125C
 SPEF_NAME_typ  := typ_1p20V_25C
 SPEF_NAME_fast := fast_1p32V_m40C
@@ -109,7 +133,7 @@ handoff-both:
 	exit $${status:-0}
 
 $(HANDOFF_LEVEL)/$(DESIGN).gds:
-	cp $(BUILD_DIR)/8_final.gds $@
+	cp $(HANDOFF_BUILD)/8_final.gds $@
 
 $(HANDOFF_LEVEL)/$(DESIGN).v:
 	cp $(SIGNOFF_DIR)/layout/final.v $@
@@ -123,7 +147,8 @@ $(HANDOFF_LEVEL)/$(DESIGN).lef:
 	cp $(BUILD_DIR)/$(DESIGN).lef $@
 else
 $(HANDOFF_LEVEL)/$(DESIGN).lef:
-	CORNER=slow VIEW=lef HANDOFF_OUT=$@ $(OPENROAD) -log $(HANDOFF_LOGS)/$(DESIGN)_lef.log \
+	CORNER=slow VIEW=lef HANDOFF_OUT=$@ HANDOFF_SOURCE=$(HANDOFF_BUILD)/8_final.odb \
+	  $(OPENROAD) -log $(HANDOFF_LOGS)/$(DESIGN)_lef.log \
 	  $(COMMON)/handoff_views.tcl
 endif
 

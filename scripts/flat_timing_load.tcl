@@ -48,10 +48,12 @@ proc level_spef {level variable} {
   return $signoff_dir/$level/parasitics/$cell_corner($corner).spef
 }
 
+# The top's run is named by FLAT_TOP_LEVEL, such as npd_top-eco1 for the ECO.
+set top_level    [setting FLAT_TOP_LEVEL npd_top]
 set corr_netlist [setting FLAT_CORR_NETLIST $signoff_dir/npd_corr/layout/final.v]
-set top_netlist  [setting FLAT_TOP_NETLIST $signoff_dir/npd_top/layout/final.v]
+set top_netlist  [setting FLAT_TOP_NETLIST $signoff_dir/$top_level/layout/final.v]
 set corr_spef    [level_spef npd_corr FLAT_CORR_SPEF]
-set top_spef     [level_spef npd_top FLAT_TOP_SPEF]
+set top_spef     [level_spef $top_level FLAT_TOP_SPEF]
 set sdc          [setting FLAT_SDC constraints/npd_top.$mode.sdc]
 set extra_sdc    [setting FLAT_EXTRA_SDC ""]
 

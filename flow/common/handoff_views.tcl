@@ -47,6 +47,9 @@ if {$level ni {npd_corr npd_top} || ![info exists cell_corner($corner)] || $out 
   cannot_run "level '$level', corner '$corner', arcs '$arcs' or output '$out' is not known"
 }
 
+# Sign-off run of the level, such as npd_top-eco1 for the ECO of the top
+set run [setting HANDOFF_RUN $level]
+
 # The nominal model is written by write_timing_model in a session of its
 # own, started here. In the session that measured the figures, it changed
 # them by up to 11 ps when it ran first, and its own output arcs by up to
@@ -69,7 +72,7 @@ read_liberty [require views/pll_122m88_$corner.lib]
 # The top is linked flat, each partition with its own netlist and extraction
 read_verilog [require $signoff/npd_corr/layout/final.v]
 if {$level eq "npd_top"} {
-  read_verilog [require $signoff/npd_top/layout/final.v]
+  read_verilog [require $signoff/$run/layout/final.v]
 }
 if {![link_design $level]} {
   cannot_run "$level does not link"
@@ -90,7 +93,7 @@ rename sdc_set_input_delay set_input_delay
 rename sdc_set_output_delay set_output_delay
 
 set spef_name $cell_corner($corner)
-read_spef [require $signoff/$level/parasitics/$spef_name.spef]
+read_spef [require $signoff/$run/parasitics/$spef_name.spef]
 if {$level eq "npd_top"} {
   foreach partition [get_cells -filter "ref_name == npd_corr" *] {
     read_spef -path [get_full_name $partition] [require $signoff/npd_corr/parasitics/$spef_name.spef]

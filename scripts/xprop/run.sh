@@ -8,7 +8,8 @@
 
 cd "$(dirname "$0")/../.." || exit 2
 
-build=build/checks/xprop
+build=${XPROP_BUILD_DIR:-build/checks/xprop}
+design=${XPROP_DESIGN:-designs/npd_top.json}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 stimulus=$1
 name=reset
@@ -26,12 +27,12 @@ mkdir -p "$build" || fail "no build folder $build"
 
 # RTL as the top's design file lists it, with the PLL model in place of its stub
 rtl=$(python3 -c '
-import glob, json, os
-if os.path.exists("designs/npd_top.json"):
-    files = json.load(open("designs/npd_top.json"))["files"]
+import glob, json, os, sys
+if os.path.exists(sys.argv[1]):
+    files = json.load(open(sys.argv[1]))["files"]
 else:
     files = sorted(glob.glob("rtl/*.sv"))
-print(" ".join(f for f in files if not f.endswith("/pll_122m88.sv")))') || fail "cannot list the RTL"
+print(" ".join(f for f in files if not f.endswith("/pll_122m88.sv")))' "$design") || fail "cannot list the RTL"
 
 # Kit models
 # Icarus stops on other cells' specify blocks in the kit's library file, so
