@@ -65,9 +65,7 @@ endif
 # Spare-cell edits and routing on the final top database
 # ----------------------------------------------------------------------------
 # The ECO starts from the top's routed database after its timing ECO, ahead
-# of fill, and the final stage then fills it as it filled release 1.1. The
-# router found no access to pins beside fill cells (DRT-1231) when it
-# started from the filled database.
+# of fill, and the final stage then fills it as it filled release 1.1.
 ifeq ($(LEVEL),npd_top)
 $(ECO_DIR)/stamps/9_eco: $(ECO_START) FORCE | settings
 	@$(STAMP) $@ $(ECO_START) $(ECO_PLAN) $(SESSION) $(COMMON)/metal_eco.tcl \
