@@ -16,7 +16,8 @@ ECO_TREES  := rtl tb designs model views tests/cases
 # Patched copy of the sources
 # ----------------------------------------------------------------------------
 # The frozen RTL and bench are copied and patched, and the copy's design file
-# names the copy's files, so that sign-off reads the patched design.
+# names the copy's files and case folder, so that sign-off reads the patched
+# design and the bench its cases.
 $(ECO_DIR)/stamps/source: FORCE
 	@$(STAMP) $@ $(ECO_PATCH) $(shell find $(ECO_TREES) -type f | sort)
 
@@ -31,6 +32,7 @@ $(ECO_SOURCE)/designs/npd_top.json: $(ECO_DIR)/stamps/source
 	  design["bench"]["files"] = [root + "/" + name for name in design["bench"]["files"]]; \
 	  design["bench"]["data"] = [root + "/" + name for name in design["bench"]["data"]]; \
 	  design["model"] = root + "/" + design["model"]; \
+	  design["bench"]["plusargs"] = [run + " +cases=" + root + "/tests/cases" for run in design["bench"]["plusargs"]]; \
 	  json.dump(design, open(path, "w"), indent=2)' $@ $(ECO_SOURCE)
 
 eco-source: $(ECO_SOURCE)/designs/npd_top.json
