@@ -311,5 +311,6 @@ ci:
 -include flow/npd_top/rules.mk
 -include scripts/checks.mk
 -include flow/release.mk
+-include flow/handoff_chip.mk
 -include flow/derated.mk
 -include flow/eco.mk

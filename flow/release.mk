@@ -93,6 +93,7 @@ level_files = $(1)/$(1).gds $(1)/$(1).lef $(1)/$(1).v \
 HANDOFF_FILES := $(call level_files,npd_top) $(call level_files,npd_corr) \
   pll_122m88/pll_122m88.lef pll_122m88/pll_122m88_model.sv \
   $(foreach corner,$(HANDOFF_CORNERS),pll_122m88/pll_122m88_$(corner).lib)
+HANDOFF_FILES += $(foreach corner,$(HANDOFF_CORNERS),npd_top/npd_top_chip_$(corner).sdc)
 
 handoff:
 	@test -n "$(RUN)" || { echo "handoff: name the run that made the views, as in make handoff RUN=R20"; exit 1; }
@@ -103,9 +104,11 @@ handoff:
 	$(MAKE) -j$(HANDOFF_JOBS) NUM_THREADS=1 handoff-both
 	cp views/pll_122m88.lef views/pll_122m88_model.sv $(foreach corner,$(HANDOFF_CORNERS),views/pll_122m88_$(corner).lib) \
 	  $(HANDOFF_DIR)/pll_122m88/
+	$(MAKE) handoff-chip
 	sh $(COMMON)/judged.sh compare $(HANDOFF_JUDGED)
 	sh $(COMMON)/handoff_manifest.sh $(HANDOFF_DIR) $(RUN) $(HANDOFF_FILES)
 	VIEWS_DIR=$(HANDOFF_DIR) $(MAKE) check-views
+	CHIP_DIR=$(HANDOFF_DIR) $(MAKE) check-chip-constraints
 
 # One level, from its judged files
 # No file here depends on a flow target, so that a hand-off never starts a
