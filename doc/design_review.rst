@@ -660,6 +660,61 @@ section is its cover.
        worst setup, and R25's record names the run and corner of its
        figure.
      - The records of runs R23, R25 and R27, and the table of runs.
+   * - V5
+     - medium
+     - The top was judged on partition views written without OCV, which the
+       view check of release 1.1 found up to 0.16 ns kinder than flat timing
+       on ``rst_n`` setup.
+     - The top is judged on derated views, whose check arcs come from flat
+       timing of the routed partition with the sign-off derates (``make
+       LEVEL=npd_corr derated-views``). The nominal views that build the top
+       are unchanged. No top slack moved (func setup +0.344 ns, hold
+       +0.097 ns), since the top's worst paths do not reach a partition pin.
+     - Sign-off timing of ``npd_top`` and ``npd_top_eco1`` (run R28).
+   * - V6
+     - medium
+     - Skew was judged as the nominal spread of arrivals, while the target
+       is set at the slow corner with OCV. With the sign-off derates and the
+       common-path pessimism removed, the main clock's skew on the release
+       1.1 tree is 0.647 ns against 0.6 ns (latest ``u_tbuf1`` SRAM clock,
+       earliest a partition 1 lane flop). Sign-off's own 0.564 ns is
+       ``clk_ref`` over its own sinks.
+     - The clock insertion check judges the derated figure and prints the
+       nominal spread beside it. The miss is listed as pending. The tree's
+       balance needs a base-layer release, which the metal-only ECO does
+       not touch.
+     - The clock insertion check and its bad input with a late branch.
+   * - V7
+     - low
+     - The input of ``fanout8826`` read a cumulative antenna ratio of 199.7
+       against 200 up to Metal4, its diode reached only through Metal5. The
+       stricter-deck runs that had shown it used an uncommitted, edited copy
+       of the kit's deck.
+     - The ECO routes the net again, which reads 165.3 up to Metal4 in the
+       flow's antenna report. The jumper repair found no violation on
+       the net's global route, even with a 10% margin. The stricter-deck
+       runs are no longer made.
+     - The ECO stage's antenna reports before and after (run R28).
+   * - V8
+     - low
+     - The lane checker watched bank 0 only.
+     - The checker watches every coherent bank of a lane. The frozen build
+       has one bank a lane, so bank 1 is shown with a two-bank build.
+     - CI case ``delay_lane_bank1``.
+   * - V9
+     - medium
+     - The hand-off views give the ``tone_*`` and ``rpt_*`` ports no arcs,
+       and their output arcs are right only if the chip derates the block's
+       cells by exactly 5%.
+     - ``make handoff`` writes a chip-level SDC for each corner with
+       clocks on ``fe_clk`` and ``ctl_clk`` and the window of each tone and
+       report port, from the figures of the delivered functional SDC. The
+       integration notes state that the views expect the chip to derate the
+       block's cells by exactly 5% and its checks not at all.
+     - ``make check-chip-constraints``: a wrapper with registers on both
+       clocks times every port from the delivered views, none kinder than
+       flat timing by over 2 ps (1,020 relations on R27's hand-off), and
+       three bad inputs fail.
 
 6.1 Review of the register-file ECO
 -----------------------------------

@@ -441,35 +441,66 @@ Coordinates are in um.
 7.2 Metal-only ECO
 ------------------
 
-A metal-only change is made by the block's owners on the routed database of
-the level, in the manner of the flow's ECO stage, and takes the steps below.
+A metal-only change is made by the block's owners with the flow's
+metal-only ECO stage (``flow/common/metal_eco.tcl``), which reads a list of
+gates (``eco/NAME.tcl``) and takes the steps below.
 
 ==== ========================================================================================
 Step Action
 ==== ========================================================================================
-1    Choose the spare cells nearest the logic that changes, and write the edits to a plan in
-     a session that reads the extracted routes. The edits are made in a second session,
-     because extraction drops the router's patches from the database in memory.
-2    Open a fresh copy of the routed database, lock every placed cell and start incremental
-     global routing (``global_route -start_incremental``).
-3    Clear the dont-touch mark of each spare cell and tie net that the edit uses
-     (``unset_dont_touch``), since the database refuses to reconnect a dont-touch object.
-     Move the spare's inputs from its tie net to the nets of the change, connect its output
-     and disconnect the pins that it takes over from their old drivers. No cell is added or
-     moved.
+1    Open the routed database after the timing ECO, ahead of fill, and lock every cell.
+2    Give each gate of the list the free spare of its master nearest the register that its
+     group names, from the gate that drives the register back to the first. A spare is free
+     while every input is on its cluster's tie net and its output is open.
+3    Start incremental global routing (``global_route -start_incremental``), clear the
+     dont-touch mark of each spare and tie net used, move the spare's inputs from the tie
+     net to the nets of the change, connect its output to a new net and move the loads that
+     the change takes over. No cell is added, removed, moved or resized.
 4    Destroy the wires of every touched net (``odb::dbWire_destroy``), end incremental global
-     routing (``global_route -end_incremental``) and route them in detail.
-5    Check antennas and repair them, then route again until the router reports no violation.
-     A metal-only change must add no diode, so its repair uses jumpers only
-     (``repair_antennas -jumper_only``).
-6    Run the final stage (fill, extraction and timing at every corner), write the GDS and run
-     sign-off as for any change, then the project's own checks and ``make handoff``.
+     routing and route in detail.
+5    Repair antennas that the detailed routes break with jumpers only
+     (``repair_antennas -jumper_only``), each such net losing its wires first, and route again.
+     A long net that ends on one small input can be given an input of double gate area
+     instead (an ``inv_2``, or a NAND with both inputs joined).
+6    Check that the cell list, masters, places and orientations equal the start, and write
+     the plan (spare of each gate, every net routed again) beside the database.
+7    Run the final stage (fill, extraction and timing at every corner), write the GDS, and
+     run sign-off with a configuration of its own that holds the base layers, pins and
+     outline to the released database, then the project's own checks and ``make handoff``.
 ==== ========================================================================================
 
 The frozen design's RTL and scripts stay as they are, so that make rebuilds
 the same routed database. An RTL change that goes with the ECO is kept as a
-patch that make applies to a copy, and the ECO is judged by a sign-off
-configuration of its own with the same limits.
+patch that make applies to a copy, and the patched RTL synthesized again is
+the reference of the equivalence proof.
+
+7.3 ECO 1 of release 1.2
+------------------------
+
+Release 1.2 adds the PLL disable interlock and the ``REVISION`` register to
+the top's register file (the Ingalls-NPD interface, Section 5) by the
+procedure of Section 7.2 (``make eco-gds``, list ``eco/npd_top_eco1.tcl``,
+patch ``eco/npd_top_eco1.patch``). The spare cells below were used, all
+of the top's own clusters.
+
+=============== ================================== ==============================
+Cluster         Cells used                         Function
+=============== ================================== ==============================
+``spare_3``     ``nand2_0``, ``inv_2``, ``mux2``,  interlock on ``pll_enable_reg``
+                ``inv_1``, ``nor2_0``
+``spare_8``     ``nand2_0``, ``nand2_1``,          REVISION bit 0 into
+                ``nor2_0``, ``nor2_1``, ``inv_1``  ``reg_rdata[0]_reg``
+``spare_10``    ``nand2_0``, ``nand2_1``,          address decode of 0x09
+                ``nor2_0``, ``nor2_1``
+``spare_5``     ``nand2_0``, ``nor2_0``            address decode of 0x09
+=============== ================================== ==============================
+
+The stage routed 38 nets again: the 16 new gate outputs, the 14 nets that
+the gates read (the old data nets of the two registers among them), the
+seven tie nets and the net into ``fanout8826``, whose cumulative antenna ratio up to Metal4 fell
+from 199.7 to 165.3 against the limit of 200 (the flow's antenna report).
+Only signal wires and vias from Metal1 to TopMetal1 changed, and the cells,
+fill, pins, outline and the TopMetal2 grid are those of release 1.1.
 
 8 Power and IR drop
 ===================
@@ -549,6 +580,9 @@ PLL             ``pll_122m88.lef``,                      abstract, behavioral mo
                 ``pll_122m88_CORNER.lib``
 manifest        ``MANIFEST``                             size and SHA-256 of every file, the commit
                                                          and the state of its tree, the run
+chip SDC        ``npd_top_chip_CORNER.sdc``              windows of the tone and report ports
+                                                         against clocks on ``fe_clk`` and
+                                                         ``ctl_clk``, read as Section 9.4 gives
 =============== ======================================== ==========================================
 
 Every file comes from the databases, netlists and extractions of the last
@@ -589,6 +623,13 @@ input driver           the chip's own driver and wire, timed by the chip
 A chip timer that derates the block's cells by more than 5% stays on the safe
 side. One that reads the views without a cell derate sees the output arcs up
 to 5% early for setup and 5% late for hold.
+
+The views therefore expect exactly the sign-off derate on the block's cell
+delays (late 1.05 and early 0.95) and none on its checks, because only the
+setup and hold arcs carry the 5%, while the output and clock tree arcs are
+nominal. At the slow corner, for example, the ``reg_ack`` arc gives 3.140 ns
+without a derate and 3.297 ns late and 2.983 ns early with it, against
+3.298 ns and 2.984 ns of flat timing.
 
 9.2 Ports of the forwarded clocks
 ---------------------------------
@@ -671,6 +712,126 @@ flat timing (the worst by 0.161 ns, on ``rst_n`` setup), the view without
 one arc, and the functional SDC without the ``tone_data`` figures, which
 leaves 128 of the netlist's checks with neither an arc nor a figure.
 
+9.4 Chip-level constraints of the forwarded-clock ports
+-------------------------------------------------------
+
+``make handoff`` also writes ``npd_top_chip_CORNER.sdc`` for each corner, so
+that the chip's timer times the tone and report ports of Section 9.2 with the
+functional view of the same corner. Each file is written from the
+``forwarded_timing`` list of the functional SDC of its corner, so both hold
+the same figures. The chip names its ``npd_top`` instance in the variable
+``npd_instance`` before it reads the file, as below.
+
+::
+
+    set npd_instance u_baseband/u_detector
+    read_liberty npd_top_func_slow.lib
+    read_sdc npd_top_chip_slow.sdc
+
+The file holds the constraints listed below.
+
+================================== ============================================================
+Ports                              Constraint
+================================== ============================================================
+``fe_clk``, ``ctl_clk``            clocks ``npd_fe_clk`` and ``npd_ctl_clk`` on the instance
+                                   pins, period 8.138 ns, with sign-off's uncertainty of
+                                   0.245 ns for setup and 0.050 ns for hold
+``tone_valid``, ``tone_first``,    output delay on ``npd_fe_clk``, ``-max`` the setup and
+``tone_window``, ``tone_data``     ``-min`` the hold negated
+``rpt_ready``                      output delay on ``npd_ctl_clk``, as the tone input
+``rpt_valid``, ``rpt_data``        input delay on ``npd_ctl_clk``, ``-max`` the latest and
+                                   ``-min`` the earliest data
+================================== ============================================================
+
+Each clock is a clock of its own at its pin, with its edge at the pin at time
+0, because ``clk_main`` starts at the PLL inside the block and the view has no
+arc to ``fe_clk`` or ``ctl_clk`` from any input, so a generated clock would
+have no master. The chip's front end and controller clock their registers from
+these pins, and their own trees count in the arrival at the block's pins when
+the clocks are propagated. The two clocks are timed with their edges at the
+pins at the same time. In run R27 ``ctl_clk`` trails ``fe_clk`` by 0.029 ns
+(slow) to 0.058 ns (fast) (the Ingalls-NPD interface, Section 1), which the
+chip must add to its uncertainty on any path between its front end and its
+controller.
+
+The timer does not derate an input or output delay, so the windows hold
+whatever derate the chip sets, while the view's other arcs still need the
+derate of Section 9.1. Each window counts in the clock uncertainty once, from
+the clocks that the file defines. A chip that sets its own uncertainty on
+``npd_fe_clk`` and ``npd_ctl_clk`` replaces sign-off's figures.
+
+The windows have the limits below.
+
+* Each window is the worst of its bus. Against flat timing of each bit they
+  are pessimistic by up to 0.97 ns at the slow corner (``rpt_data``, latest
+  data), 0.72 ns for ``tone_data`` setup and at most 0.12 ns for a single
+  port.
+* They count the forwarded clock's late arrival at its pin against the
+  registers' early clock, so they give no credit for the clock path that both
+  share, and are mostly more pessimistic than flat timing at the pins for
+  that reason (table below).
+* The input windows, as the views' check arcs, are taken with a sharp edge at
+  the pin. With sign-off's driver (``sg13g2_buf_2``) on the pins, the setup
+  figures of the slow corner grow by 0.025 to 0.048 ns and the hold figures
+  fall by 0.022 to 0.042 ns, so the chip must add its driver's share to its
+  setup uncertainty at these pins.
+* ``rst_n`` and the scan ports are not in the file, and their functional
+  figures are given only in ``forwarded_timing``.
+* OpenSTA warns four times (STA-1212) that the view's ``fe_clk`` and
+  ``ctl_clk`` pins hold timing groups related to themselves, and ignores
+  those groups.
+
+The slack of each relation at the slow corner, counted from the windows with
+the interface's budgets (3.3 ns for the tones, 4.4 ns for the reports and
+``rpt_ready``) and sign-off's uncertainty, is given below in ns against the
+flat timing of the same relations in run R27.
+
+=================================================== ============ ============
+Relation                                            Windows      Flat timing
+=================================================== ============ ============
+``tone_*`` setup, from ``fe_clk``                   2.264        2.260
+``tone_*`` hold, from ``fe_clk``                    0.794        0.841
+``rpt_valid``, ``rpt_data`` setup, to ``ctl_clk``   1.157        1.300
+``rpt_valid``, ``rpt_data`` hold, to ``ctl_clk``    0.636        0.779
+``rpt_ready`` setup, from ``ctl_clk``               0.904        1.000
+``rpt_ready`` hold, from ``ctl_clk``                0.921        1.107
+=================================================== ============ ============
+
+The tone setup from the windows is 0.004 ns kinder than flat timing, because
+flat timing carries sign-off's driver (0.029 ns on the worst bit) and gives
+0.025 ns of credit for the shared clock path, which the windows lack. Every
+other relation is more pessimistic from the windows.
+
+``make check-chip-constraints`` reads each chip SDC as delivered, with the
+functional view of its corner, into a small chip netlist in which registers
+on buffered copies of ``fe_clk`` and ``ctl_clk`` drive or take all 85 tone
+and report pins, with propagated clocks and the derates of Section 9.1. Every
+pin must be timed for setup and hold, rise and fall, against its clock, with
+positive slack in that netlist. The window that the timer applies, read back
+from the required time at an input pin or the arrival at an output pin, may
+not be kinder than the flat timing of Section 9.3 on the delivered netlists
+and extractions by more than 0.002 ns. Its bad inputs are a slow SDC whose
+``tone_data`` setup is 0.050 ns kinder, a fast SDC without the ``rpt_data``
+windows and a 6 ns chip wire to ``tone_valid`` at the slow corner. All three
+must fail.
+
+The check's results on the views of run R27 are given below, in ns. The
+slacks are those of the check's own registers, not of a chip.
+
+======== =========== ================== =================== ============ ============
+Corner   Relations   Least setup slack  Least hold slack    Least        Largest
+                                                            pessimism    pessimism
+======== =========== ================== =================== ============ ============
+slow     340         4.632              0.337               -0.0004      0.972
+typical  340         5.864              0.155               -0.0004      0.597
+fast     340         6.553              0.055               -0.0005      0.376
+======== =========== ================== =================== ============ ============
+
+The least pessimism is the rounding of the figures to 1 ps. The three bad
+inputs failed as they must: the kinder ``tone_data`` setup on 5 relations,
+the SDC without ``rpt_data`` with 192 relations unconstrained, and the late
+``tone_valid`` with a setup slack of -1.017 ns.
+
 10 Known limits
 ===============
 
@@ -742,9 +903,9 @@ windows, each with a full repetition, would be needed.
 -------------------
 
 The top's functional Liberty views carry no arcs for the ports of
-``clk_main``. Their timing is given only as the figures of Section 9.2, each
-the worst of its bus, so the chip must check them in its own scripts or with
-the block's netlist and extraction.
+``clk_main``. The tone and report ports are timed at the chip by the
+chip-level SDC of Section 9.4, whose windows are each the worst of their bus.
+``rst_n`` and the scan ports are given only as the figures of Section 9.2.
 
 The output arcs are right only when the chip derates the block's cells as
 Section 9.1 requires. The views' pins hold no ``VDD`` and ``VSS``, which the

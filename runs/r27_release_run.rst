@@ -147,6 +147,12 @@ The same gate is marked again from Metal5 to TopMetal2 with the same
 cumulative ratio. The kit's own deck in sign-off passes it, and it is left
 as it is.
 
+These stricter-deck runs, here and in earlier records, used an edited copy
+of the kit's antenna deck that was never committed. They audit a check that
+sign-off makes, cannot be repeated from the repository, and are no longer
+made. The gate's ratios are read from the flow's own antenna report since
+release 1.2, whose ECO routed the net again (199.7 to 165.3 up to Metal4).
+
 Mutants
 =======
 

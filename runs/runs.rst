@@ -50,6 +50,7 @@ R25   npd_top    sign-off     +0.344    0         +0.097    0          0     316
 R26   npd_corr   route        +0.120    0         +0.101    0          --    not recorded  r25_release_run.rst
 R27   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r27_release_run.rst
 R27   npd_top    sign-off     +0.344    0         +0.097    0          0     316,495       r27_release_run.rst
+R28   npd_top    ECO final    +0.344    0         +0.070    0          0     316,495       r28_eco_stage.rst
 ===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================
 
 Run R26 has no record of its own, and release run R25's record names it.

@@ -24,20 +24,29 @@ colour in the bands and channels (`make LEVEL=npd_top final_image`).
 
 ## Status
 
+**Release 1.2, not signed off.** Release 1.2 is a metal-only ECO of release
+1.1's top: the PLL disable interlock and the `REVISION` register, made with
+spare cells and metal alone (`make eco-gds`, sign-off configuration
+`signoff/npd_top_eco1.toml`), with the corrections of a review of release
+1.1. Its release run, a clean `make signoff` and `make handoff` covering the
+ECO, has not been made. Stage run R28 built and judged the ECO on databases
+rebuilt from the release 1.1 sources (`runs/r28_eco_stage.rst`).
+`signoff/pending` lists the main clock's skew with OCV, 0.647 ns against
+0.6 ns. The release notes give the changes, what was run and the open
+items.
+
 **Release 1.1, signed off.** The release run R27, `make signoff` and
 `make handoff` from a clean clone of commit 631f4b7 with the specification's
 locked limits beside it, gave `SIGNOFF PASS npd_corr` (29 passed) and
-`SIGNOFF PASS npd_top` (30 passed), with the lock compared and both
-die-area goals met, and every own check passed, its bad-input cases
-included. The hand-off views were written from that run and passed their
-check. `signoff/pending` holds no item. Later commits change only documents
-and run records. Changes from release 1.0 and the open items are listed in
-the release notes. Release 1.0 stays buildable from commit 51263dc.
+`SIGNOFF PASS npd_top` (30 passed), with the lock compared, and every own
+check passed. Release 1.1 is built without the ECO targets
+(`make signoff-corr signoff-top`, `make handoff HANDOFF_TOP=npd_top`) or from
+commit 4d47fc7. Release 1.0 stays buildable from commit 51263dc.
 
 The partition's die is 1,421.28 x 956.34 um, the largest that the die-area
 goal allows, where the routed partition fills 52.8%, and the top's die
-follows at 3,195.84 x 2,458.26 um. The RTL is frozen at commit 1fae46a, the
-last change to `rtl/`.
+follows at 3,195.84 x 2,458.26 um. `rtl/` is frozen at commit 1fae46a and
+locked.
 
 ## Targets and results
 
@@ -61,7 +70,7 @@ the partitions as abstracts at the top.
 | Forwarded-clock relations at the `fe_clk` and `ctl_clk` pins, slow and fast | slack >= 0 | worst +0.244 ns (report hold, fast) | R27, flat timing |
 | PLL control pins to REF_CLK, flat | 1.5 ns setup, 0.8 ns hold | met with 26.3 ns and 0.170 ns to spare | R27, flat timing |
 | Main-clock insertion, flat, late derate 1.05 | at most 5.1 ns | 3.223 ns (slow), 1.381 ns (fast) | R27, clock insertion |
-| Main-clock skew, flat | at most 0.6 ns | 0.384 ns (slow), 0.137 ns (fast) | R27, clock insertion |
+| Main-clock skew, flat, 5% OCV, common path removed | at most 0.6 ns | 0.647 ns (slow, missed, pending), 0.237 ns (fast); nominal spread 0.384 ns (slow) | R27 databases, clock insertion check of release 1.2 |
 | Static IR drop | 2.0% partition, 1.0% top (shares of 3%) | 0.075% partition; top VSS 0.40%, VDD 0.35% | R27 |
 | Analog pair drop | at most 12 mV at 3 mA | 0.68 mV | R27, analog pair |
 | Analog pair current | LEF DC limit of each strap, 90 mA | 3.0 mA, 3% of the limit | R27, analog pair |
@@ -70,10 +79,10 @@ the partitions as abstracts at the top.
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 at each level | R27, sign-off `mutants` |
 | Line and branch coverage | 90% | 100% and 98.4% (partition), 100% and 99.2% (top) | R27, sign-off `coverage` |
 
-The sign-off command's own clock figures at the top, latency 3.293 ns and
-skew 0.564 ns (R27), are taken over the top's 2,663 clock pins with the
-partitions as abstracts. The insertion and skew targets are met on the flat
-design above.
+The sign-off command's own clock skew at the top, 0.564 ns (R27), is that of
+`clk_ref` over its own sinks, with the partitions as abstracts. The main
+clock's insertion and skew are judged on the flat design above. The figures
+of R27 hold for release 1.2's base layers, which the ECO keeps.
 
 ## Use
 
