@@ -37,6 +37,11 @@ corner, LVS and IR drop among them. Its bench and gate simulations failed
 in that run on the four new cases, whose case files the bench did not find,
 and a later run of the bench on the mended copy passed all 20 items.
 
+In the same stage run the top's base configuration, judged on the derated
+partition views, gave ``SIGNOFF PASS npd_top: 31 passed; not applicable:
+frozen, rebuilt, faults``, with its figures within 2% of
+``runs/signoff.csv``.
+
 ``signoff/pending`` lists the main clock's skew with OCV and the ECO
 bench's 16 runs against the design check's 12 (Section 6).
 

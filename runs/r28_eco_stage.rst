@@ -78,8 +78,14 @@ afterwards passed the bench's 20 items. The design check's limit of 12
 runs stands in ``signoff/pending``. The DRC, mutant, coverage and goal
 checks had not ended when this record was written.
 
-``signoff run signoff/npd_top.toml`` on the derated partition views passed
-every check that had ended, slack 42 of 42 with the figures of release 1.1.
+``signoff run signoff/npd_top.toml`` on the derated partition views, without
+``--record``, gave the line below, with slack 42 of 42 at the figures of
+release 1.1 and the record check (16 of 16) against the committed
+``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS npd_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 The clock insertion check of release 1.2, run on release run R27's
 databases, gives the main clock 0.647 ns of skew at the slow corner with the
