@@ -488,8 +488,9 @@ the hand-off, found the cases below. Each was mended at its cause for release
        derived figure, and the longest chain held 1,266 flops against the
        plan's 1,000.
      - The chains are balanced within one flop of the shortest that nine
-       ports allow (1,265), so the limit is derived from a shift-time budget
-       of 52 us a load at 40 ns in the specification's test section.
+       ports allow (1,265). The limit's first derivation, from a shift-time
+       budget of 52 us a load at 40 ns, restated the limit and is replaced
+       by case V2's.
      - Scan flush and floorplan check.
    * - U11
      - low

@@ -16,9 +16,10 @@ set south_band_um         300.0
 
 # The plan keeps a partition's chains to about 1,000 flops, and 10% over
 # that fails. A top chain joins two partition chains and an eighth of the
-# top's flops, and its limit of 1,300 is the specification's shift-time
-# budget (52 us a load at 40 ns). The scan flush reads its chain counts and
-# limits from this table.
+# top's flops. Nine port pairs for 10,366 flops leave at least 1,265 on the
+# longest chain, and the limit of 1,300 is the design's own choice above
+# that floor. The scan flush reads its chain counts and limits from this
+# table.
 array set plan {
   npd_corr,chains       4
   npd_corr,chain_limit  1100
