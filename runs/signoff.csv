@@ -27,3 +27,17 @@ npd_top,setup_slack_ns,0.344365
 npd_top,synth_cells,10694
 npd_top,timed_endpoints,14827
 npd_top,wire_length_um,1.51903e+06
+npd_top-eco1,bench_repetition_cycles,4876
+npd_top-eco1,cell_area_um2,316495
+npd_top-eco1,core_area_um2,7.60998e+06
+npd_top-eco1,die_area_um2,7.85621e+06
+npd_top-eco1,excepted_endpoints,3562
+npd_top-eco1,exceptions,21
+npd_top-eco1,hold_slack_ns,0.097228
+npd_top-eco1,max_delays_ns,48.138
+npd_top-eco1,period_ns,32.552
+npd_top-eco1,power_mw,116.939
+npd_top-eco1,setup_slack_ns,0.344352
+npd_top-eco1,synth_cells,10719
+npd_top-eco1,timed_endpoints,14827
+npd_top-eco1,wire_length_um,1.52913e+06
