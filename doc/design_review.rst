@@ -716,6 +716,19 @@ section is its cover.
        clocks times every port from the delivered views, none kinder than
        flat timing by over 2 ps (1,020 relations on R27's hand-off), and
        three bad inputs fail.
+   * - V10
+     - medium
+     - The ECO stage counted 38 nets in its plan, and the detailed router
+       moved ten more, a clock leaf net among them, while it cleared its
+       violations. The stage checks only the cells, so it passed, and the
+       goal of rerouted nets failed at 48 in release run R29.
+     - Every other routed net is to be held as a fixed obstruction while
+       the change is routed, with the nets that block a spare's pin
+       released to the plan, and the stage is to fail when a held net's
+       wire changes. Not landed: the trial of stage run R30 routed clean
+       with 41 nets but crashed when the holds were removed.
+     - Sign-off ``goals`` (``nets_rerouted``) on ``npd_top-eco1``, listed
+       in ``signoff/pending``.
 
 6.1 Review of the register-file ECO
 -----------------------------------

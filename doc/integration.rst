@@ -499,8 +499,12 @@ The stage routed 38 nets again: the 16 new gate outputs, the 14 nets that
 the gates read (the old data nets of the two registers among them), the
 seven tie nets and the net into ``fanout8826``, whose cumulative antenna ratio up to Metal4 fell
 from 199.7 to 165.3 against the limit of 200 (the flow's antenna report).
-Only signal wires and vias from Metal1 to TopMetal1 changed, and the cells,
-fill, pins, outline and the TopMetal2 grid are those of release 1.1.
+The detailed router also moved ten nets that the plan does not list, whose
+pins are unchanged: nine neighbours of the new wires, among them the clock
+leaf net ``clknet_leaf_17_north_group_1_clk``, and the tie net
+``spare_5_low_1`` (release run R29, 48 nets in all). Only signal and clock
+wires and vias from Metal1 to TopMetal1 changed, and the cells, fill, pins,
+outline and the TopMetal2 grid are those of release 1.1.
 
 8 Power and IR drop
 ===================

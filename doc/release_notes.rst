@@ -27,23 +27,30 @@ review of release 1.1 found (Section 3.2). ``VERSION`` holds 1.2.
 2 Status
 ========
 
-Release 1.2 is not signed off. Its release run, a clean ``make signoff``
-and ``make handoff`` that covers the ECO, has not been made. The ECO was
-built and judged in stage run R28 on databases that make rebuilt from the
-release 1.1 sources (record ``runs/r28_eco_stage.rst``). The sign-off
-command passed on the ECO'd top every check that the record lists, the
-frozen base layers, the equivalence of the spare mapping, slack at every
-corner, LVS and IR drop among them. Its bench and gate simulations failed
-in that run on the four new cases, whose case files the bench did not find,
-and a later run of the bench on the mended copy passed all 20 items.
+Release 1.2 is not signed off. Its release run R29, ``make signoff`` from a
+clean clone of commit e8f0a87 (record ``runs/r29_release_run.rst``), gave
+the verdicts below.
 
-In the same stage run the top's base configuration, judged on the derated
-partition views, gave ``SIGNOFF PASS npd_top: 31 passed; not applicable:
-frozen, rebuilt, faults``, with its figures within 2% of
-``runs/signoff.csv``.
+=================== ================ ==============================================
+Level               Verdict          Checks
+=================== ================ ==============================================
+``npd_corr``        SIGNOFF PASS     30 passed, lock compared
+``npd_top``         SIGNOFF PASS     31 passed on the derated partition views
+``npd_top-eco1``    SIGNOFF FAIL     31 passed, ``goals`` failed (48 rerouted nets
+                                     against the plan's 38)
+=================== ================ ==============================================
 
-``signoff/pending`` lists the main clock's skew with OCV and the ECO
-bench's 16 runs against the design check's 12 (Section 6).
+Both base GDS carry the SHA-256 sums of release 1.1, so make rebuilt
+release 1.1's databases unchanged. On the ECO'd top the base layers, pins
+and outline are unchanged, the spare mapping is proved equal to the
+patched RTL, and DRC, LVS, slack at every corner, the bench and gate
+simulation passed. The detailed router also moved ten nets outside the ECO
+plan, a clock leaf net among them, which the goal of rerouted nets caught.
+The own checks passed on both tops except clock insertion (Section 6).
+``make handoff`` refused to write the views of the ECO'd top, since it has
+no passing sign-off.
+
+``signoff/pending`` lists both misses.
 
 3 Changes from release 1.1
 ==========================
@@ -73,7 +80,9 @@ outline to release 1.1's final database, proves the spare mapping against
 the patched RTL synthesized again, and bounds the cell and net changes by
 goals.
 
-The patched bench adds the release 1.2 cases: a disable while the main
+The patched bench adds the release 1.2 cases, and runs several cases in
+one run where ``+test`` names them joined by colons, with a chip reset
+between them, so that its 20 cases fit in 11 runs. The new cases are: a disable while the main
 domain runs is ignored with the workload's reports unchanged, a disable
 after a soft reset stops the PLL and a later enable brings the block back,
 a disable during a lock loss, and ``REVISION`` with 0x08 and 0x0A
@@ -90,9 +99,9 @@ Each correction has a row in the Ingalls-NPD design review, Section 6.
 No. Correction                                                           Result
 === ==================================================================== =======================================
 1   The top is judged on partition views whose check arcs come from      no slack moved, func setup +0.344 ns,
-    flat timing with the sign-off derates (``make derated-views``)       hold +0.097 ns (R28)
+    flat timing with the sign-off derates (``make derated-views``)       hold +0.097 ns (R29)
 2   Main-clock skew is judged with the sign-off derates and common-path  0.647 ns against 0.6 ns at the slow
-    pessimism removed, beside the nominal spread                         corner, pending (R27 databases)
+    pessimism removed, beside the nominal spread                         corner, pending (R29)
 3   The net into ``fanout8826`` is routed again in the ECO               cumulative ratio 199.7 to 165.3 up to
                                                                          Metal4 (flow's antenna report, R28)
 4   Specification 9.2 describes the tone input as built                  documents
@@ -122,29 +131,36 @@ buildable from commit 51263dc.
 5 What was run
 ==============
 
-Stage run R28 rebuilt the partition's derated views, ran the ECO stage and
-the final stage on the top's routed database, and ran the sign-off command on
-``npd_top`` and ``npd_top_eco1``. The clock insertion check of release 1.2
-ran on the databases of release run R27. CI's checks of the ECO
-configuration (lock, design, bench, mutants and coverage on the patched
-copy) ran on the release commit.
-
-The release run of ``make signoff`` and ``make handoff`` from a clean clone
-was not made, so the hand-off views of the ECO'd top were not written and
-the own checks did not run on the ECO'd top in one run with the rest.
+Release run R29 rebuilt both levels from RTL with ``make signoff
+NUM_THREADS=12``, wrote the derated partition views, made the ECO, judged
+``npd_corr``, ``npd_top`` and ``npd_top-eco1`` with the lock compared, and
+ran the own checks of both tops with their 21 bad inputs, in 182 minutes.
+``make handoff RUN=R29`` stopped at its first step, so no hand-off views,
+chip-level constraints or views' check of release 1.2 were made. The
+chip-level constraints were checked on release 1.1's hand-off in stage run
+R28. Stage run R30 tried the fix of the rerouted nets and did not finish
+(``runs/r30_eco_held_nets.rst``). CI's checks of the ECO configuration
+(lock, design, bench, mutants and coverage on the patched copy) ran on the
+release commit.
 
 6 Open items
 ============
 
+* The ECO routed 48 nets again against its plan's 38. The detailed router
+  moved nine neighbours of the new wires, ``clknet_leaf_17_north_group_1_clk``
+  among them, and the tie net ``spare_5_low_1``. The stage is to hold every
+  other net while the change is routed. A trial did so with three nets
+  released for pin access and routed clean, but crashed when the holds were
+  removed in the same session.
 * The main clock's skew at the slow corner with OCV is 0.647 ns against
   0.6 ns (latest ``u_tbuf1`` SRAM clock, earliest a partition 1 lane flop).
   Its fix, the tree's balance, needs a base-layer release.
+* No hand-off of release 1.2 has been written. Release 1.1's hand-off
+  (run R27) stands for the base layers.
 * A disable written in the three ``clk_ref`` cycles after a lock-loss reset
   ends, while ``STATUS.MAIN_RESET`` still reads 1, stops ``clk_main`` with
   the main domain out of reset. The block recovers on the next enable. A
   stray ``PLL_CONTROL`` write with a new ``TRIM`` gives one lock-loss reset.
-* The ECO bench lists 16 runs against the sign-off design check's 12. The
-  cases are to be grouped, several to a run, without dropping any.
 * The chip-level windows are each the worst of their bus (up to 0.97 ns
   pessimistic on ``rpt_data`` at the slow corner) and assume a sharp edge at
   the pin.
@@ -153,7 +169,8 @@ the own checks did not run on the ECO'd top in one run with the rest.
 * The thinnest margins are the partition's hold (+0.068 ns at the fast
   corner) and the top's hold (+0.097 ns).
 * The checkers bound inside the design run only in ``tb/run.sh`` and CI, and
-  mutants 92, 96, 100, 103 and 104 are judged by reading the RTL.
+  mutants 92, 96, 100, 103 and 104 are judged by reading the RTL. The ECO'd
+  top's survivors are those of ``npd_top`` (4, 98, 102, 103 and 104).
 * ``LOST_WINDOWS`` saturation has no test (about 3 x 10^8 cycles).
 * Power figures rest on the SRAMs' and the PLL's own models and are
   estimates.

@@ -91,3 +91,8 @@ The clock insertion check of release 1.2, run on release run R27's
 databases, gives the main clock 0.647 ns of skew at the slow corner with the
 sign-off derates and the common path removed, against 0.6 ns (nominal
 spread 0.384 ns), which stands in ``signoff/pending``.
+
+Release run R29 made the same ECO'd top (equal GDS) and judged it in full.
+DRC, mutants, coverage and the cell goals passed there, and the goal of
+rerouted nets failed at 48 against 38, since the detailed router had also
+moved ten nets outside the plan (``r29_release_run.rst``).

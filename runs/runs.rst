@@ -51,6 +51,10 @@ R26   npd_corr   route        +0.120    0         +0.101    0          --    not
 R27   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r27_release_run.rst
 R27   npd_top    sign-off     +0.344    0         +0.097    0          0     316,495       r27_release_run.rst
 R28   npd_top    ECO final    +0.344    0         +0.070    0          0     316,495       r28_eco_stage.rst
+R29   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r29_release_run.rst
+R29   npd_top    sign-off     +0.344    0         +0.097    0          0     316,495       r29_release_run.rst
+R29   eco1       sign-off     +0.344    0         +0.097    0          0     316,495       r29_release_run.rst
+R30   eco1       ECO route    --        --        --        --         0     --            r30_eco_held_nets.rst
 ===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================
 
 Run R26 has no record of its own, and release run R25's record names it.
@@ -63,3 +67,8 @@ access, so the top was not built and neither sign-off nor the hand-off ran.
 Its figures are the flow's on the partition's global routes after repair,
 setup at the slow corner and hold at the fast corner. Its cell area was not
 recorded.
+
+The level ``eco1`` is the top after its register file ECO, judged as
+``npd_top-eco1``. It failed sign-off in R29 on the goal of rerouted nets
+alone. R30 stopped after detailed routing, with the router's count of
+violations at 0, and wrote no database.

@@ -17,7 +17,8 @@ a black box.
 
 ![Routed npd_top](runs/npd_top_final_r27.png)
 
-The picture shows the routed top of release run R27: the four partitions
+The picture shows the routed top of release run R27, whose GDS release run
+R29 rebuilt unchanged and the ECO keeps below its wires: the four partitions
 hatched, the TopMetal2 straps, which stop short of the PLL's keep-out, the
 tone buffer SRAMs and the PLL on the south edge, and the top's units by
 colour in the bands and channels (`make LEVEL=npd_top final_image`).
@@ -28,20 +29,25 @@ colour in the bands and channels (`make LEVEL=npd_top final_image`).
 1.1's top: the PLL disable interlock and the `REVISION` register, made with
 spare cells and metal alone (`make eco-gds`, sign-off configuration
 `signoff/npd_top_eco1.toml`), with the corrections of a review of release
-1.1. Its release run, a clean `make signoff` and `make handoff` covering the
-ECO, has not been made. Stage run R28 built and judged the ECO on databases
-rebuilt from the release 1.1 sources (`runs/r28_eco_stage.rst`).
-`signoff/pending` lists the main clock's skew with OCV, 0.647 ns against
-0.6 ns. The release notes give the changes, what was run and the open
-items.
+1.1. The release run R29, `make signoff` from a clean clone of commit
+e8f0a87 with the specification's locked limits beside it, gave
+`SIGNOFF PASS npd_corr` (30 passed) and `SIGNOFF PASS npd_top` (31 passed,
+on the derated partition views), with the lock compared, and both base GDS
+carry the SHA-256 sums of release 1.1. It gave `SIGNOFF FAIL npd_top-eco1`
+on one goal: the detailed router moved 10 nets outside the ECO plan, so 48
+nets were routed again against the plan's 38. Every other check of the
+ECO'd top passed. The own checks passed on both tops except clock
+insertion, where the main clock's skew with OCV is 0.647 ns against
+0.6 ns. `make handoff` refused to write the ECO'd top's views. Both misses
+stand in `signoff/pending`, and the release notes give the changes, what
+was run and the open items.
 
 **Release 1.1, signed off.** The release run R27, `make signoff` and
-`make handoff` from a clean clone of commit 631f4b7 with the specification's
-locked limits beside it, gave `SIGNOFF PASS npd_corr` (29 passed) and
-`SIGNOFF PASS npd_top` (30 passed), with the lock compared, and every own
-check passed. Release 1.1 is built without the ECO targets
-(`make signoff-corr signoff-top`, `make handoff HANDOFF_TOP=npd_top`) or from
-commit 4d47fc7. Release 1.0 stays buildable from commit 51263dc.
+`make handoff` from a clean clone of commit 631f4b7, gave `SIGNOFF PASS` at
+both levels with the lock compared, and every own check passed. Release 1.1
+is built without the ECO targets (`make signoff-corr signoff-top`,
+`make handoff HANDOFF_TOP=npd_top RUN=Rnn`) or from commit 4d47fc7, and R29
+rebuilt its GDS unchanged. Release 1.0 stays buildable from commit 51263dc.
 
 The partition's die is 1,421.28 x 956.34 um, the largest that the die-area
 goal allows, where the routed partition fills 52.8%, and the top's die
@@ -57,32 +63,31 @@ the partitions as abstracts at the top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Repetition of both antennas | at most 5,000 cycles | 4,876 cycles | R27, bench `test=workload` |
-| Partition size (estimate) | about 17,000 cells | 22,606 cells | R27, sign-off `synth_cells` |
-| Top's own logic (estimate) | about 10,000 cells | 10,694 cells | R27, sign-off `synth_cells` |
-| Partition utilization | 52% | 52.8% (the die-area goal allows no closer figure) | R27, floorplan check on the routed partition |
-| Partition die area (goal) | at most 1,360,000 um2 | 1,359,227 um2 | R27, sign-off `goals` |
-| Top die area (goal) | at most 7,860,000 um2 | 7,856,206 um2 | R27, sign-off `goals` |
-| Partition setup, slow corner, 5% OCV, 3% uncertainty | slack >= 0 | +0.118 ns | R27 |
-| Partition hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.068 ns | R27 |
-| Top setup and hold, port budgets (3.3 / 4.4 / 16 ns, 0.20 ns forwarded-clock tolerance) | slack >= 0 | +0.344 ns setup (slow), +0.097 ns hold (fast) | R27 |
-| Flat setup and hold, both levels extracted | slack >= 0 | +0.344 ns setup (slow), +0.068 ns hold (fast) | R27, flat timing |
-| Forwarded-clock relations at the `fe_clk` and `ctl_clk` pins, slow and fast | slack >= 0 | worst +0.244 ns (report hold, fast) | R27, flat timing |
-| PLL control pins to REF_CLK, flat | 1.5 ns setup, 0.8 ns hold | met with 26.3 ns and 0.170 ns to spare | R27, flat timing |
-| Main-clock insertion, flat, late derate 1.05 | at most 5.1 ns | 3.223 ns (slow), 1.381 ns (fast) | R27, clock insertion |
-| Main-clock skew, flat, 5% OCV, common path removed | at most 0.6 ns | 0.647 ns (slow, missed, pending), 0.237 ns (fast); nominal spread 0.384 ns (slow) | R27 databases, clock insertion check of release 1.2 |
-| Static IR drop | 2.0% partition, 1.0% top (shares of 3%) | 0.075% partition; top VSS 0.40%, VDD 0.35% | R27 |
-| Analog pair drop | at most 12 mV at 3 mA | 0.68 mV | R27, analog pair |
-| Analog pair current | LEF DC limit of each strap, 90 mA | 3.0 mA, 3% of the limit | R27, analog pair |
-| DRC and LVS | clean | clean at both levels | R27 |
-| Sign-off | SIGNOFF PASS in one clean run | PASS at both levels, lock compared | R27 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 at each level | R27, sign-off `mutants` |
-| Line and branch coverage | 90% | 100% and 98.4% (partition), 100% and 99.2% (top) | R27, sign-off `coverage` |
+| Repetition of both antennas | at most 5,000 cycles | 4,876 cycles | R29, bench `test=workload` |
+| Partition size (estimate) | about 17,000 cells | 22,606 cells | R29, sign-off `synth_cells` |
+| Top's own logic (estimate) | about 10,000 cells | 10,694 cells (10,719 with the ECO) | R29, sign-off `synth_cells` |
+| Partition utilization | 52% | 52.8% (the die-area goal allows no closer figure) | R29, floorplan check on the routed partition |
+| Partition die area (goal) | at most 1,360,000 um2 | 1,359,227 um2 | R29, sign-off `goals` |
+| Top die area (goal) | at most 7,860,000 um2 | 7,856,206 um2 | R29, sign-off `goals` |
+| Partition setup, slow corner, 5% OCV, 3% uncertainty | slack >= 0 | +0.118 ns | R29 |
+| Partition hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.068 ns | R29 |
+| Top setup and hold, port budgets (3.3 / 4.4 / 16 ns, 0.20 ns forwarded-clock tolerance), derated partition views | slack >= 0 | +0.344 ns setup (slow), +0.097 ns hold (fast), with and without the ECO | R29 |
+| Flat setup and hold, both levels extracted | slack >= 0 | +0.344 ns setup (slow), +0.068 ns hold (fast), with and without the ECO | R29, flat timing |
+| Forwarded-clock relations at the `fe_clk` and `ctl_clk` pins, slow and fast | slack >= 0 | worst +0.244 ns (report hold, fast; +0.246 ns with the ECO) | R29, flat timing |
+| PLL control pins to REF_CLK, flat | 1.5 ns setup, 0.8 ns hold | met with 26.3 ns and 0.170 ns to spare (0.175 ns with the ECO) | R29, flat timing |
+| Main-clock insertion, flat, late derate 1.05 | at most 5.1 ns | 3.223 ns (slow), 1.381 ns (fast) | R29, clock insertion |
+| Main-clock skew, flat, 5% OCV, common path removed | at most 0.6 ns | 0.647 ns (slow, missed, pending), 0.237 ns (fast); nominal spread 0.385 ns (slow) | R29, clock insertion |
+| Static IR drop | 2.0% partition, 1.0% top (shares of 3%) | 0.075% partition; top VSS 0.40%, VDD 0.35% | R29 |
+| Analog pair drop | at most 12 mV at 3 mA | 0.68 mV | R29, analog pair |
+| Analog pair current | LEF DC limit of each strap, 90 mA | 3.0 mA, 3% of the limit | R29, analog pair |
+| DRC and LVS | clean | clean at both levels and on the ECO'd top | R29 |
+| Sign-off | SIGNOFF PASS in one clean run | PASS `npd_corr` and `npd_top`; FAIL `npd_top-eco1` on rerouted nets, 48 against 38 (pending) | R29 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 and 16 of 20 at each level and on the ECO | R29, sign-off `mutants` |
+| Line and branch coverage | 90% | 100% and 98.4% (partition), 100% and 99.2% (top, with and without the ECO) | R29, sign-off `coverage` |
 
-The sign-off command's own clock skew at the top, 0.564 ns (R27), is that of
+The sign-off command's own clock skew at the top, 0.564 ns (R29), is that of
 `clk_ref` over its own sinks, with the partitions as abstracts. The main
-clock's insertion and skew are judged on the flat design above. The figures
-of R27 hold for release 1.2's base layers, which the ECO keeps.
+clock's insertion and skew are judged on the flat design above.
 
 ## Use
 
@@ -96,9 +101,9 @@ the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make ci` | the test command: sources, bench and mutants at both levels, the partition flow through placement, early constraint checks, the floorplan check and the own checks' bad inputs |
 | `make LEVEL=npd_corr gds` | the partition from RTL to GDS, one checkpoint per stage in `build/npd_corr/` |
 | `make LEVEL=npd_top gds` | the top from RTL to GDS, with the ECO stage on the routed database |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff --record` on each (the partition beside the top's flow) and the own checks |
+| `make signoff` | rebuilds both levels to GDS, makes the ECO, runs `signoff` on `npd_corr`, `npd_top` and `npd_top_eco1` against the committed figures, and the own checks of both tops |
 | `make handoff RUN=Rnn` | writes GDS, LEF, Liberty per mode and corner, SDC and SPEF per corner and netlists into `build/handoff/` from the last passing sign-off, with a manifest of SHA-256 sums, and checks the Liberty views against the netlists; it refuses files that differ from what that sign-off judged |
-| `bash tb/run.sh` | the bench's twelve runs in Verilator, with the latency, lane-clock and grid-write checkers bound inside the design |
+| `bash tb/run.sh` | the bench's runs in Verilator, with the latency, lane-clock and grid-write checkers bound inside the design |
 | `sh tests/cases/checker_case.sh PATCH FOLDER` | one checker case: the bench on a patched copy of `rtl/` must fail on the checker that the patch names |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the reference model |
 
@@ -134,8 +139,11 @@ slow and fast corners, clock insertion and skew at every corner with the
 forwarded clocks' tolerance and no delay cell on a clock, the analog pair,
 and the hand-off views' one-sided check (`make check-views`). The
 four-state simulation, the floorplan check on the placed partition and the
-bad inputs of the first and the analog pair run in CI. All of them, with
-every bad input, passed on the final databases of release run R27.
+bad inputs of the first and the analog pair run in CI. In release run R29
+they ran on the top with and without the ECO, and every one passed with
+every bad input, except clock insertion, whose skew with OCV is listed in
+`signoff/pending`. The views' check did not run there, since no hand-off
+was written.
 
 The bench's checkers bound inside the design (`tb/npd_checks.sv`) hold the
 broadcast, first-write and accumulate latencies, the lane clock while idle
