@@ -725,8 +725,8 @@ section is its cover.
      - Every other routed net is to be held as a fixed obstruction while
        the change is routed, with the nets that block a spare's pin
        released to the plan, and the stage is to fail when a held net's
-       wire changes. Not landed: the trial of stage run R30 routed clean
-       with 41 nets but crashed when the holds were removed.
+       wire changes. Not landed: in stage run R30 the router reached zero
+       violations with 41 nets but aborted on the held database.
      - Sign-off ``goals`` (``nets_rerouted``) on ``npd_top-eco1``, listed
        in ``signoff/pending``.
 

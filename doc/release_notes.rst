@@ -150,8 +150,9 @@ release commit.
   moved nine neighbours of the new wires, ``clknet_leaf_17_north_group_1_clk``
   among them, and the tie net ``spare_5_low_1``. The stage is to hold every
   other net while the change is routed. A trial did so with three nets
-  released for pin access and routed clean, but crashed when the holds were
-  removed in the same session.
+  released for pin access and reached zero violations, but the router
+  aborted with a double free on the held database, also in a session of
+  its own.
 * The main clock's skew at the slow corner with OCV is 0.647 ns against
   0.6 ns (latest ``u_tbuf1`` SRAM clock, earliest a partition 1 lane flop).
   Its fix, the tree's balance, needs a base-layer release.

@@ -8,7 +8,7 @@ R30: ECO stage with the other nets held
 
 Run R30 tried the fix for release run R29's miss, in which the detailed
 router moved ten nets outside the ECO plan. It ran ``make LEVEL=npd_top eco
-NUM_THREADS=12`` twice in a working tree, on a build folder that held
+NUM_THREADS=12`` three times in a working tree, on a build folder that held
 R27's databases, with an uncommitted change to the ECO stage. Neither
 attempt wrote a database, and the change has not landed.
 
@@ -55,14 +55,19 @@ zero violations in the third iteration, in 40 s:
     [INFO DRT-0199]   Number of violations = 11.
     [INFO DRT-0199]   Number of violations = 0.
 
-Both attempts then stopped with ``double free or corruption (!prev)`` when
-the special wires were removed in the same session. The same removal
-without a detailed route between passed on the full top, so the router
-leaves the session unable to remove them.
+Both attempts then stopped with ``double free or corruption (!prev)``,
+after the router's last line, where the stage removes the special wires.
+The same removal without a detailed route between passed on the full top.
+A third attempt therefore split the stage into three sessions: the edits
+and holds, written to a database; detailed routing of that database in a
+session of its own; and the release of the holds with the checks. The
+routing session aborted with the same message after its third iteration
+(11 violations), before it wrote anything, so the router itself fails on
+a database that holds the nets as special wires.
 
 Next
 ====
 
-The held state is to be written out, routed in a session of its own, and
-read back for the removal of the special wires, so that no session both
-routes and removes them. The plan then counts 41 nets.
+The held state is to be routed from DEF in a scratch session, with the
+touched nets' routes spliced back into the database, which avoids reading
+the special wires from the database. The plan then counts 41 nets.
