@@ -17,13 +17,14 @@
 # The two flop outputs reach the cluster over 0.5 and 1.5 mm, so each ends on
 # an input of double gate area (a NAND with both inputs joined, an inv_2),
 # which keeps their antenna ratios under the limit. With single inputs they
-# read 218 and 264 against 200.
+# read 218 and 264 against 200. The flop's old data net, routed around the
+# held wires, read 220 on an inv_1 and also ends on a joined NAND.
 eco_group interlock pll_enable_reg
 
 eco_gate interlock main_reset  sg13g2_nand2_1 {A status_main_reset_reg/Q B status_main_reset_reg/Q}
 eco_gate interlock enable      sg13g2_inv_2   {A pll_enable_reg/Q}
 eco_gate interlock keep_enable sg13g2_mux2_1  {S main_reset/Y A0 enable/Y}
-eco_gate interlock data_high   sg13g2_inv_1   {A pll_enable_reg/D}
+eco_gate interlock data_high   sg13g2_nand2_1 {A pll_enable_reg/D B pll_enable_reg/D}
 eco_gate interlock enable_next sg13g2_nor2_1  {A data_high/Y B keep_enable/X}
 
 eco_drive pll_enable_reg/D enable_next/Y
@@ -56,3 +57,13 @@ eco_drive {reg_rdata[0]_reg/D} data_next/Y
 # up to Metal4, with its diode reached only through Metal5. The net is routed
 # again with a jumper.
 eco_jumper fanout8826/A
+
+# ----------------------------------------------------------------------------
+# Nets moved for pin access
+# ----------------------------------------------------------------------------
+# Every other routed net is held while the change is routed. The Metal2
+# wires of these nets pass over a spare pin that the change uses, or beside
+# a read port wire that it needs, and are routed again.
+eco_release clknet_leaf_17_north_group_1_clk
+eco_release net8945
+eco_release _03648_

@@ -71,12 +71,17 @@ endif
 ifeq ($(LEVEL),npd_top)
 $(ECO_DIR)/stamps/9_eco: $(ECO_START) FORCE | settings
 	@$(STAMP) $@ $(ECO_START) $(ECO_PLAN) $(SESSION) $(COMMON)/metal_eco.tcl \
+	  $(COMMON)/metal_eco_route.tcl $(COMMON)/metal_eco_close.tcl $(COMMON)/eco_wires.tcl \
 	  "ANTENNA_CELL=$(ANTENNA_CELL)" "ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS)" \
 	  "ROUTE_ADJUSTMENTS=$(ROUTE_ADJUSTMENTS)" "SIGNAL_LAYERS=$(SIGNAL_LAYERS)"
 
+# Edits, routing in a scratch session on a DEF copy, then the routes joined
+# to the edited database and the checks
 $(ECO_DIR)/9_eco.odb: $(ECO_DIR)/stamps/9_eco
 	BUILD_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_PLAN) \
-	  $(OPENROAD) -log $(ECO_DIR)/9_eco.log $(COMMON)/metal_eco.tcl
+	  $(OPENROAD) -log $(ECO_DIR)/9_eco_edit.log $(COMMON)/metal_eco.tcl
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) -log $(ECO_DIR)/9_eco_route.log $(COMMON)/metal_eco_route.tcl
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) -log $(ECO_DIR)/9_eco.log $(COMMON)/metal_eco_close.tcl
 
 # Final stage of the top on the ECO's database. The rows are full already,
 # so fill adds nothing.

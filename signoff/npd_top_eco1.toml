@@ -39,4 +39,4 @@ max = 0
 # build/npd_top_eco1/eco_plan.txt counts them
 [[goal]]
 figure = "nets_rerouted"
-max = 38
+max = 41

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/eco_wires.tcl
 
 set start [flow_setting ECO_START]
 set plan  [flow_setting ECO_PLAN]
@@ -10,21 +11,14 @@ open_checkpoint $start
 set block [ord::get_db_block]
 
 # Census of the start, to prove at the end that no cell changed
-proc cell_census {} {
-  set census {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    lappend census [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $census]
-}
 set census_before [cell_census]
 
 # Every cell is held where it is.
-set statuses {}
+set locked {}
 foreach inst [$block getInsts] {
-  lappend statuses $inst [$inst getPlacementStatus]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
   }
 }
 
@@ -35,6 +29,7 @@ set groups {}
 set gates {}
 set drives {}
 set jumpers {}
+set releases {}
 
 proc eco_group {group anchor} {
   dict set ::groups $group $anchor
@@ -47,6 +42,9 @@ proc eco_drive {load source} {
 }
 proc eco_jumper {pin} {
   lappend ::jumpers $pin
+}
+proc eco_release {net} {
+  lappend ::releases $net
 }
 source $plan
 
@@ -169,8 +167,6 @@ foreach drive $drives {
 # ----------------------------------------------------------------------------
 # The database refuses to reconnect a dont-touch object, so each spare and
 # tie net that the change uses loses the mark first.
-global_route -start_incremental
-
 set touched {}
 proc touch {net} {
   dict set ::touched [$net getName] $net
@@ -209,109 +205,35 @@ foreach pin $jumpers {
   check_antennas -net [$net getName] -verbose -report_file $build/antenna_[$net getName]_before.rpt
 }
 
+# Nets whose wires block a spare's pin
+foreach name $releases {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name to release"
+  }
+  touch $net
+}
+
 puts "ECO plan: [dict size $mapping] spare cells, [dict size $touched] nets to route"
 
-# ----------------------------------------------------------------------------
-# Routing of the touched nets
-# ----------------------------------------------------------------------------
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_routing_layers -signal [flow_setting SIGNAL_LAYERS Metal2-TopMetal1]
-foreach {layer adjustment} [flow_setting ROUTE_ADJUSTMENTS {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}] {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
-# A metal-only change adds no diode, so antennas are repaired by jumpers,
-# and only where the detailed routes break the rule. Jumpers set on the
-# global routes ahead of detailed routing left a pin of a touched net
-# without access (DRT-1231).
-set diode_cell [flow_setting ANTENNA_CELL sg13g2_antennanp]
-set drc_report $build/eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-
-# The jumpers change only global routes, so each net that breaks the rule
-# loses its detailed wires first and follows its new route.
-proc antenna_nets {report} {
-  set nets {}
-  if {[check_antennas -report_file $report] == 0} {
-    return $nets
-  }
-  set handle [open $report]
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
-      set current [string map [list \\ {}] $name]
-    } elseif {[string match *VIOLATED* $line] && $current ni $nets} {
-      lappend nets $current
-    }
-  }
-  close $handle
-  return $nets
-}
-set round 0
-while {[llength [set violating [antenna_nets $build/eco_antennas_$round.rpt]]] > 0
-       && $round < [flow_setting ANTENNA_ITERATIONS 5]} {
-  puts "Antenna round $round: $violating"
-  global_route -start_incremental
-  foreach name $violating {
-    set net [$block findNet $name]
-    touch $net
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  repair_antennas $diode_cell -jumper_only
-  detailed_route -output_drc $drc_report -verbose 1
-  incr round
-}
-
-# Plan as routed: the spare of each gate and every net routed again
-set plan_nets [lsort [dict keys $touched]]
-set handle [open $build/eco_plan.txt w]
-foreach name [dict keys $mapping] {
-  puts $handle "gate $name [[dict get $mapping $name] getName]"
-}
-foreach name $plan_nets {
-  puts $handle "net $name"
-}
-puts $handle "nets [llength $plan_nets]"
+# ----------------------------------------------------------------------------
+# Hand-over to the routing session
+# ----------------------------------------------------------------------------
+# The router runs in a scratch session on a DEF copy of this database, with
+# every other net held, and this database takes the routes it returns.
+set handle [open $build/9_eco_state.tcl w]
+puts $handle [list set census_before $census_before]
+puts $handle [list set locked $locked]
+puts $handle [list set touched_names [dict keys $touched]]
+puts $handle [list set jumper_names [lmap net $jumper_nets {$net getName}]]
+puts $handle [list set mapping_names [dict map {name inst} $mapping {$inst getName}]]
 close $handle
 
-# ----------------------------------------------------------------------------
-# Checks
-# ----------------------------------------------------------------------------
-foreach {inst status} $statuses {
-  $inst setPlacementStatus $status
-}
-set census_after [cell_census]
-if {$census_after ne $census_before} {
-  flow_fault "cells were added, removed, moved or resized"
-}
-
-set violations 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $handle
-}
-puts "Router violations: $violations"
-if {$violations > 0} {
-  flow_fault "$violations router violations, listed in $drc_report"
-}
-foreach net $jumper_nets {
-  check_antennas -net [$net getName] -verbose -report_file $build/antenna_[$net getName]_after.rpt
-}
-set antennas [check_antennas -report_file $build/eco_antennas.rpt]
-if {$antennas > 0} {
-  flow_fault "$antennas nets break the antenna rules"
-}
-check_legal_placement
-check_supplies
-
-finish_stage $build/9_eco.odb
+write_def $build/9_eco_patched.def
+finish_stage $build/9_eco_patched.odb
