@@ -11,6 +11,7 @@ proc cell_census {} {
 }
 
 # Every shape of a wire, as layer and box or via and origin
+# The path walk leaves out patches, which are added from the decoder.
 proc wire_shapes {wire} {
   set path  [odb::new_dbWirePath]
   set shape [odb::new_dbWirePathShape]
@@ -31,26 +32,41 @@ proc wire_shapes {wire} {
       }
     }
   }
+  set tech [[[$wire getBlock] getDataBase] getTech]
+  set x 0
+  set y 0
+  foreach step [wire_steps $wire layer] {
+    switch [lindex $step 0] {
+      point {
+        lassign [lrange $step 1 2] x y
+      }
+      rect {
+        lassign [lrange $step 1 end] x1 y1 x2 y2 layer
+        lappend shapes [list wire [$tech findLayer $layer] \
+          [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      }
+    }
+  }
   return $shapes
 }
 
-proc wire_print {shapes} {
+# Encoded wire as it is stored, which compares patches too
+proc wire_print {wire} {
   set print {}
-  foreach shape $shapes {
-    lassign $shape kind object
-    lappend print [list $kind [$object getName] {*}[lrange $shape 2 end]]
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend print [$wire getOpcode $index] [$wire getData $index]
   }
   return $print
 }
 
 # Wire as a list of encoder steps, by layer and via name
-# The decoder gives a patch only as a shape, so its offsets are taken from
-# the shape and the last point.
-proc wire_steps {wire} {
+# The decoder gives a patch's offsets only by reference, so they are read
+# from the four words stored at its index. With "layer", each patch also
+# names the layer of its path.
+proc wire_steps {wire {with ""}} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set steps {}
-  set point {0 0}
   while 1 {
     set opcode [$decoder next]
     switch $opcode {
@@ -61,13 +77,10 @@ proc wire_steps {wire} {
         lappend steps [list junction [$decoder getJunctionValue] [$decoder getWireType]]
       }
       4 {
-        set point [$decoder getPoint]
-        lappend steps [list point {*}$point]
+        lappend steps [list point {*}[$decoder getPoint]]
       }
       5 {
-        set values [$decoder getPoint_ext]
-        set point [lrange $values 0 1]
-        lappend steps [list point {*}$values]
+        lappend steps [list point {*}[$decoder getPoint_ext]]
       }
       6 {
         lappend steps [list via [[$decoder getVia] getName]]
@@ -76,10 +89,15 @@ proc wire_steps {wire} {
         lappend steps [list tech_via [[$decoder getTechVia] getName]]
       }
       8 {
-        set shape [$wire getShape [$decoder getJunctionId]]
-        lassign $point x y
-        lappend steps [list rect [expr {[$shape xMin] - $x}] [expr {[$shape yMin] - $y}] \
-          [expr {[$shape xMax] - $x}] [expr {[$shape yMax] - $y}]]
+        set index [$decoder getJunctionId]
+        set step [list rect]
+        for {set word 0} {$word < 4} {incr word} {
+          lappend step [$wire getData [expr {$index + $word}]]
+        }
+        if {$with eq "layer"} {
+          lappend step [[$decoder getLayer] getName]
+        }
+        lappend steps $step
       }
       12 {
         break

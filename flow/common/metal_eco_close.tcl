@@ -23,7 +23,7 @@ dict for {name route} $routes {
     continue
   }
   set wire [wire_build $net $steps]
-  if {[wire_print [wire_shapes $wire]] ne $print} {
+  if {[wire_print $wire] ne $print} {
     flow_fault "net $name differs from its route in the routing session"
   }
 }

@@ -124,7 +124,7 @@ dict for {name net} $touched {
   if {$wire eq "NULL"} {
     puts $handle [list dict set routes $name [list {} {}]]
   } else {
-    puts $handle [list dict set routes $name [list [wire_steps $wire] [wire_print [wire_shapes $wire]]]]
+    puts $handle [list dict set routes $name [list [wire_steps $wire] [wire_print $wire]]]
   }
 }
 close $handle
