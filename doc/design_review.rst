@@ -722,13 +722,15 @@ section is its cover.
        moved ten more, a clock leaf net among them, while it cleared its
        violations. The stage checks only the cells, so it passed, and the
        goal of rerouted nets failed at 48 in release run R29.
-     - Every other routed net is to be held as a fixed obstruction while
-       the change is routed, with the nets that block a spare's pin
-       released to the plan, and the stage is to fail when a held net's
-       wire changes. Not landed: in stage run R30 the router reached zero
-       violations with 41 nets but aborted on the held database.
-     - Sign-off ``goals`` (``nets_rerouted``) on ``npd_top-eco1``, listed
-       in ``signoff/pending``.
+     - The plan's nets are routed in a scratch session from a DEF copy of
+       the edited database, in which every other routed net is special,
+       with its wire and patches copied as special wires. The three nets
+       whose Metal2 wires cover a spare pin that the change uses are
+       released to the plan (41 nets). The routes are handed back and
+       compared word for word, and no other net's wire is written.
+     - Stage run R31 (41 nets routed again by sign-off's count, routing and
+       antenna checks passed); sign-off ``goals`` (``nets_rerouted`` at
+       most 41) on ``npd_top-eco1`` in release run R32.
 
 6.1 Review of the register-file ECO
 -----------------------------------

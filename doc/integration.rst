@@ -452,19 +452,25 @@ Step Action
 2    Give each gate of the list the free spare of its master nearest the register that its
      group names, from the gate that drives the register back to the first. A spare is free
      while every input is on its cluster's tie net and its output is open.
-3    Start incremental global routing (``global_route -start_incremental``), clear the
-     dont-touch mark of each spare and tie net used, move the spare's inputs from the tie
-     net to the nets of the change, connect its output to a new net and move the loads that
-     the change takes over. No cell is added, removed, moved or resized.
-4    Destroy the wires of every touched net (``odb::dbWire_destroy``), end incremental global
-     routing and route in detail.
-5    Repair antennas that the detailed routes break with jumpers only
+3    Clear the dont-touch mark of each spare and tie net used, move the spare's inputs from
+     the tie net to the nets of the change, connect its output to a new net and move the
+     loads that the change takes over. No cell is added, removed, moved or resized.
+4    Destroy the wires of every touched net (``odb::dbWire_destroy``), and of each net that
+     the list releases because its wire covers a spare pin that the change needs. Write the
+     database and a DEF copy of it.
+5    In a scratch session that reads the DEF copy, make every other routed net special, with
+     its shapes copied as special wires, so that the router treats it as an obstruction.
+     Route the touched nets globally and in detail. The router aborts on special wires read
+     from a database, which is why this step starts from DEF.
+6    Repair antennas that the detailed routes break with jumpers only
      (``repair_antennas -jumper_only``), each such net losing its wires first, and route again.
      A long net that ends on one small input can be given an input of double gate area
      instead (an ``inv_2``, or a NAND with both inputs joined).
-6    Check that the cell list, masters, places and orientations equal the start, and write
+7    Hand the touched nets' routes back to the database of step 4, build each net's wire from
+     them, and compare its shapes with the scratch session's.
+8    Check that the cell list, masters, places and orientations equal the start, and write
      the plan (spare of each gate, every net routed again) beside the database.
-7    Run the final stage (fill, extraction and timing at every corner), write the GDS, and
+9    Run the final stage (fill, extraction and timing at every corner), write the GDS, and
      run sign-off with a configuration of its own that holds the base layers, pins and
      outline to the released database, then the project's own checks and ``make handoff``.
 ==== ========================================================================================
@@ -486,8 +492,8 @@ of the top's own clusters.
 =============== ================================== ==============================
 Cluster         Cells used                         Function
 =============== ================================== ==============================
-``spare_3``     ``nand2_0``, ``inv_2``, ``mux2``,  interlock on ``pll_enable_reg``
-                ``inv_1``, ``nor2_0``
+``spare_3``     ``nand2_0``, ``nand2_1``,          interlock on ``pll_enable_reg``
+                ``inv_2``, ``mux2``, ``nor2_0``
 ``spare_8``     ``nand2_0``, ``nand2_1``,          REVISION bit 0 into
                 ``nor2_0``, ``nor2_1``, ``inv_1``  ``reg_rdata[0]_reg``
 ``spare_10``    ``nand2_0``, ``nand2_1``,          address decode of 0x09
@@ -495,16 +501,17 @@ Cluster         Cells used                         Function
 ``spare_5``     ``nand2_0``, ``nor2_0``            address decode of 0x09
 =============== ================================== ==============================
 
-The stage routed 38 nets again: the 16 new gate outputs, the 14 nets that
+The stage routed 41 nets again: the 16 new gate outputs, the 14 nets that
 the gates read (the old data nets of the two registers among them), the
-seven tie nets and the net into ``fanout8826``, whose cumulative antenna ratio up to Metal4 fell
-from 199.7 to 165.3 against the limit of 200 (the flow's antenna report).
-The detailed router also moved ten nets that the plan does not list, whose
-pins are unchanged: nine neighbours of the new wires, among them the clock
-leaf net ``clknet_leaf_17_north_group_1_clk``, and the tie net
-``spare_5_low_1`` (release run R29, 48 nets in all). Only signal and clock
-wires and vias from Metal1 to TopMetal1 changed, and the cells, fill, pins,
-outline and the TopMetal2 grid are those of release 1.1.
+seven tie nets, the net into ``fanout8826`` and three nets released for pin
+access (``clknet_leaf_17_north_group_1_clk``, ``net8945`` and ``_03648_``),
+whose Metal2 wires pass over a spare pin that the change uses or beside the
+read port's ``address[2]``. Every other routed net was held while the change
+was routed. The cumulative antenna ratio of ``fanout8826``'s input up to
+Metal4 fell from 199.7 to 121.5 against the limit of 200 (the flow's
+antenna report). Only signal and clock wires and vias from Metal1 to
+TopMetal1 changed, and the cells, fill, pins, outline and the TopMetal2 grid
+are those of release 1.1.
 
 8 Power and IR drop
 ===================
