@@ -671,7 +671,8 @@ section is its cover.
        LEVEL=npd_corr derated-views``). The nominal views that build the top
        are unchanged. No top slack moved (func setup +0.344 ns, hold
        +0.097 ns), since the top's worst paths do not reach a partition pin.
-     - Sign-off timing of ``npd_top`` and ``npd_top_eco1`` (run R28).
+     - Sign-off timing of ``npd_top`` and ``npd_top_eco1`` (runs R28 and
+       R32).
    * - V6
      - medium
      - Skew was judged as the nominal spread of arrivals, while the target
@@ -691,11 +692,11 @@ section is its cover.
        against 200 up to Metal4, its diode reached only through Metal5. The
        stricter-deck runs that had shown it used an uncommitted, edited copy
        of the kit's deck.
-     - The ECO routes the net again, which reads 165.3 up to Metal4 in the
+     - The ECO routes the net again, which reads 121.5 up to Metal4 in the
        flow's antenna report. The jumper repair found no violation on
        the net's global route, even with a 10% margin. The stricter-deck
        runs are no longer made.
-     - The ECO stage's antenna reports before and after (run R28).
+     - The ECO stage's antenna reports before and after (release run R32).
    * - V8
      - low
      - The lane checker watched bank 0 only.

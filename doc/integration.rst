@@ -34,9 +34,11 @@ at its south-west corner. The GDS refers to the cell ``pll_122m88`` but holds
 no layout for it, so the layout from the PLL's owners is merged into that cell
 at the chip.
 
-The block is signed off by the release run R27 (the Ingalls-NPD release 1.1
-notes give the status), and the figures in these notes come from that run
-unless another run is named.
+Release 1.2 is signed off by the release run R32 (the Ingalls-NPD release
+1.2 notes give the status), and its hand-off is written from the top after
+its metal-only ECO (Section 7.3). The base layers are those of release 1.1
+(release run R27), which R32 rebuilt with equal GDS, and the figures in
+these notes come from R27 unless another run is named.
 
 2 Pins
 ======
@@ -507,11 +509,11 @@ seven tie nets, the net into ``fanout8826`` and three nets released for pin
 access (``clknet_leaf_17_north_group_1_clk``, ``net8945`` and ``_03648_``),
 whose Metal2 wires pass over a spare pin that the change uses or beside the
 read port's ``address[2]``. Every other routed net was held while the change
-was routed. The cumulative antenna ratio of ``fanout8826``'s input up to
-Metal4 fell from 199.7 to 121.5 against the limit of 200 (the flow's
-antenna report). Only signal and clock wires and vias from Metal1 to
-TopMetal1 changed, and the cells, fill, pins, outline and the TopMetal2 grid
-are those of release 1.1.
+was routed (release run R32). The cumulative antenna ratio of
+``fanout8826``'s input up to Metal4 fell from 199.7 to 121.5 against the
+limit of 200 (the flow's antenna report). Only signal and clock wires and
+vias from Metal1 to TopMetal1 changed, and the cells, fill, pins, outline
+and the TopMetal2 grid are those of release 1.1.
 
 8 Power and IR drop
 ===================

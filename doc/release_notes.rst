@@ -27,30 +27,26 @@ review of release 1.1 found (Section 3.2). ``VERSION`` holds 1.2.
 2 Status
 ========
 
-Release 1.2 is not signed off. Its release run R29, ``make signoff`` from a
-clean clone of commit e8f0a87 (record ``runs/r29_release_run.rst``), gave
-the verdicts below.
+Release 1.2 passes sign-off at every level. Its release run R32, ``make
+signoff`` from a clean clone of commit 0004caf (record
+``runs/r32_release_run.rst``), gave the verdicts below with the lock
+compared.
 
 =================== ================ ==============================================
 Level               Verdict          Checks
 =================== ================ ==============================================
-``npd_corr``        SIGNOFF PASS     30 passed, lock compared
+``npd_corr``        SIGNOFF PASS     30 passed
 ``npd_top``         SIGNOFF PASS     31 passed on the derated partition views
-``npd_top-eco1``    SIGNOFF FAIL     31 passed, ``goals`` failed (48 rerouted nets
-                                     against the plan's 38)
+``npd_top-eco1``    SIGNOFF PASS     32 passed, 41 nets routed again against the
+                                     plan's 41, no cell added, removed, moved or
+                                     resized
 =================== ================ ==============================================
 
 Both base GDS carry the SHA-256 sums of release 1.1, so make rebuilt
-release 1.1's databases unchanged. On the ECO'd top the base layers, pins
-and outline are unchanged, the spare mapping is proved equal to the
-patched RTL, and DRC, LVS, slack at every corner, the bench and gate
-simulation passed. The detailed router also moved ten nets outside the ECO
-plan, a clock leaf net among them, which the goal of rerouted nets caught.
-The own checks passed on both tops except clock insertion (Section 6).
-``make handoff`` refused to write the views of the ECO'd top, since it has
-no passing sign-off.
-
-``signoff/pending`` lists both misses.
+release 1.1's databases unchanged. The own checks passed on both tops
+except clock insertion, where the main clock's skew with OCV misses its
+target (Section 6), which ``signoff/pending`` lists. ``make handoff RUN=R32``
+wrote the views from the ECO'd top.
 
 3 Changes from release 1.1
 ==========================
@@ -73,7 +69,7 @@ make rebuilds release 1.1's databases. The RTL and bench change is the
 patch ``eco/npd_top_eco1.patch``, which make applies to a copy
 (``make eco-source``). The metal-only ECO stage maps the gate list
 ``eco/npd_top_eco1.tcl`` onto 16 spare cells of four clusters of the top,
-found by query, routes 38 nets again and adds, removes, moves or resizes no
+found by query, routes 41 nets again and adds, removes, moves or resizes no
 cell (the Ingalls-NPD integration notes, Section 7.3). Its sign-off
 configuration ``signoff/npd_top_eco1.toml`` holds the base layers, pins and
 outline to release 1.1's final database, proves the spare mapping against
@@ -99,11 +95,11 @@ Each correction has a row in the Ingalls-NPD design review, Section 6.
 No. Correction                                                           Result
 === ==================================================================== =======================================
 1   The top is judged on partition views whose check arcs come from      no slack moved, func setup +0.344 ns,
-    flat timing with the sign-off derates (``make derated-views``)       hold +0.097 ns (R29)
+    flat timing with the sign-off derates (``make derated-views``)       hold +0.097 ns (R32)
 2   Main-clock skew is judged with the sign-off derates and common-path  0.647 ns against 0.6 ns at the slow
-    pessimism removed, beside the nominal spread                         corner, pending (R29)
-3   The net into ``fanout8826`` is routed again in the ECO               cumulative ratio 199.7 to 165.3 up to
-                                                                         Metal4 (flow's antenna report, R28)
+    pessimism removed, beside the nominal spread                         corner, pending (R32)
+3   The net into ``fanout8826`` is routed again in the ECO               cumulative ratio 199.7 to 121.5 up to
+                                                                         Metal4 (flow's antenna report, R32)
 4   Specification 9.2 describes the tone input as built                  documents
 5   The scan-chain limit is stated as the design's own choice, with the  documents
     shift time per pattern
@@ -112,7 +108,7 @@ No. Correction                                                           Result
 8   Records mended, and ``make signoff`` leaves ``runs/signoff.csv``     documents, ``make record-figures``
     as committed
 9   Chip-level SDC of the ``tone_*`` and ``rpt_*`` ports for each corner 1,020 relations, none kinder than flat
-    (``npd_top_chip_CORNER.sdc``), and the derate that the views expect  timing by over 2 ps (R27's hand-off)
+    (``npd_top_chip_CORNER.sdc``), and the derate that the views expect  timing by over 2 ps (R32's hand-off)
 === ==================================================================== =======================================
 
 The sign-off command's own clock skew of 0.564 ns at the top is that of
@@ -131,33 +127,23 @@ buildable from commit 51263dc.
 5 What was run
 ==============
 
-Release run R29 rebuilt both levels from RTL with ``make signoff
+Release run R32 rebuilt both levels from RTL with ``make signoff
 NUM_THREADS=12``, wrote the derated partition views, made the ECO, judged
 ``npd_corr``, ``npd_top`` and ``npd_top-eco1`` with the lock compared, and
-ran the own checks of both tops with their 21 bad inputs, in 182 minutes.
-``make handoff RUN=R29`` stopped at its first step, so no hand-off views,
-chip-level constraints or views' check of release 1.2 were made. The
-chip-level constraints were checked on release 1.1's hand-off in stage run
-R28. Stage run R30 tried the fix of the rerouted nets and did not finish
-(``runs/r30_eco_held_nets.rst``). CI's checks of the ECO configuration
-(lock, design, bench, mutants and coverage on the patched copy) ran on the
-release commit.
+ran the own checks of both tops with their 21 bad inputs. ``make handoff
+RUN=R32`` then wrote the views of the ECO'd top with the chip-level
+constraints and checked them. Stage run R31 made the ECO stage that holds
+the other nets (``runs/r31_eco_scratch_route.rst``), after release run R29
+had failed the ECO configuration on 48 nets routed again against the plan's
+38. CI's checks of the ECO configuration (lock, design, bench, mutants and
+coverage on the patched copy) ran on the release commit.
 
 6 Open items
 ============
 
-* The ECO routed 48 nets again against its plan's 38. The detailed router
-  moved nine neighbours of the new wires, ``clknet_leaf_17_north_group_1_clk``
-  among them, and the tie net ``spare_5_low_1``. The stage is to hold every
-  other net while the change is routed. A trial did so with three nets
-  released for pin access and reached zero violations, but the router
-  aborted with a double free on the held database, also in a session of
-  its own.
 * The main clock's skew at the slow corner with OCV is 0.647 ns against
   0.6 ns (latest ``u_tbuf1`` SRAM clock, earliest a partition 1 lane flop).
   Its fix, the tree's balance, needs a base-layer release.
-* No hand-off of release 1.2 has been written. Release 1.1's hand-off
-  (run R27) stands for the base layers.
 * A disable written in the three ``clk_ref`` cycles after a lock-loss reset
   ends, while ``STATUS.MAIN_RESET`` still reads 1, stops ``clk_main`` with
   the main domain out of reset. The block recovers on the next enable. A
@@ -169,6 +155,9 @@ release commit.
   the pins needs a base-layer release.
 * The thinnest margins are the partition's hold (+0.068 ns at the fast
   corner) and the top's hold (+0.097 ns).
+* Three nets outside the change were routed again so that the change could
+  reach its spare pins, a clock leaf net (``clknet_leaf_17_north_group_1_clk``)
+  among them. The ECO plan lists them.
 * The checkers bound inside the design run only in ``tb/run.sh`` and CI, and
   mutants 92, 96, 100, 103 and 104 are judged by reading the RTL. The ECO'd
   top's survivors are those of ``npd_top`` (4, 98, 102, 103 and 104).

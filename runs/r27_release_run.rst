@@ -151,7 +151,8 @@ These stricter-deck runs, here and in earlier records, used an edited copy
 of the kit's antenna deck that was never committed. They audit a check that
 sign-off makes, cannot be repeated from the repository, and are no longer
 made. The gate's ratios are read from the flow's own antenna report since
-release 1.2, whose ECO routed the net again (199.7 to 165.3 up to Metal4).
+release 1.2, whose ECO routed the net again (199.7 to 121.5 up to Metal4 in
+release run R32).
 
 Mutants
 =======

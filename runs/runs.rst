@@ -56,6 +56,9 @@ R29   npd_top    sign-off     +0.344    0         +0.097    0          0     316
 R29   eco1       sign-off     +0.344    0         +0.097    0          0     316,495       r29_release_run.rst
 R30   eco1       ECO route    --        --        --        --         0     --            r30_eco_held_nets.rst
 R31   eco1       ECO route    --        --        --        --         0     --            r31_eco_scratch_route.rst
+R32   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r32_release_run.rst
+R32   npd_top    sign-off     +0.344    0         +0.097    0          0     316,495       r32_release_run.rst
+R32   eco1       sign-off     +0.344    0         +0.097    0          0     316,495       r32_release_run.rst
 ===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================
 
 Run R26 has no record of its own, and release run R25's record names it.
@@ -74,4 +77,4 @@ The level ``eco1`` is the top after its register file ECO, judged as
 alone. R30 stopped after detailed routing, with the router's count of
 violations at 0, and wrote no database.
 R31 made the ECO stage and checked its routing on the ECO'd top, whose
-timing was left to the release run.
+timing was left to the release run. R32 signed off all three.
