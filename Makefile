@@ -313,4 +313,3 @@ ci:
 -include flow/release.mk
 -include flow/handoff_chip.mk
 -include flow/derated.mk
--include flow/eco.mk

@@ -69,11 +69,10 @@
       "+test=lock_loss",
       "+test=chip_reset",
       "+test=fullscale",
-      "+test=antenna0",
+      "+test=antenna0:silent:commit",
       "+test=ready_random",
-      "+test=silent",
-      "+test=commit",
-      "+test=scale128"
+      "+test=scale128",
+      "+test=pll_interlock:pll_disable:pll_disable_lock_loss:revision"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,7 @@
 HANDOFF_DIR  ?= build/handoff
 HANDOFF_JOBS ?= 4
 JUDGED_DIR   ?= build/signoff
-JUDGED       := $(JUDGED_DIR)/npd_corr.judged $(JUDGED_DIR)/npd_top.judged $(JUDGED_DIR)/npd_top_eco1.judged
+JUDGED       := $(JUDGED_DIR)/npd_corr.judged $(JUDGED_DIR)/npd_top.judged
 RUN          ?=
 
 # ----------------------------------------------------------------------------
@@ -23,9 +23,7 @@ RUN          ?=
 # The old record goes first, so that a failed run leaves none.
 
 # The partition is judged while the top is built from its views, since the
-# top needs only those. The top is judged while its ECO is made, and the
-# own checks of both tops run side by side. A failing own check does not
-# stop the others.
+# top needs only those. A failing own check does not stop the others.
 signoff:
 	@status=0; \
 	rm -f $(JUDGED); \
@@ -33,13 +31,8 @@ signoff:
 	$(MAKE) judge-corr & partition=$$!; \
 	$(MAKE) LEVEL=npd_top gds || status=1; \
 	wait $$partition || status=1; \
-	$(MAKE) judge-top & top=$$!; \
-	$(MAKE) eco-source eco-synth eco-gds || status=1; \
-	$(MAKE) judge-eco || status=1; \
-	wait $$top || status=1; \
-	$(MAKE) -k own-checks & checks=$$!; \
-	$(MAKE) -k own-checks-eco || status=1; \
-	wait $$checks || status=1; \
+	$(MAKE) judge-top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 signoff-corr:
@@ -62,7 +55,7 @@ judge-top:
 
 # Judging of every level with --record, for a change that moves the figures
 record-figures:
-	$(MAKE) judge-corr judge-top judge-eco SIGNOFF_ARGS=--record
+	$(MAKE) judge-corr judge-top SIGNOFF_ARGS=--record
 
 signoff-record:
 	sh $(COMMON)/judged.sh record $(DESIGN) $(JUDGED_DIR)/$(DESIGN).judged
@@ -77,10 +70,7 @@ signoff-record:
 # The views are read from the judged netlists and extractions, so both
 # levels are written at once.
 
-# The top is handed off from its ECO, or with HANDOFF_TOP=npd_top from the
-# release 1.1 layout.
-HANDOFF_TOP     ?= npd_top-eco1
-HANDOFF_JUDGED  := $(JUDGED_DIR)/npd_corr.judged $(JUDGED_DIR)/$(subst -,_,$(HANDOFF_TOP)).judged
+HANDOFF_JUDGED  := $(JUDGED_DIR)/npd_corr.judged $(JUDGED_DIR)/npd_top.judged
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_LEVEL   := $(HANDOFF_DIR)/$(DESIGN)
@@ -113,13 +103,8 @@ handoff:
 # One level, from its judged files
 # No file here depends on a flow target, so that a hand-off never starts a
 # stage. The comparison with the judged record stands in for that.
-ifeq ($(DESIGN),npd_top)
-SIGNOFF_DIR   := build/signoff/$(HANDOFF_TOP)
-HANDOFF_BUILD := $(if $(filter npd_top-eco1,$(HANDOFF_TOP)),build/npd_top_eco1,$(BUILD_DIR))
-else
 SIGNOFF_DIR   := build/signoff/$(DESIGN)
 HANDOFF_BUILD := $(BUILD_DIR)
-endif
 export HANDOFF_RUN := $(notdir $(SIGNOFF_DIR))
 SPEF_NAME_slow := slow_1p08V_125C
 SPEF_NAME_typ  := typ_1p20V_25C

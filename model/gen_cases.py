@@ -14,10 +14,10 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from npd_model import (
     CHIP_RESET_CHECKPOINT, OP_CHECK, OP_DRAIN, OP_END, OP_IDLE,
-    OP_LOCK_LOSS, OP_REG_WRITE, OP_SOFT_RESET, OP_TONE, REG_CELL_ID, REG_COMMIT, REG_CONTROL, REG_DROP_REPORTS,
-    REG_DROP_TONES, REG_FRAMING_ERRORS, REG_ID, REG_LOST_WINDOWS, REG_PLL_CONTROL, REG_REPETITIONS, REG_SHIFTS,
-    REG_STATUS, REG_THRESHOLD, REG_WINDOWS_DONE, TONES, WindowState, decode_report, detections, read_words,
-    run_stimulus, write_words,
+    OP_LOCK_LOSS, OP_REG_WRITE, OP_SOFT_RESET, OP_TONE, PLL_CONTROL_RESET, REG_CELL_ID, REG_COMMIT, REG_CONTROL,
+    REG_DROP_REPORTS, REG_DROP_TONES, REG_FRAMING_ERRORS, REG_ID, REG_LOST_WINDOWS, REG_PLL_CONTROL,
+    REG_REPETITIONS, REG_REVISION, REG_SHIFTS, REG_STATUS, REG_THRESHOLD, REG_WINDOWS_DONE, REVISION_VALUE, TONES,
+    WindowState, decode_report, detections, read_words, run_stimulus, write_words,
 )
 from npd_synth import Occasion, on_grid_hypothesis
 
@@ -90,6 +90,11 @@ class Case:
             self.op(OP_TONE, ((int(window and first)) << 33) | (int(first) << 32) | int(word))
         self.cycles += count
 
+    def rest(self, words, start):
+        for word in words[start:TONES]:
+            self.op(OP_TONE, int(word))
+        self.cycles += TONES - start
+
     def stray(self, words, count):
         for word in np.resize(np.asarray(words), count):
             self.op(OP_TONE, int(word))
@@ -147,15 +152,22 @@ def detected_starts(detector, index):
 # ============================================================================
 
 def case_workload():
-    case = Case("workload", "back-to-back windows at one repetition per 5,000 cycles")
+    return workload_case("workload", "back-to-back windows at one repetition per 5,000 cycles", False)
+
+
+def workload_case(name, description, interlocked):
+    case = Case(name, description)
     rng = np.random.default_rng(1001)
     case.stim_notes = [
         "One repetition every 5,000 cycles across all windows, rpt_ready held high.",
         "Every window has a detected preamble on start 47, the last start processed.",
     ]
+    if interlocked:
+        case.stim_notes[0] = "One repetition every 5,000 cycles outside the second window, rpt_ready held high."
+        case.stim_notes.append("The second window carries PLL_CONTROL writes of ENABLE 0, which must be ignored.")
     case.configure(repetitions=2, dshift=3, pshift=2, cell_id=209, threshold=0x30)
     plans = []
-    for _ in range(4):
+    for index in range(4):
         occasion = Occasion(209, 2, rng).add_noise(NOISE_POWER)
         starts = sorted(rng.choice(47, 5, replace=False))
         amplitudes = [2600, 1900, 1300, 800, 450]
@@ -167,7 +179,10 @@ def case_workload():
             occasion.add_preamble(int(start), delay, doppler, amplitude)
         occasion.add_preamble(47, int(rng.integers(16)), int(rng.integers(-2, 3)), 2400)
         plans.append(occasion)
-        case.occasion(occasion, gap=WORKLOAD_GAP)
+        if interlocked and index == 1:
+            disabled_occasion(case, occasion)
+        else:
+            case.occasion(occasion, gap=WORKLOAD_GAP)
     case.idle(GAP - WORKLOAD_GAP)
     case.drain_check()
     case.end()
@@ -182,6 +197,27 @@ def case_workload():
         assert missed > 0, "every preamble detected, threshold too low for this case"
         assert detector.counters[REG_WINDOWS_DONE] == 4
     return case, verify
+
+
+# Disable writes in the second window: inside each repetition's tones, the
+# first time while the previous window's reports leave, then while the lanes
+# accumulate the first repetition and while the window's own reports leave.
+# Offsets count from the repetition's first tone.
+DISABLE_TONE = 192
+DISABLE_OFFSETS = (2000, 5050)
+
+
+def disabled_occasion(case, occasion):
+    # A write after a bank is queued widens the model's timing bounds past the
+    # workload gap, so this window keeps the general gap.
+    disable = PLL_CONTROL_RESET & ~0x1
+    for t, words in enumerate(occasion.words()):
+        case.tones(words, window=t == 0, count=DISABLE_TONE)
+        case.write(REG_PLL_CONTROL, disable)
+        case.rest(words, DISABLE_TONE)
+        case.idle(DISABLE_OFFSETS[t] - TONES)
+        case.write(REG_PLL_CONTROL, disable)
+        case.idle(GAP + TONES - DISABLE_OFFSETS[t])
 
 
 def case_framing():
@@ -661,9 +697,75 @@ def case_commit():
     return case, verify
 
 
+def case_pll_interlock():
+    case, verify_window = workload_case("pll_interlock", "PLL disable writes ignored while the main domain runs", True)
+    plain, _ = case_workload()
+
+    def verify(detector):
+        verify_window(detector)
+        assert detector.groups == run_stimulus(plain.ops).groups, "the disable writes changed the reports"
+        assert detector.pll_control == PLL_CONTROL_RESET
+        assert detector.reset_seen == 0
+    return case, verify
+
+
+# The bench stops and restarts the PLL after these cases and sends their last
+# window again, which runs on the reset values of the committed set, so that
+# a chip reset leaves it unchanged.
+def pll_case(name, description, seed):
+    case = Case(name, description)
+    rng = np.random.default_rng(seed)
+    default_window(case, rng)
+    case.end()
+
+    def verify(detector):
+        assert [w["seq"] for w in detector.windows] == [0]
+        verify_default_window(detector)
+    return case, verify
+
+
+def case_pll_disable():
+    return pll_case("pll_disable", "window on the committed set, before the PLL is stopped in a soft reset", 1014)
+
+
+def case_pll_disable_lock_loss():
+    return pll_case("pll_disable_lock_loss", "window on the committed set, before the PLL is stopped in a lock loss",
+                    1015)
+
+
+def case_revision():
+    case = Case("revision", "REVISION reads its value and ignores writes, 0x08 and 0x0A unchanged")
+    rng = np.random.default_rng(1016)
+    case.registers.append(REG_REVISION)
+    default_window(case, rng)
+
+    # A write to REVISION or 0x0A that reached COMMIT would put the staged
+    # threshold, far above every peak, in the next window.
+    case.write(REG_THRESHOLD, 0xFFFF)
+    for address in (REG_REVISION, REG_REVISION + 1):
+        for data in (0xFFFF, 0x0001):
+            case.write(address, data)
+    case.idle(1000)
+    repeated = Occasion(0, 1, rng).add_noise(NOISE_POWER)
+    for start, delay, doppler in DEFAULT_PLAN:
+        repeated.add_preamble(start, delay, doppler, 3000)
+    case.occasion(repeated)
+    case.drain_check()
+    case.write(REG_THRESHOLD, 0x0030)
+    case.end()
+
+    def verify(detector):
+        assert [w["seq"] for w in detector.windows] == [0, 1]
+        assert detector.windows[1]["config"].threshold == 0x30
+        verify_default_window(detector)
+        assert detector.register_values()[REG_REVISION] == REVISION_VALUE
+    return case, verify
+
+
 CASE_BUILDERS = [
     case_workload, case_framing, case_overflow, case_soft_reset, case_lock_loss, case_chip_reset,
     case_scale128, case_fullscale, case_antenna0, case_ready_random, case_silent, case_commit,
+    case_pll_interlock, case_pll_disable, case_pll_disable_lock_loss, case_revision,
 ]
 
 

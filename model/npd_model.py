@@ -65,6 +65,7 @@ REG_SHIFTS = 0x05
 REG_CELL_ID = 0x06
 REG_THRESHOLD = 0x07
 REG_COMMIT = 0x08
+REG_REVISION = 0x09
 REG_DROP_TONES = 0x10
 REG_FRAMING_ERRORS = 0x11
 REG_LOST_WINDOWS = 0x12
@@ -72,6 +73,7 @@ REG_DROP_REPORTS = 0x13
 REG_WINDOWS_DONE = 0x14
 
 ID_VALUE = 0x4E50
+REVISION_VALUE = 0x0001
 PLL_CONTROL_RESET = 0x0081
 
 CONFIG_MASKS = {
@@ -583,14 +585,21 @@ class Detector:
         elif address == REG_STATUS:
             if data & 0x4:
                 self.reset_seen = 0
-        elif address in (REG_CONTROL, REG_PLL_CONTROL):
-            raise ValueError("CONTROL and PLL_CONTROL are written by the reset ops only")
+        elif address == REG_PLL_CONTROL:
+            # The main domain runs between ops, so a disable is ignored. A TRIM
+            # change drops LOCK, which only the lock-loss op models.
+            if (data ^ self.pll_control) & 0xF0:
+                raise ValueError("a TRIM change is a lock loss, written by the lock-loss op only")
+            self.pll_control = (self.pll_control & 0xF0) | 0x1
+        elif address == REG_CONTROL:
+            raise ValueError("CONTROL is written by the reset ops only")
         self.slack += REG_WRITE_MAX
 
     def register_values(self):
         values = {
             REG_ID: ID_VALUE,
             REG_CONTROL: 0,
+            REG_REVISION: REVISION_VALUE,
             REG_STATUS: 0x2 | (self.reset_seen << 2) | ((self.window is not None) << 3),
             REG_PLL_CONTROL: self.pll_control,
         }

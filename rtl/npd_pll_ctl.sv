@@ -6,6 +6,7 @@ module npd_pll_ctl (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       write,
+  input  logic       main_reset,
   input  logic       enable_data,
   input  logic [3:0] trim_data,
   output logic       enable,
@@ -17,7 +18,9 @@ module npd_pll_ctl (
       enable <= 1'b1;
       trim <= 4'd8;
     end else if (write) begin
-      enable <= enable_data;
+      // A disable takes effect only while STATUS.MAIN_RESET reads 1, which
+      // the host brings about by a soft reset before it stops the PLL.
+      enable <= enable_data | (enable & ~main_reset);
       trim <= trim_data;
     end
   end

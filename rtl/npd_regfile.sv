@@ -37,6 +37,7 @@ module npd_regfile #(
   localparam logic [7:0] ADDRESS_CELL_ID = 8'h06;
   localparam logic [7:0] ADDRESS_THRESHOLD = 8'h07;
   localparam logic [7:0] ADDRESS_COMMIT = 8'h08;
+  localparam logic [7:0] ADDRESS_REVISION = 8'h09;
   localparam logic [7:0] ADDRESS_DROP_TONES = 8'h10;
   localparam logic [7:0] ADDRESS_FRAMING_ERRORS = 8'h11;
   localparam logic [7:0] ADDRESS_LOST_WINDOWS = 8'h12;
@@ -44,6 +45,7 @@ module npd_regfile #(
   localparam logic [7:0] ADDRESS_WINDOWS_DONE = 8'h14;
 
   localparam logic [15:0] IDENTITY = 16'h4E50;
+  localparam logic [15:0] REVISION = 16'h0001;
 
   logic        write_strobe;
   logic [6:0]  repetitions;
@@ -110,6 +112,7 @@ module npd_regfile #(
       ADDRESS_SHIFTS         : read_data = {4'd0, pshift, 6'd0, dshift};
       ADDRESS_CELL_ID        : read_data = {7'd0, cell_id};
       ADDRESS_THRESHOLD      : read_data = threshold;
+      ADDRESS_REVISION       : read_data = REVISION;
       ADDRESS_DROP_TONES     : read_data = drop_tones;
       ADDRESS_FRAMING_ERRORS : read_data = framing_errors;
       ADDRESS_LOST_WINDOWS   : read_data = lost_windows;

@@ -151,6 +151,7 @@ module npd_top (
     .clk         (ref_clk),
     .rst_n       (ref_rst_n),
     .write       (pll_control_write),
+    .main_reset  (status_main_reset),
     .enable_data (write_data[0]),
     .trim_data   (write_data[7:4]),
     .enable      (pll_enable),

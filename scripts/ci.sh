@@ -42,7 +42,7 @@ flow_pid=$!
 # ----------------------------------------------------------------------------
 # Sources, bench, mutants and coverage at both levels
 # ----------------------------------------------------------------------------
-# The two levels and the ECO run side by side, each its three sign-off runs
+# The two levels run side by side, each its three sign-off runs
 # in turn, since the mutants alone take about ten minutes a level.
 background() {
   local name=$1
@@ -69,11 +69,8 @@ collect() {
   fi
 }
 
-# The register file ECO is judged on a patched copy of the sources
-step eco-source make eco-source
-
 level_pids=()
-for level in npd_corr npd_top npd_top_eco1; do
+for level in npd_corr npd_top; do
   rm -f "$out/$level"-*.status "$out"/bench-checkers.status "$out"/delay_*.status "$out"/mutant_*.status
   (
     background "$level-function" signoff run "signoff/$level.toml" --only lock,design,bench --out "$out/$level-function"
@@ -96,7 +93,7 @@ done
 level_pids+=($!)
 
 wait "${level_pids[@]}"
-for level in npd_corr npd_top npd_top_eco1; do
+for level in npd_corr npd_top; do
   for run in function mutants coverage; do
     collect "$level-$run"
   done

@@ -45,13 +45,15 @@ module npd_tb;
   localparam logic [7:0] ADDR_CELL_ID        = 8'h06;
   localparam logic [7:0] ADDR_THRESHOLD      = 8'h07;
   localparam logic [7:0] ADDR_COMMIT         = 8'h08;
+  localparam logic [7:0] ADDR_REVISION       = 8'h09;
   localparam logic [7:0] ADDR_DROP_TONES     = 8'h10;
   localparam logic [7:0] ADDR_FRAMING_ERRORS = 8'h11;
   localparam logic [7:0] ADDR_LOST_WINDOWS   = 8'h12;
   localparam logic [7:0] ADDR_DROP_REPORTS   = 8'h13;
   localparam logic [7:0] ADDR_WINDOWS_DONE   = 8'h14;
 
-  localparam logic [15:0] ID_VALUE = 16'h4E50;
+  localparam logic [15:0] ID_VALUE       = 16'h4E50;
+  localparam logic [15:0] REVISION_VALUE = 16'h0001;
 
   localparam int STATUS_MAIN_RESET  = 0;
   localparam int STATUS_PLL_LOCK    = 1;
@@ -169,6 +171,7 @@ module npd_tb;
   // ==========================================================================
 
   string       test_name    = "";
+  string       case_folder  = "tests/cases";
   bit          ready_random = 1'b0;
   int          ready_seed   = 1;
   logic [31:0] ready_state  = 32'd1;
@@ -218,7 +221,8 @@ module npd_tb;
   // BENCH FAIL is printed before $error because Verilator stops at the first
   // $error.
   task automatic fail(input string reason);
-    $display("BENCH FAIL %s (op %0d, clk_main cycle %0d, %0.1f ns)", reason, op_index, main_cycle, $realtime);
+    $display("BENCH FAIL %s (case %s, op %0d, clk_main cycle %0d, %0.1f ns)",
+             reason, test_name, op_index, main_cycle, $realtime);
     $error("%s", reason);
     $finish;
   endtask
@@ -230,6 +234,22 @@ module npd_tb;
   always @(posedge ref_clk)
     if (ref_cycle - progress_ref > WATCHDOG_CYCLES)
       fail($sformatf("watchdog: no progress for %0d clk_ref cycles", WATCHDOG_CYCLES));
+
+  // fe_clk may stop only where the bench clears PLL_CONTROL.ENABLE itself
+  bit pll_stop_allowed = 1'b0;
+  int main_seen        = 0;
+  int main_still       = 0;
+
+  always @(posedge ref_clk) begin
+    #2.0;
+    if (!checks_armed || pll_stop_allowed || main_cycle != main_seen)
+      main_still = 0;
+    else
+      main_still = main_still + 1;
+    main_seen = main_cycle;
+    if (main_still > 2)
+      fail("fe_clk stopped for 3 clk_ref cycles while the bench keeps the PLL enabled");
+  end
 
   function automatic string report_text(input logic [47:0] report);
     return $sformatf("%012h (seq %0d start %0d hyp %0d peak %07h)",
@@ -791,6 +811,7 @@ module npd_tb;
     expect_read(ADDR_CELL_ID,        16'hFFFF, 16'h0000, "CELL_ID after chip reset");
     expect_read(ADDR_THRESHOLD,      16'hFFFF, 16'h0030, "THRESHOLD after chip reset (write during reset)");
     expect_read(ADDR_COMMIT,         16'hFFFF, 16'h0000, "COMMIT after chip reset");
+    expect_read(ADDR_REVISION,       16'hFFFF, REVISION_VALUE, "REVISION after chip reset");
     expect_read(ADDR_DROP_TONES,     16'hFFFF, 16'h0000, "DROP_TONES after chip reset");
     expect_read(ADDR_FRAMING_ERRORS, 16'hFFFF, 16'h0000, "FRAMING_ERRORS after chip reset");
     expect_read(ADDR_LOST_WINDOWS,   16'hFFFF, 16'h0000, "LOST_WINDOWS after chip reset");
@@ -877,17 +898,17 @@ module npd_tb;
       check_defined[k] = 1'b0;
     end
 
-    fd = $fopen({"tests/cases/", test_name, ".stim"}, "r");
+    fd = $fopen({case_folder, "/", test_name, ".stim"}, "r");
     if (fd == 0)
-      fail({"missing tests/cases/", test_name, ".stim"});
+      fail({"missing ", case_folder, "/", test_name, ".stim"});
     $fclose(fd);
-    fd = $fopen({"tests/cases/", test_name, ".expect"}, "r");
+    fd = $fopen({case_folder, "/", test_name, ".expect"}, "r");
     if (fd == 0)
-      fail({"missing tests/cases/", test_name, ".expect"});
+      fail({"missing ", case_folder, "/", test_name, ".expect"});
     $fclose(fd);
 
-    $readmemh({"tests/cases/", test_name, ".stim"}, stim_mem);
-    $readmemh({"tests/cases/", test_name, ".expect"}, expect_mem);
+    $readmemh({case_folder, "/", test_name, ".stim"}, stim_mem);
+    $readmemh({case_folder, "/", test_name, ".expect"}, expect_mem);
 
     stim_count = 0;
     while (stim_count < STIM_WORDS && stim_mem[stim_count][51:48] != OP_END) begin
@@ -1636,21 +1657,22 @@ module npd_tb;
     logic [15:0] data;
     logic [15:0] pll;
     logic [15:0] counters [0:4];
-    int          previous;
-    int          polls;
 
     // Unlisted addresses and read-only registers
     for (int i = 0; i < 5; i++) begin
       reg_read(ADDR_DROP_TONES + 8'(i), data);
       counters[i] = data;
     end
-    expect_read(8'h09, 16'hFFFF, 16'h0000, "unlisted address");
+    expect_read(ADDR_REVISION, 16'hFFFF, REVISION_VALUE, "REVISION");
+    expect_read(8'h0A, 16'hFFFF, 16'h0000, "unlisted address");
     expect_read(8'h0F, 16'hFFFF, 16'h0000, "unlisted address");
     expect_read(8'h15, 16'hFFFF, 16'h0000, "unlisted address");
     expect_read(8'h80, 16'hFFFF, 16'h0000, "unlisted address");
-    reg_write(8'h09, 16'hFFFF);
+    reg_write(ADDR_REVISION, 16'hFFFF);
+    reg_write(8'h0A, 16'hFFFF);
     reg_write(8'hFF, 16'hFFFF);
-    expect_read(8'h09, 16'hFFFF, 16'h0000, "unlisted address after a write");
+    expect_read(ADDR_REVISION, 16'hFFFF, REVISION_VALUE, "REVISION after a write");
+    expect_read(8'h0A, 16'hFFFF, 16'h0000, "unlisted address after a write");
     expect_read(8'hFF, 16'hFFFF, 16'h0000, "unlisted address after a write");
     reg_write(ADDR_ID, 16'h0000);
     expect_read(ADDR_ID, 16'hFFFF, ID_VALUE, "ID after a write");
@@ -1698,6 +1720,15 @@ module npd_tb;
     expect_read(ADDR_STATUS, 16'hFFFF, data, "STATUS after writing 0 to RESET_SEEN");
     reg_write(ADDR_STATUS, 16'h0004);
     expect_read(ADDR_STATUS, 16'hFFFF, data & 16'hFFFB, "STATUS after clearing RESET_SEEN");
+  endtask
+
+  // Resets and a framing burst, after the register rules
+  task automatic reset_rules();
+    logic [15:0] data;
+    logic [15:0] pll;
+    logic [15:0] counters [0:4];
+    int          previous;
+    int          polls;
 
     // Soft reset: shadows hold, RESET_SEEN sets and sticks, the window is
     // abandoned, counters clear, and a repetition right after is taken
@@ -1744,6 +1775,7 @@ module npd_tb;
     reg_write(ADDR_CONTROL, 16'h0001);
     poll_main_reset(1'b1, "soft reset before disabling the PLL");
     reg_read(ADDR_PLL_CONTROL, pll);
+    pll_stop_allowed = 1'b1;
     reg_write(ADDR_PLL_CONTROL, pll & 16'hFFFE);
     poll_register(ADDR_STATUS, 16'h0003, 16'h0001, SHADOW_CYCLES, "STATUS with the PLL disabled");
     for (int i = 0; i < 32; i++) begin
@@ -1755,6 +1787,7 @@ module npd_tb;
     expect_read(ADDR_PLL_CONTROL, 16'hFFFF, pll & 16'hFFFE, "PLL_CONTROL with the PLL disabled");
     reg_write(ADDR_PLL_CONTROL, pll);
     poll_register(ADDR_STATUS, 16'h0003, 16'h0003, 16 + SHADOW_CYCLES, "STATUS after enabling the PLL");
+    pll_stop_allowed = 1'b0;
     reg_write(ADDR_CONTROL, 16'h0000);
     poll_main_reset(1'b0, "soft reset after enabling the PLL");
     reset_op_active = 1'b0;
@@ -1777,6 +1810,301 @@ module npd_tb;
     end
     poll_register(ADDR_FRAMING_ERRORS, 16'hFFFF, 16'(FRAMING_BURST), SHADOW_CYCLES, "FRAMING_ERRORS after a burst");
     $display("framing burst: %0d errors counted, %0d reads during the burst", FRAMING_BURST, polls);
+  endtask
+
+  // ==========================================================================
+  // PLL disable interlock
+  // ==========================================================================
+
+  // LOCK_WAIT exceeds the PLL's lock time of 16 clk_ref cycles, so a PLL
+  // that restarted would show within it.
+  localparam int LOCK_WAIT  = 24;
+  localparam int RACE_STEPS = 16;
+
+  // A disable write while the main domain runs keeps ENABLE at 1, and
+  // neither LOCK nor the main domain may notice it.
+  task automatic ignored_disable(input string what);
+    logic [15:0] pll;
+    reg_write(ADDR_STATUS, 16'h0004);
+    expect_read(ADDR_STATUS, 16'h0007, 16'h0002, {what, ": STATUS before the disable write"});
+    reg_read(ADDR_PLL_CONTROL, pll);
+    reg_write(ADDR_PLL_CONTROL, pll & 16'hFFFE);
+    expect_read(ADDR_PLL_CONTROL, 16'hFFFF, pll, {what, ": PLL_CONTROL after a disable write"});
+    repeat (LOCK_WAIT) host_drive_point();
+    expect_read(ADDR_STATUS, 16'h0007, 16'h0002,
+                {what, ": STATUS after a disable write (LOCK lost or main domain reset?)"});
+  endtask
+
+  // With ENABLE at 0, LOCK, fe_clk and ctl_clk stay low well past the lock
+  // time, and STATUS keeps the given MAIN_RESET and PLL_LOCK.
+  task automatic pll_stopped(input logic [15:0] status, input string what);
+    int from;
+    poll_register(ADDR_STATUS, 16'h0003, status, SHADOW_CYCLES, {what, ": STATUS with the PLL disabled"});
+    from = main_cycle;
+    for (int i = 0; i < 5 * 2 * LOCK_WAIT; i++) begin
+      #(ref_period_ns / 5.0);
+      if (fe_clk !== 1'b0 || ctl_clk !== 1'b0)
+        fail({what, ": fe_clk or ctl_clk runs with the PLL disabled"});
+    end
+    if (main_cycle != from)
+      fail({what, ": fe_clk ran with the PLL disabled"});
+    expect_read(ADDR_STATUS, 16'h0003, status, {what, ": STATUS past the lock time"});
+  endtask
+
+  // Sends the case's last window again after a main-domain reset and checks
+  // that it gives every report of the expected window once, with seq 0. With
+  // interlock set, disable writes are made while its tones stream and while
+  // its lanes accumulate.
+  task automatic window_after(input string what, input bit interlock);
+    logic [15:0] data;
+    int          count;
+    int          first;
+    int          index;
+    int          polls;
+
+    check_replay();
+    count = 0;
+    for (int i = group_first[group_count - 1]; i <= group_last[group_count - 1]; i++) begin
+      midrun_window[count] = exp_report[i];
+      midrun_taken[count]  = 1'b0;
+      count                = count + 1;
+    end
+    midrun_count = count;
+    if (count == 0 || count > QUEUE_REPORTS)
+      fail($sformatf("%s: the last window has %0d reports", what, count));
+
+    poll_register(ADDR_WINDOWS_DONE, 16'hFFFF, 16'h0000, SHADOW_CYCLES, {what, ": WINDOWS_DONE before the window"});
+    first = rx_count;
+    stream_start();
+    if (interlock) begin
+      while (stream_tones < 100)
+        tone_point();
+      ignored_disable({what, ", tones streaming"});
+    end
+    wait_stream();
+    if (interlock) begin
+      repeat (1000) tone_point();
+      expect_read(ADDR_STATUS, 16'h0008, 16'h0008, {what, ": WINDOW_OPEN"});
+      ignored_disable({what, ", lanes accumulating"});
+    end
+
+    polls = 0;
+    do begin
+      reg_read(ADDR_WINDOWS_DONE, data);
+      polls = polls + 1;
+      if (polls > WINDOW_POLLS)
+        fail({what, ": the window never completes"});
+    end while (data === 16'd0);
+    repeat (400) @(negedge ctl_clk);
+    for (int r = first; r < rx_count; r++) begin
+      index = window_match(rx_report[r], 0);
+      if (index < 0)
+        fail($sformatf("%s: report %s is not the window's or came twice", what, report_text(rx_report[r])));
+      midrun_taken[index] = 1'b1;
+    end
+    if (rx_count - first != count)
+      fail($sformatf("%s: %0d reports, expected %0d", what, rx_count - first, count));
+    expect_read(ADDR_FRAMING_ERRORS, 16'hFFFF, 16'h0000, {what, ": FRAMING_ERRORS"});
+    expect_read(ADDR_DROP_TONES,     16'hFFFF, 16'h0000, {what, ": DROP_TONES"});
+    expect_read(ADDR_LOST_WINDOWS,   16'hFFFF, 16'h0000, {what, ": LOST_WINDOWS"});
+    expect_read(ADDR_DROP_REPORTS,   16'hFFFF, 16'h0000, {what, ": DROP_REPORTS"});
+    expect_read(ADDR_WINDOWS_DONE,   16'hFFFF, 16'h0001, {what, ": WINDOWS_DONE"});
+    $display("window %s: %0d of %0d reports", what, rx_count - first, count);
+  endtask
+
+  // A disable write that carries a new TRIM while the main domain runs. ENABLE
+  // stays 1 and TRIM is written, which drops LOCK for the lock time, so the
+  // main domain goes through one lock-loss reset with its clock running.
+  task automatic disable_new_trim();
+    logic [15:0] pll;
+    logic [15:0] written;
+    string       what;
+
+    what = "disable write with a new TRIM";
+    reg_read(ADDR_PLL_CONTROL, pll);
+    written = (pll ^ 16'h0030) & 16'hFFFE;
+    reset_op_active = 1'b1;
+    reg_write(ADDR_PLL_CONTROL, written);
+    poll_main_reset(1'b1, what);
+    poll_main_reset(1'b0, what);
+    reset_op_active = 1'b0;
+    expect_read(ADDR_PLL_CONTROL, 16'hFFFF, written | 16'h0001, {what, ": PLL_CONTROL"});
+    expect_read(ADDR_STATUS, 16'h0003, 16'h0002, {what, ": STATUS"});
+    window_after("after a disable write with a new TRIM", 1'b1);
+  endtask
+
+  // Disable in a soft reset, then enable. A second disable is then ended by
+  // a chip reset, which must restart the PLL.
+  task automatic disable_in_soft_reset();
+    logic [15:0] pll;
+    string       what;
+
+    what = "disable in a soft reset";
+    reset_op_active = 1'b1;
+    reg_write(ADDR_CONTROL, 16'h0001);
+    poll_main_reset(1'b1, what);
+    main_reset_known = 1'b1;
+    reg_read(ADDR_PLL_CONTROL, pll);
+    pll_stop_allowed = 1'b1;
+    reg_write(ADDR_PLL_CONTROL, pll & 16'hFFFE);
+    expect_read(ADDR_PLL_CONTROL, 16'hFFFF, pll & 16'hFFFE, {what, ": PLL_CONTROL"});
+    pll_stopped(16'h0001, what);
+    reg_write(ADDR_PLL_CONTROL, pll);
+    poll_register(ADDR_STATUS, 16'h0003, 16'h0003, LOCK_WAIT + SHADOW_CYCLES, {what, ": STATUS after the enable"});
+    pll_stop_allowed = 1'b0;
+    expect_read(ADDR_PLL_CONTROL, 16'hFFFF, pll, {what, ": PLL_CONTROL after the enable"});
+    expect_read(ADDR_CONTROL, 16'hFFFF, 16'h0001, {what, ": CONTROL after the enable"});
+    main_reset_known = 1'b0;
+    reg_write(ADDR_CONTROL, 16'h0000);
+    poll_main_reset(1'b0, what);
+    expect_read(ADDR_STATUS, 16'h0003, 16'h0002, {what, ": STATUS after the soft reset"});
+    reset_op_active = 1'b0;
+    window_after("after a disable in a soft reset", 1'b1);
+
+    what = "chip reset with the PLL disabled";
+    reset_op_active = 1'b1;
+    reg_write(ADDR_CONTROL, 16'h0001);
+    poll_main_reset(1'b1, what);
+    pll_stop_allowed = 1'b1;
+    reg_write(ADDR_PLL_CONTROL, 16'h0050);
+    expect_read(ADDR_PLL_CONTROL, 16'hFFFF, 16'h0050, {what, ": PLL_CONTROL"});
+    pll_stopped(16'h0001, what);
+    chip_reset(8);
+    pll_stop_allowed = 1'b0;
+    window_after("after a chip reset with the PLL disabled", 1'b0);
+  endtask
+
+  // Disable while a lock loss holds the main domain in reset, then enable.
+  // The main domain leaves reset by itself once LOCK returns.
+  task automatic disable_in_lock_loss();
+    logic [15:0] pll;
+    logic [15:0] trimmed;
+    string       what;
+
+    what = "disable in a lock loss";
+    reset_op_active = 1'b1;
+    reg_read(ADDR_PLL_CONTROL, pll);
+    trimmed = pll ^ 16'h0010;
+    reg_write(ADDR_PLL_CONTROL, trimmed);
+    poll_main_reset(1'b1, what);
+    pll_stop_allowed = 1'b1;
+    reg_write(ADDR_PLL_CONTROL, trimmed & 16'hFFFE);
+    expect_read(ADDR_PLL_CONTROL, 16'hFFFF, trimmed & 16'hFFFE, {what, ": PLL_CONTROL"});
+    pll_stopped(16'h0001, what);
+    expect_read(ADDR_CONTROL, 16'hFFFF, 16'h0000, {what, ": CONTROL"});
+    reg_write(ADDR_PLL_CONTROL, trimmed);
+    poll_main_reset(1'b0, {what, ", then enabled"});
+    pll_stop_allowed = 1'b0;
+    expect_read(ADDR_STATUS, 16'h0003, 16'h0002, {what, ": STATUS after the enable"});
+    reset_op_active = 1'b0;
+    window_after("after a disable in a lock loss", 1'b1);
+    lock_loss_race();
+    window_after("after disable writes at the end of a lock loss", 1'b0);
+  endtask
+
+  // Disable writes that meet the end of a lock loss, each one clk_ref cycle
+  // later than the one before. The early ones are taken and the late ones
+  // ignored. A write that lands after the main domain left reset but before
+  // MAIN_RESET reads 0 stops it running, and the main domain must then be
+  // reset once the PLL runs again.
+  task automatic lock_loss_race();
+    logic [15:0] pll;
+    logic [15:0] trimmed;
+    logic [15:0] data;
+    int          taken;
+    int          ignored;
+    int          running;
+    string       what;
+
+    taken   = 0;
+    ignored = 0;
+    running = 0;
+    for (int step = 0; step < RACE_STEPS; step++) begin
+      what = $sformatf("disable %0d clk_ref cycles after the lock-loss write", step);
+      reset_op_active = 1'b1;
+      reg_read(ADDR_PLL_CONTROL, pll);
+      trimmed = pll ^ 16'h0010;
+      reg_write(ADDR_PLL_CONTROL, trimmed);
+      repeat (step) host_drive_point();
+      pll_stop_allowed = 1'b1;
+      reg_write(ADDR_PLL_CONTROL, trimmed & 16'hFFFE);
+      reg_read(ADDR_PLL_CONTROL, data);
+      if (data === (trimmed & 16'hFFFE)) begin
+        if (ignored > 0)
+          fail({what, ": taken after an earlier one was ignored"});
+        taken = taken + 1;
+        repeat (SHADOW_CYCLES) host_drive_point();
+        reg_read(ADDR_STATUS, data);
+        $display("%s: taken, STATUS %04h", what, data);
+        if (data[STATUS_MAIN_RESET] === 1'b0) begin
+          running = running + 1;
+          pll_stopped(16'h0000, what);
+          reg_write(ADDR_STATUS, 16'h0004);
+          expect_read(ADDR_STATUS, 16'h0007, 16'h0000, {what, ": STATUS with the main domain stopped"});
+        end else begin
+          pll_stopped(16'h0001, what);
+        end
+        reg_write(ADDR_PLL_CONTROL, trimmed);
+      end else if (data === trimmed) begin
+        ignored          = ignored + 1;
+        pll_stop_allowed = 1'b0;
+        $display("%s: ignored", what);
+      end else begin
+        fail($sformatf("%s: PLL_CONTROL reads %04h", what, data));
+      end
+      wait_main_ready(what);
+      expect_read(ADDR_STATUS, 16'h0004, 16'h0004, {what, ": RESET_SEEN"});
+      pll_stop_allowed = 1'b0;
+      reset_op_active  = 1'b0;
+    end
+    if (taken == 0 || ignored == 0)
+      fail($sformatf("disables after a lock loss: %0d taken and %0d ignored, the steps miss its end", taken, ignored));
+    $display("disables after a lock loss: %0d taken, %0d of them with the main domain stopped running, %0d ignored",
+             taken, running, ignored);
+  endtask
+
+  // ==========================================================================
+  // Revision register
+  // ==========================================================================
+
+  // REVISION reads its value whatever is written to it, in a soft reset too,
+  // and a write to it or to 0x0A reaches no other register.
+  task automatic revision_rules();
+    logic [15:0] data;
+    logic [15:0] kept    [0:8];
+    logic [15:0] written [0:3];
+
+    written[0] = 16'hFFFF;
+    written[1] = 16'h0000;
+    written[2] = 16'hFFFE;
+    written[3] = 16'h5AA5;
+    for (int i = 0; i <= 8; i++) begin
+      if (i != 2) begin
+        reg_read(8'(i), data);
+        kept[i] = data;
+      end
+    end
+    expect_read(ADDR_REVISION, 16'hFFFF, REVISION_VALUE, "REVISION");
+    for (int i = 0; i < 4; i++) begin
+      reg_write(ADDR_REVISION, written[i]);
+      expect_read(ADDR_REVISION, 16'hFFFF, REVISION_VALUE, $sformatf("REVISION after writing %04h", written[i]));
+      reg_write(8'h0A, written[i]);
+      expect_read(8'h0A, 16'hFFFF, 16'h0000, $sformatf("0x0A after writing %04h", written[i]));
+    end
+    for (int i = 0; i <= 8; i++)
+      if (i != 2)
+        expect_read(8'(i), 16'hFFFF, kept[i], "register after writes to REVISION and 0x0A");
+
+    reset_op_active = 1'b1;
+    reg_write(ADDR_CONTROL, 16'h0001);
+    poll_main_reset(1'b1, "REVISION in a soft reset");
+    expect_read(ADDR_REVISION, 16'hFFFF, REVISION_VALUE, "REVISION in a soft reset");
+    reg_write(ADDR_REVISION, 16'h0000);
+    expect_read(ADDR_REVISION, 16'hFFFF, REVISION_VALUE, "REVISION written in a soft reset");
+    reg_write(ADDR_CONTROL, 16'h0000);
+    poll_main_reset(1'b0, "REVISION in a soft reset");
+    reset_op_active = 1'b0;
+    $display("REVISION reads %04h", REVISION_VALUE);
   endtask
 
   // ==========================================================================
@@ -1890,19 +2218,46 @@ module npd_tb;
     end
   endtask
 
-  initial begin
-    for (int lane = 0; lane < 8; lane++)
-      for (int i = 0; i < 8; i++)
-        coherent_written[lane][i] = -1;
-    for (int s = 0; s < 256; s++) begin
-      figure_tone_cycle[s]   = 0;
-      figure_tone_valid[s]   = 1'b0;
-      figure_report_cycle[s] = 0;
-      figure_report_valid[s] = 1'b0;
-    end
+  // ==========================================================================
+  // Steps of a case
+  // ==========================================================================
 
-    if (!$value$plusargs("test=%s", test_name))
-      fail("no +test=NAME");
+  // The sequencer below starts each step of a case in a process of its own
+  // and waits for it to end. Verilator inlines every task and makes one C++
+  // coroutine of each process, and with the whole case inside the
+  // sequencer's loop the compiler had not finished after 45 minutes.
+  // A step starts a few delta cycles after the one before ends, which could
+  // miss an fe_clk edge that falls at the end of a register access, so no
+  // step begins by sending tones. The handshake waits on changes of step,
+  // since a wait on an expression made the Verilator runs 70% slower.
+  localparam int STEP_NONE           = 0;
+  localparam int STEP_CASE_FILE      = 1;
+  localparam int STEP_CASE_END       = 2;
+  localparam int STEP_REGISTER_RULES = 3;
+  localparam int STEP_RESET_RULES    = 4;
+  localparam int STEP_SOFT_RESET     = 5;
+  localparam int STEP_LOCK_LOSS      = 6;
+  localparam int STEP_CHIP_RESET     = 7;
+  localparam int STEP_QUEUE          = 8;
+  localparam int STEP_NEW_TRIM       = 9;
+  localparam int STEP_SOFT_DISABLE   = 10;
+  localparam int STEP_LOCK_DISABLE   = 11;
+  localparam int STEP_REVISION       = 12;
+
+  int step = STEP_NONE;
+
+  task automatic run_step(input int which);
+    step = which;
+    while (step != STEP_NONE)
+      @(step);
+  endtask
+
+  // Case file
+  always begin
+    while (step != STEP_CASE_FILE)
+      @(step);
+    if ($value$plusargs("cases=%s", case_folder))
+      $display("case files from %s", case_folder);
     if ($value$plusargs("seed=%d", ready_seed))
       ready_random = 1'b1;
     if (test_name == "ready_random")
@@ -1920,6 +2275,13 @@ module npd_tb;
     chip_reset(8);
     run_case();
     op_index = stim_count;
+    step     = STEP_NONE;
+  end
+
+  // End of the case file and the figure
+  always begin
+    while (step != STEP_CASE_END)
+      @(step);
     end_of_case();
     $display("case %s: %0d reports and %0d registers match", test_name, exp_count, reg_count);
 
@@ -1933,26 +2295,292 @@ module npd_tb;
     end else if (!ready_random && figure_max >= 0 && !figure_unmapped) begin
       $display("repetition cycles %0d", figure_max);
     end
+    step = STEP_NONE;
+  end
 
-    if ($value$plusargs("release=%d", release_cycles))
-      $display("rpt_ready rises %0d clk_main cycles after the reset request", release_cycles);
-    if (test_name == "soft_reset" || test_name == "lock_loss")
-      reset_with_reports(test_name == "lock_loss");
-    if (test_name == "soft_reset")
-      midrun_resets(RESET_SOFT);
-    if (test_name == "lock_loss")
-      midrun_resets(RESET_LOCK);
-    if (test_name == "chip_reset")
-      midrun_resets(RESET_CHIP);
-    if (test_name == "ready_random")
-      queue_capacity();
-
+  // Register port rules
+  always begin
+    while (step != STEP_REGISTER_RULES)
+      @(step);
     register_rules();
+    step = STEP_NONE;
+  end
+
+  // Reset rules, saturation and shift mode
+  always begin
+    while (step != STEP_RESET_RULES)
+      @(step);
+    reset_rules();
     $display("register port rules hold");
     if (test_name == "framing")
       framing_saturation();
     $display("grid write checks on %0d macros", grid_checks);
     shift_clocks();
+    step = STEP_NONE;
+  end
+
+  // Sequences of one case each
+  always begin
+    while (step != STEP_SOFT_RESET)
+      @(step);
+    reset_with_reports(1'b0);
+    midrun_resets(RESET_SOFT);
+    step = STEP_NONE;
+  end
+
+  always begin
+    while (step != STEP_LOCK_LOSS)
+      @(step);
+    reset_with_reports(1'b1);
+    midrun_resets(RESET_LOCK);
+    step = STEP_NONE;
+  end
+
+  always begin
+    while (step != STEP_CHIP_RESET)
+      @(step);
+    midrun_resets(RESET_CHIP);
+    step = STEP_NONE;
+  end
+
+  always begin
+    while (step != STEP_QUEUE)
+      @(step);
+    queue_capacity();
+    step = STEP_NONE;
+  end
+
+  always begin
+    while (step != STEP_NEW_TRIM)
+      @(step);
+    disable_new_trim();
+    step = STEP_NONE;
+  end
+
+  always begin
+    while (step != STEP_SOFT_DISABLE)
+      @(step);
+    disable_in_soft_reset();
+    step = STEP_NONE;
+  end
+
+  always begin
+    while (step != STEP_LOCK_DISABLE)
+      @(step);
+    disable_in_lock_loss();
+    step = STEP_NONE;
+  end
+
+  always begin
+    while (step != STEP_REVISION)
+      @(step);
+    revision_rules();
+    step = STEP_NONE;
+  end
+
+  function automatic int sequence_step(input string name);
+    if (name == "soft_reset")
+      return STEP_SOFT_RESET;
+    if (name == "lock_loss")
+      return STEP_LOCK_LOSS;
+    if (name == "chip_reset")
+      return STEP_CHIP_RESET;
+    if (name == "ready_random")
+      return STEP_QUEUE;
+    if (name == "pll_interlock")
+      return STEP_NEW_TRIM;
+    if (name == "pll_disable")
+      return STEP_SOFT_DISABLE;
+    if (name == "pll_disable_lock_loss")
+      return STEP_LOCK_DISABLE;
+    if (name == "revision")
+      return STEP_REVISION;
+    return STEP_NONE;
+  endfunction
+
+  // ==========================================================================
+  // Case sequence
+  // ==========================================================================
+
+  // +test= names one case, or several separated by colons that run in turn.
+  // A colon passes unchanged where a run's plusargs are split at spaces or
+  // commas.
+  localparam int MAX_CASES = 16;
+
+  string case_names [0:MAX_CASES-1];
+  int    case_count = 0;
+
+  task automatic read_case_names();
+    string list;
+    int    from;
+    if (!$value$plusargs("test=%s", list))
+      fail("no +test=NAME");
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ":") begin
+        if (i == from)
+          fail({"an empty case name in +test=", list});
+        if (case_count == MAX_CASES)
+          fail($sformatf("more than %0d cases in +test=%s", MAX_CASES, list));
+        case_names[case_count] = list.substr(from, i - 1);
+        case_count = case_count + 1;
+        from       = i + 1;
+      end
+    end
+  endtask
+
+  function automatic void clear_tables();
+    for (int lane = 0; lane < 8; lane++)
+      for (int i = 0; i < 8; i++)
+        coherent_written[lane][i] = -1;
+    for (int s = 0; s < 256; s++) begin
+      figure_tone_cycle[s]   = 0;
+      figure_tone_valid[s]   = 1'b0;
+      figure_report_cycle[s] = 0;
+      figure_report_valid[s] = 1'b0;
+    end
+  endfunction
+
+  // Start values of the bench's state, as declared. The case files reload
+  // in load_case.
+  task automatic clear_bench_state();
+    clear_tables();
+
+    // Ports
+    test_mode   = 1'b0;
+    scan_en     = 1'b0;
+    scan_in     = 9'd0;
+    rpt_ready   = 1'b1;
+    reg_req     = 1'b0;
+    reg_we      = 1'b0;
+    reg_addr    = 8'd0;
+    reg_wdata   = 16'd0;
+    tone_off();
+
+    // Run state
+    ready_random     = 1'b0;
+    ready_seed       = 1;
+    ready_state      = 32'd1;
+    rx_count         = 0;
+    rx_last_cycle    = 0;
+    groups_verified  = 0;
+    lanes_idle       = 1'b0;
+    op_index         = 0;
+    progress_ref     = 0;
+    checks_armed     = 1'b0;
+    reset_op_active  = 1'b1;
+    main_reset_known = 1'b0;
+    ack_ref          = 0;
+    ack_main         = 0;
+    restart_offset   = 0;
+    main_run_seen    = 1'b0;
+    pll_stop_allowed = 1'b0;
+    main_seen        = 0;
+    main_still       = 0;
+    sample_main      = 0;
+    release_cycles   = 14;
+    midrun_count     = 0;
+
+    // Report and register port monitors
+    held_pending  = 1'b0;
+    held_data     = 48'd0;
+    ready_hold    = 0;
+    ready_level   = 1'b1;
+    ready_low     = 1'b0;
+    ready_release = 0;
+    release_delay = -1;
+    ready_sparse  = 1'b0;
+    ack_held      = 1'b0;
+    ack_rdata     = 16'd0;
+
+    // Throughput figure
+    committed_repetitions = 1;
+    staged_repetitions    = 1;
+    window_seq            = 0;
+    window_next           = 0;
+    window_repetitions    = 1;
+    window_t              = 0;
+    window_open           = 1'b0;
+    repetition_tones      = 0;
+    last_window_op        = -1;
+    last_window_reps      = 0;
+    figure_max            = -1;
+    figure_unmapped       = 1'b0;
+
+    // Background tones
+    junk_armed     = 1'b0;
+    junk_from      = 0;
+    junk_until     = 0;
+    junk_index     = 0;
+    junk_sent      = 0;
+    partial_armed  = 1'b0;
+    partial_count  = 0;
+    partial_index  = 0;
+    stream_armed   = 1'b0;
+    stream_op      = 0;
+    stream_tones   = 0;
+    stream_gap     = 0;
+    restart_edge   = 0;
+    restart_from   = 0;
+    restart_strays = 0;
+    restart_rx     = 0;
+  endtask
+
+  // Between two cases of one run the chip returns to the state in which a
+  // run starts. A chip reset ends shift mode, and the PLL is then stopped in
+  // a soft reset, since it has neither clock nor lock before the first reset
+  // of a run. The bench's state and cycle counts start again on a falling
+  // edge of clk_ref, as at time 0. Note that Verilator, unlike Icarus, starts
+  // the PLL model's output one clk_ref edge later at time 0, before the model
+  // has measured the period, so a later case of a Verilator run counts four
+  // more clk_main edges during its first reset.
+  task automatic restart_bench();
+    logic [15:0] data;
+
+    // Chip reset out of shift mode
+    host_drive_point();
+    rst_n     = 1'b0;
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+`ifndef __ICARUS__
+    $asserton;
+`endif
+    repeat (8) host_drive_point();
+    rst_n = 1'b1;
+
+    // PLL stopped
+    host_drive_point();
+    reg_raise(1'b1, ADDR_CONTROL, 16'h0001);
+    reg_finish(data, FIRST_ACK_MIN, FIRST_ACK_MAX);
+    poll_main_reset(1'b1, "soft reset between cases");
+    reg_write(ADDR_PLL_CONTROL, 16'h0080);
+    expect_read(ADDR_PLL_CONTROL, 16'hFFFF, 16'h0080, "PLL_CONTROL stopped between cases");
+    poll_register(ADDR_STATUS, 16'h0003, 16'h0001, SHADOW_CYCLES, "STATUS with the PLL stopped between cases");
+
+    // Bench state
+    clear_bench_state();
+    @(negedge ref_clk);
+    ref_cycle  <= 0;
+    main_cycle <= 0;
+  endtask
+
+  initial begin
+    clear_tables();
+    read_case_names();
+    for (int index = 0; index < case_count; index++) begin
+      test_name = case_names[index];
+      if (index > 0)
+        restart_bench();
+      run_step(STEP_CASE_FILE);
+      run_step(STEP_CASE_END);
+      if ($value$plusargs("release=%d", release_cycles))
+        $display("rpt_ready rises %0d clk_main cycles after the reset request", release_cycles);
+      if (sequence_step(test_name) != STEP_NONE)
+        run_step(sequence_step(test_name));
+      run_step(STEP_REGISTER_RULES);
+      run_step(STEP_RESET_RULES);
+      $display("case %s passed", test_name);
+    end
     $display("BENCH PASS");
     $finish;
   end
