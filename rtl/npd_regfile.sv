@@ -45,7 +45,7 @@ module npd_regfile #(
   localparam logic [7:0] ADDRESS_WINDOWS_DONE = 8'h14;
 
   localparam logic [15:0] IDENTITY = 16'h4E50;
-  localparam logic [15:0] REVISION = 16'h0001;
+  localparam logic [15:0] REVISION = 16'h0002;
 
   logic        write_strobe;
   logic [6:0]  repetitions;

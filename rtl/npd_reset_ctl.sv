@@ -29,6 +29,10 @@ module npd_reset_ctl (
   logic main_reset_n;
   logic partition_reset_n;
   logic main_reset_ref;
+  logic [3:0] held;
+
+  // Three clk_ref periods of clk_main cycles
+  localparam logic [3:0] HOLD_CYCLES = 4'd12;
 
   // Chip reset release, one synchronizer per domain
   npd_rst_sync u_ref_rst_sync (
@@ -74,18 +78,27 @@ module npd_reset_ctl (
   assign main_quiet = request | reset_stage1;
 
   // Reset sequence
-  // Stage 1 holds a request until stage 2 has taken it, so even a one-cycle
-  // request asserts the reset. The reset asserts three edges after the
-  // request rises and releases two edges after it falls.
+  // Stage 1 holds a request until stage 2 has been high for HOLD_CYCLES, so
+  // even a one-cycle request gives a reset that clk_ref samples at least
+  // twice and STATUS.RESET_SEEN is never missed. The reset asserts three
+  // edges after the request rises and releases two edges after the later of
+  // the request's fall and the end of the hold. The chip reset starts with
+  // the hold spent, so its release is not delayed.
   always_ff @(posedge clk_main or negedge main_sync_rst_n) begin
     if (!main_sync_rst_n) begin
       reset_stage1 <= 1'b1;
       reset_stage2 <= 1'b1;
       main_reset_n <= 1'b0;
+      held <= HOLD_CYCLES - 4'd1;
     end else begin
-      reset_stage1 <= request | (reset_stage1 & ~reset_stage2);
+      reset_stage1 <= request | (reset_stage1 & ~(reset_stage2 & (held == HOLD_CYCLES - 4'd1)));
       reset_stage2 <= reset_stage1;
       main_reset_n <= ~(reset_stage1 & reset_stage2);
+      if (!reset_stage2) begin
+        held <= 4'd0;
+      end else if (held != HOLD_CYCLES - 4'd1) begin
+        held <= held + 4'd1;
+      end
     end
   end
 

@@ -9,6 +9,7 @@ module npd_seq (
   input  logic        handoff_bank,
   input  logic [6:0]  handoff_repetition,
   input  logic        handoff_opens,
+  input  logic        handoff_lost,
   output logic        release_bank,
   input  logic [6:0]  repetitions,
   input  logic [1:0]  dshift,
@@ -42,6 +43,7 @@ module npd_seq (
   logic [2:0] state;
   logic [6:0] repetition;
   logic       opens;
+  logic       gap;
   logic [6:0] expected;
   logic [6:0] cycle;
   logic [2:0] start_index;
@@ -88,7 +90,7 @@ module npd_seq (
 
   // Window decisions on a new bank
   assign opens_new = opens & (repetition == 7'd0);
-  assign continues = window_open & ~opens & (repetition == expected);
+  assign continues = window_open & ~opens & ~gap & (repetition == expected);
   assign lost = (state == CHECK) & window_open & ~continues;
   assign final_repetition = (repetition == repetitions);
 
@@ -149,6 +151,7 @@ module npd_seq (
       read_bank <= 1'b0;
       repetition <= 7'd0;
       opens <= 1'b0;
+      gap <= 1'b0;
       expected <= 7'd0;
       window_open <= 1'b0;
       window_number <= 8'hFF;
@@ -157,6 +160,7 @@ module npd_seq (
         read_bank <= handoff_bank;
         repetition <= handoff_repetition;
         opens <= handoff_opens;
+        gap <= handoff_lost;
       end
       if (state == CHECK && opens_new) begin
         window_open <= 1'b1;

@@ -35,9 +35,19 @@ module npd_stat_xfer #(
   always_ff @(posedge clk_main or negedge main_rst_n) begin
     if (!main_rst_n) begin
       running <= 1'b0;
-      request <= 1'b0;
     end else begin
       running <= 1'b1;
+    end
+  end
+
+  // The request sees only the chip reset. A copy in flight when a
+  // main-domain reset asserts then completes with its snapshot, and no new
+  // snapshot loads until the ref domain has taken it, however short the
+  // reset.
+  always_ff @(posedge clk_main or negedge main_chip_rst_n) begin
+    if (!main_chip_rst_n) begin
+      request <= 1'b0;
+    end else begin
       request <= raise | (request & ~acknowledge_main);
     end
   end

@@ -19,6 +19,7 @@ module npd_tone_in (
   output logic        handoff_bank,
   output logic [6:0]  handoff_repetition,
   output logic        handoff_opens,
+  output logic        handoff_lost,
   output logic [15:0] drop_tones,
   output logic [15:0] framing_errors
 );
@@ -42,6 +43,8 @@ module npd_tone_in (
   logic       opens;
   logic [6:0] full_repetition;
   logic       full_opens;
+  logic       loss;
+  logic       full_lost;
   logic       swap;
   logic       space;
   logic       start;
@@ -94,6 +97,20 @@ module npd_tone_in (
     end
   end
 
+  // Repetition lost since the last stored one
+  // A dropped or discarded repetition, marked or not, is flagged on the next
+  // stored bank. The repetition index alone misses a lost marked repetition
+  // when the next one carries t = 1.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loss <= 1'b0;
+    end else if (framing || (valid && first && !space)) begin
+      loss <= 1'b1;
+    end else if (last) begin
+      loss <= 1'b0;
+    end
+  end
+
   // Input mode and write position
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,11 +140,13 @@ module npd_tone_in (
       sequencer_busy <= 1'b0;
       full_repetition <= 7'd0;
       full_opens <= 1'b0;
+      full_lost <= 1'b0;
     end else begin
       if (last) begin
         fill_full <= 1'b1;
         full_repetition <= repetition;
         full_opens <= opens;
+        full_lost <= loss;
       end else if (swap) begin
         fill_full <= 1'b0;
       end
@@ -147,12 +166,14 @@ module npd_tone_in (
       handoff_bank <= 1'b0;
       handoff_repetition <= 7'd0;
       handoff_opens <= 1'b0;
+      handoff_lost <= 1'b0;
     end else begin
       handoff <= swap;
       if (swap) begin
         handoff_bank <= fill_bank;
         handoff_repetition <= full_repetition;
         handoff_opens <= full_opens;
+        handoff_lost <= full_lost;
       end
     end
   end

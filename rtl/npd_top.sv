@@ -93,6 +93,7 @@ module npd_top (
   logic        handoff_bank;
   logic [6:0]  handoff_repetition;
   logic        handoff_opens;
+  logic        handoff_lost;
   logic        release_bank;
   logic        read_enable;
   logic        read_bank;
@@ -280,6 +281,7 @@ module npd_top (
     .handoff_bank       (handoff_bank),
     .handoff_repetition (handoff_repetition),
     .handoff_opens      (handoff_opens),
+    .handoff_lost       (handoff_lost),
     .drop_tones         (drop_tones),
     .framing_errors     (framing_errors)
   );
@@ -323,6 +325,7 @@ module npd_top (
     .handoff_bank       (handoff_bank),
     .handoff_repetition (handoff_repetition),
     .handoff_opens      (handoff_opens),
+    .handoff_lost       (handoff_lost),
     .release_bank       (release_bank),
     .repetitions        (config_repetitions),
     .dshift             (config_dshift),

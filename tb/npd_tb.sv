@@ -53,7 +53,7 @@ module npd_tb;
   localparam logic [7:0] ADDR_WINDOWS_DONE   = 8'h14;
 
   localparam logic [15:0] ID_VALUE       = 16'h4E50;
-  localparam logic [15:0] REVISION_VALUE = 16'h0001;
+  localparam logic [15:0] REVISION_VALUE = 16'h0002;
 
   localparam int STATUS_MAIN_RESET  = 0;
   localparam int STATUS_PLL_LOCK    = 1;
