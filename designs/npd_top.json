@@ -69,10 +69,11 @@
       "+test=lock_loss",
       "+test=chip_reset",
       "+test=fullscale",
-      "+test=antenna0:silent:commit",
+      "+test=antenna0:silent:commit:lost_cut:lost_drop",
       "+test=ready_random",
       "+test=scale128",
-      "+test=pll_interlock:pll_disable:pll_disable_lock_loss:revision"
+      "+test=pll_interlock:pll_disable:pll_disable_lock_loss:revision",
+      "+test=lock_dips +lock_dips=48"
     ]
   },
   "spec": "doc/specification.rst",

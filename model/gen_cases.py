@@ -17,7 +17,7 @@ from npd_model import (
     OP_LOCK_LOSS, OP_REG_WRITE, OP_SOFT_RESET, OP_TONE, PLL_CONTROL_RESET, REG_CELL_ID, REG_COMMIT, REG_CONTROL,
     REG_DROP_REPORTS, REG_DROP_TONES, REG_FRAMING_ERRORS, REG_ID, REG_LOST_WINDOWS, REG_PLL_CONTROL,
     REG_REPETITIONS, REG_REVISION, REG_SHIFTS, REG_STATUS, REG_THRESHOLD, REG_WINDOWS_DONE, REVISION_VALUE, TONES,
-    WindowState, decode_report, detections, read_words, run_stimulus, write_words,
+    Config, WindowState, decode_report, detections, read_words, run_stimulus, window_results, write_words,
 )
 from npd_synth import Occasion, on_grid_hypothesis
 
@@ -245,6 +245,90 @@ def case_framing():
         assert detector.windows[0]["seq"] == 1
         expect_on_grid(detector, 0, 21, 6, 1, exact=False)
         expect_on_grid(detector, 0, 40, 13, -2, exact=False)
+    return case, verify
+
+
+# A repetition lost after a stored one leaves a window that its t alone
+# cannot tell apart from a complete one. Both stored repetitions of the lost
+# window carry preambles, so a block that joined them would report.
+CUT_TONES = 250
+CUT_WAIT = 10000
+DROP_WAIT = 5000
+COMMIT_DELAY = 600
+
+
+def joined_detections(detector, words):
+    result = window_results(list(words), Config(detector.committed))
+    return np.flatnonzero(result["detected"]).tolist()
+
+
+def case_lost_cut():
+    case = Case("lost_cut", "marked repetition cut short, the next one with t = 1 closes the window")
+    rng = np.random.default_rng(1017)
+    case.stim_notes = ["The cut repetition's next tone_first comes on the edge after its last tone."]
+    case.configure(repetitions=2, dshift=3, pshift=2, cell_id=219, threshold=0x30)
+
+    lost = Occasion(219, 2, rng).add_noise(NOISE_POWER).add_preamble(16, 10, 1, 2500).add_preamble(39, 3, -1, 2500)
+    cut = Occasion(219, 1, rng).add_noise(NOISE_POWER).add_preamble(5, 7, 0, 2500).words()[0]
+    words = lost.words()
+    case.tones(words[0], window=True)
+    case.idle(200)
+    case.tones(cut, window=True, count=CUT_TONES)
+    case.tones(words[1])
+    case.idle(CUT_WAIT)
+    case.end()
+
+    def verify(detector):
+        assert detector.counters[REG_FRAMING_ERRORS] == 1
+        assert detector.counters[REG_LOST_WINDOWS] == 1
+        assert detector.counters[REG_WINDOWS_DONE] == 0
+        assert not detector.windows and not any(reports for _, reports in detector.groups)
+        assert sum("before bank t=1 was lost" in line for line in detector.log) == 1
+        assert {16, 39} <= set(joined_detections(detector, words))
+    return case, verify
+
+
+def case_lost_drop():
+    case = Case("lost_drop", "marked repetition dropped with both banks full, the next one with t = 1 closes the window")
+    rng = np.random.default_rng(1018)
+    case.stim_notes = [
+        "The second window's first repetition waits while the first window is processed,",
+        "and the repetition after it starts on the next edge, so it finds both banks full.",
+    ]
+    case.configure(repetitions=1, dshift=3, pshift=2, cell_id=58, threshold=0x30)
+
+    first = Occasion(58, 1, rng).add_noise(NOISE_POWER).add_preamble(11, 4, 2, 2500)
+    case.tones(first.words()[0], window=True)
+
+    # The commit keeps clear of the first window's configuration copy and
+    # lands long before the second window opens
+    case.idle(COMMIT_DELAY)
+    case.configure(repetitions=2)
+
+    lost = Occasion(58, 2, rng).add_noise(NOISE_POWER).add_preamble(27, 13, 0, 2500).add_preamble(44, 6, -2, 2500)
+    dropped = Occasion(58, 1, rng).add_noise(NOISE_POWER).add_preamble(2, 1, 1, 2500).words()[0]
+    words = lost.words()
+    case.tones(words[0], window=True)
+    case.tones(dropped, window=True)
+    case.idle(DROP_WAIT)
+    case.tones(words[1])
+    case.idle(2 * GAP)
+
+    last = Occasion(58, 2, rng).add_noise(NOISE_POWER).add_preamble(20, 9, 1, 2500)
+    case.occasion(last)
+    case.drain_check()
+    case.end()
+
+    def verify(detector):
+        assert detector.counters[REG_DROP_TONES] == TONES
+        assert detector.counters[REG_FRAMING_ERRORS] == 0
+        assert detector.counters[REG_LOST_WINDOWS] == 1
+        assert detector.counters[REG_WINDOWS_DONE] == 2
+        assert [w["seq"] for w in detector.windows] == [0, 2]
+        assert sum("before bank t=1 was lost" in line for line in detector.log) == 1
+        assert {27, 44} <= set(joined_detections(detector, words))
+        expect_on_grid(detector, 0, 11, 4, 2, exact=False)
+        expect_on_grid(detector, 1, 20, 9, 1, exact=False)
     return case, verify
 
 
@@ -733,6 +817,10 @@ def case_pll_disable_lock_loss():
                     1015)
 
 
+def case_lock_dips():
+    return pll_case("lock_dips", "window on the committed set, before short dips of PLL LOCK", 1019)
+
+
 def case_revision():
     case = Case("revision", "REVISION reads its value and ignores writes, 0x08 and 0x0A unchanged")
     rng = np.random.default_rng(1016)
@@ -765,7 +853,8 @@ def case_revision():
 CASE_BUILDERS = [
     case_workload, case_framing, case_overflow, case_soft_reset, case_lock_loss, case_chip_reset,
     case_scale128, case_fullscale, case_antenna0, case_ready_random, case_silent, case_commit,
-    case_pll_interlock, case_pll_disable, case_pll_disable_lock_loss, case_revision,
+    case_pll_interlock, case_pll_disable, case_pll_disable_lock_loss, case_revision, case_lost_cut,
+    case_lost_drop, case_lock_dips,
 ]
 
 

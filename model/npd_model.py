@@ -352,6 +352,7 @@ class Bank:
         self.count = 0
         self.t = None
         self.window = False
+        self.follows_loss = False
         self.free_lo = 0
         self.free_hi = 0
         self.free_ref = 0
@@ -386,6 +387,7 @@ class Detector:
         self.mode = "ignore"
         self.fill_bank = None
         self.t_counter = None
+        self.repetition_lost = False
         self.window = None
         self.window_number = 0
         self.counters = {address: 0 for address in COUNTERS}
@@ -455,6 +457,7 @@ class Detector:
             if self.mode == "fill" and self.fill_bank.count > 0:
                 self.count(REG_FRAMING_ERRORS)
                 self.note(f"framing error after {self.fill_bank.count} tones")
+                self.repetition_lost = True
                 bank = self.fill_bank
             else:
                 bank = self.free_bank()
@@ -463,6 +466,7 @@ class Detector:
                         self.note("both banks full, dropping")
                     self.mode = "drop"
                     self.count(REG_DROP_TONES)
+                    self.repetition_lost = True
                     return
             bank.state = "fill"
             bank.count = 0
@@ -486,6 +490,10 @@ class Detector:
         bank.words[bank.count] = data
         bank.count += 1
         if bank.count == TONES:
+            # A dropped or discarded repetition marks the next stored bank,
+            # because its t alone misses a lost repetition that opened a window
+            bank.follows_loss = self.repetition_lost
+            self.repetition_lost = False
             self.enqueue(bank)
             self.fill_bank = None
             self.mode = "await"
@@ -532,6 +540,8 @@ class Detector:
                 self.close_lost("a new window opened")
             elif bank.t != self.window.expected:
                 self.close_lost(f"bank t={bank.t}, expected t={self.window.expected}")
+            elif bank.follows_loss:
+                self.close_lost(f"a repetition before bank t={bank.t} was lost")
         if self.window is None:
             if not opens:
                 self.note(f"bank t={bank.t} freed, no window open")

@@ -253,6 +253,27 @@ check("third back-to-back repetition dropped and its window lost",
       detector.counters[model.REG_DROP_TONES] == 384 and detector.counters[model.REG_LOST_WINDOWS] == 1
       and detector.counters[model.REG_WINDOWS_DONE] == 0)
 
+# A lost repetition that opened a window leaves the next one with t = 1,
+# which the open window expects, so only the loss mark can close it.
+stream = [op(model.OP_REG_WRITE, (model.REG_REPETITIONS << 32) | 1), op(model.OP_REG_WRITE, (model.REG_COMMIT << 32) | 1),
+          op(model.OP_IDLE, 1000)]
+stream += repetition(words[0], True) + [op(model.OP_IDLE, 200)] + repetition(words[1], True)[:250]
+stream += repetition(words[1], False) + [op(model.OP_IDLE, 10000), op(model.OP_END)]
+detector = model.run_stimulus(stream)
+check("marked repetition cut short, the next one closes the open window",
+      detector.counters[model.REG_FRAMING_ERRORS] == 1 and detector.counters[model.REG_LOST_WINDOWS] == 1
+      and detector.counters[model.REG_WINDOWS_DONE] == 0 and not detector.windows)
+
+stream = [op(model.OP_REG_WRITE, (model.REG_REPETITIONS << 32) | 1), op(model.OP_REG_WRITE, (model.REG_COMMIT << 32) | 1),
+          op(model.OP_IDLE, 1000)]
+stream += repetition(words[0], True) + [op(model.OP_IDLE, 5400)] + repetition(words[1], False)
+stream += repetition(words[2], True) + repetition(words[3], True) + [op(model.OP_IDLE, 5400)]
+stream += repetition(words[1], False) + [op(model.OP_IDLE, 10800), op(model.OP_END)]
+detector = model.run_stimulus(stream)
+check("marked repetition dropped, the next one closes the open window",
+      detector.counters[model.REG_DROP_TONES] == 384 and detector.counters[model.REG_LOST_WINDOWS] == 1
+      and detector.counters[model.REG_WINDOWS_DONE] == 1 and [w["seq"] for w in detector.windows] == [0])
+
 stream = [op(model.OP_IDLE, 1000)] + repetition(words[0], True)[:100] + repetition(words[0], True)
 stream += [op(model.OP_IDLE, 1000), op(model.OP_SOFT_RESET)] + repetition(words[0], True) + [op(model.OP_END)]
 detector = model.run_stimulus(stream)

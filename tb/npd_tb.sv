@@ -2108,6 +2108,94 @@ module npd_tb;
   endtask
 
   // ==========================================================================
+  // Short LOCK dips
+  // ==========================================================================
+
+  // With +lock_dips=N the PLL model drops LOCK N times, starting from the
+  // relock that follows a TRIM change. Dip k starts DIP_FIRST + k *
+  // DIP_SPACING clk_ref periods after the relock, plus (37k mod 64 + 0.5) / 64
+  // of a period, and lasts 1 + k mod 3 clk_main periods. These figures must
+  // match the model's.
+  localparam int DIP_FIRST   = 160;
+  localparam int DIP_SPACING = 256;
+  localparam int DIP_RELOCK  = 16;
+  localparam int DIP_SETTLE  = 16;
+
+  // The bench cannot see LOCK, so it places the relock DIP_RELOCK edges, the
+  // lock time, after the acknowledge of the TRIM write. The model relocks an
+  // edge later if TRIM follows the write one edge late, so the bench clears
+  // RESET_SEEN at least two edges early and looks again DIP_SETTLE edges
+  // after the dip's edge.
+  task automatic lock_dips();
+    logic [15:0] pll;
+    logic [15:0] data;
+    int          dips;
+    int          origin;
+    int          due;
+    int          width;
+    int          missed [1:3];
+    int          tried  [1:3];
+    real         offset;
+    string       what;
+
+    if (!$value$plusargs("lock_dips=%d", dips) || dips <= 0)
+      fail("lock_dips runs only with +lock_dips=N");
+    for (int w = 1; w <= 3; w++) begin
+      missed[w] = 0;
+      tried[w]  = 0;
+    end
+
+    // Relock that starts the schedule
+    reset_op_active = 1'b1;
+    reg_read(ADDR_PLL_CONTROL, pll);
+    reg_write(ADDR_PLL_CONTROL, pll ^ 16'h0010);
+    origin = ack_ref + DIP_RELOCK;
+    poll_main_reset(1'b1, "TRIM change before the LOCK dips");
+    poll_main_reset(1'b0, "TRIM change before the LOCK dips");
+
+    for (int k = 0; k < dips; k++) begin
+      due    = origin + DIP_FIRST + DIP_SPACING * k;
+      width  = 1 + k % 3;
+      offset = ((37 * k) % 64 + 0.5) / 64.0 * ref_period_ns;
+      what   = $sformatf("LOCK dip %0d, %0d clk_main cycles from %0.3f ns after a clk_ref edge", k, width, offset);
+
+      // A framing error that the dip's reset must clear
+      tone_cycle(1'b1, 1'b1, 1'b1, 32'h0100_0300);
+      tone_cycle(1'b1, 1'b1, 1'b0, 32'h0100_0301);
+      tone_cycle(1'b0, 1'b0, 1'b0, 32'd0);
+      poll_register(ADDR_FRAMING_ERRORS, 16'hFFFF, 16'h0001, SHADOW_CYCLES, {what, ": FRAMING_ERRORS before the dip"});
+
+      // RESET_SEEN cleared before the dip
+      reg_write(ADDR_STATUS, 16'h0004);
+      expect_read(ADDR_STATUS, 16'h0007, 16'h0002, {what, ": STATUS before the dip"});
+      if (ref_cycle + 2 > due)
+        fail($sformatf("%s: RESET_SEEN cleared at clk_ref edge %0d, too late for the dip at edge %0d",
+                       what, ref_cycle, due));
+
+      // Out of reset again
+      while (ref_cycle < due + DIP_SETTLE)
+        host_drive_point();
+      wait_main_ready(what);
+      reg_read(ADDR_STATUS, data);
+      tried[width] = tried[width] + 1;
+      if (data[STATUS_RESET_SEEN] !== 1'b1) begin
+        missed[width] = missed[width] + 1;
+        $display("MISMATCH %s: STATUS reads %04h, RESET_SEEN is 0 after the reset", what, data);
+      end
+      poll_register(ADDR_FRAMING_ERRORS, 16'hFFFF, 16'h0000, SHADOW_CYCLES,
+                    {what, ": FRAMING_ERRORS after the dip (no main-domain reset?)"});
+    end
+    reset_op_active = 1'b0;
+
+    for (int w = 1; w <= 3; w++)
+      $display("LOCK dips of %0d clk_main cycles: RESET_SEEN set after %0d of %0d", w, tried[w] - missed[w], tried[w]);
+    if (missed[1] + missed[2] + missed[3] != 0)
+      fail($sformatf("%0d of %0d LOCK dips reset the main domain without setting RESET_SEEN",
+                     missed[1] + missed[2] + missed[3], dips));
+    window_after("after the LOCK dips", 1'b0);
+  endtask
+
+  // ==========================================================================
   // Counter saturation
   // ==========================================================================
 
@@ -2243,6 +2331,7 @@ module npd_tb;
   localparam int STEP_SOFT_DISABLE   = 10;
   localparam int STEP_LOCK_DISABLE   = 11;
   localparam int STEP_REVISION       = 12;
+  localparam int STEP_LOCK_DIPS      = 13;
 
   int step = STEP_NONE;
 
@@ -2378,6 +2467,13 @@ module npd_tb;
     step = STEP_NONE;
   end
 
+  always begin
+    while (step != STEP_LOCK_DIPS)
+      @(step);
+    lock_dips();
+    step = STEP_NONE;
+  end
+
   function automatic int sequence_step(input string name);
     if (name == "soft_reset")
       return STEP_SOFT_RESET;
@@ -2395,6 +2491,8 @@ module npd_tb;
       return STEP_LOCK_DISABLE;
     if (name == "revision")
       return STEP_REVISION;
+    if (name == "lock_dips")
+      return STEP_LOCK_DIPS;
     return STEP_NONE;
   endfunction
 
