@@ -56,12 +56,12 @@ and widen each window by that 0.20 ns, so that it holds at the pins of
 change at the ``fe_clk`` edge itself, and a report is valid 3.738 ns after the
 ``ctl_clk`` edge, as the table states.
 
-The forwarded clocks of release run R27 are given below for each corner, in
-ns from ``u_pll/CLK_OUT``, without derate. The mean is taken over every
-``clk_main`` clock pin of the flat design (10,259 flops and 34 SRAM clock
-pins), with the partitions' registers included. Sign-off times the top with
-the partitions as abstracts and takes its mean over the top's own registers,
-so its offsets for the same ports can differ from these.
+The forwarded clocks of release run R27 (release 1.1) are given below for each
+corner, in ns from ``u_pll/CLK_OUT``, without derate. The mean is taken over
+every ``clk_main`` clock pin of the flat design (10,259 flops and 34 SRAM clock
+pins), with the partitions' registers included. Sign-off times the top with the
+partitions as abstracts and takes its mean over the top's own registers, so its
+offsets for the same ports can differ from these.
 
 =========== ========== =========== ============= ================ =================
 Corner      ``fe_clk`` ``ctl_clk`` Register mean ``fe_clk`` from  ``ctl_clk`` from
@@ -124,17 +124,17 @@ and one higher for every other ``tone_first``, whether its repetition is
 stored, dropped or cut short. The cases that depart from a clean repetition
 are handled as below.
 
-======================================================= ==================================================================
-Case                                                    Outcome
-======================================================= ==================================================================
-tone before the first ``tone_first`` after a reset      ignored, not counted
-tone without ``tone_first`` after the 384th             ignored and not counted while a bank is free, dropped and
-                                                        counted while both are full, until the next ``tone_first``
-``tone_first`` before the 384th tone                    partial repetition discarded, ``FRAMING_ERRORS`` + 1, the tone
-                                                        starts the next repetition at the start of the bank
-repetition starting while both banks are full           every tone dropped and counted in ``DROP_TONES`` until a
-                                                        ``tone_first`` finds a free bank
-======================================================= ==================================================================
+============================================================ ==================================================================
+Case                                                         Outcome
+============================================================ ==================================================================
+tone before the first ``tone_first`` after a reset           ignored, not counted
+tone without ``tone_first`` after the 384th                  ignored and not counted while a bank is free, dropped and
+                                                             counted while both are full, until the next ``tone_first``
+``tone_first`` before the 384th tone of a stored repetition  partial repetition discarded, ``FRAMING_ERRORS`` + 1, the tone
+                                                             starts the next repetition at the start of the bank
+repetition starting while both banks are full                every tone dropped and counted in ``DROP_TONES`` until a
+                                                             ``tone_first`` finds a free bank, no framing error
+============================================================ ==================================================================
 
 A tone without ``tone_first`` after the 384th that meets both banks full
 starts the drop, and from then on every tone is dropped and counted until the
@@ -220,7 +220,7 @@ Address Name            Bits    Access  Reset       Function
 0x06    CELL_ID         8:0     RW      0           cell identity for the hop, staged
 0x07    THRESHOLD       15:0    RW      0x0030      detection threshold, 4 fraction bits, staged
 0x08    COMMIT          0       WO      --          write 1: staged set to committed set
-0x09    REVISION        15:0    RO      0x0001      metal revision of the base layers
+0x09    REVISION        15:0    RO      0x0002      design revision
 0x10    DROP_TONES      15:0    RO      0           tones dropped with both banks full, shadow
 0x11    FRAMING_ERRORS  15:0    RO      0           partial repetitions discarded, shadow
 0x12    LOST_WINDOWS    15:0    RO      0           windows closed without reports, shadow
@@ -237,25 +237,33 @@ follows.
 * ``COMMIT`` reads 0, and writing 0 to it has no effect.
 * ``MAIN_RESET`` is the main-domain reset synchronized into ``clk_ref``. It
   reads 0 only once the main domain has left reset, and it reads 1 after a
-  chip reset until the main domain leaves reset.
+  chip reset until the main domain leaves reset. A reset requested by
+  ``SOFT_RESET`` or by a loss of lock lasts at least 12 ``clk_main`` cycles
+  (specification, Section 6.2), so ``MAIN_RESET`` reads 1 for at least two
+  consecutive ``clk_ref`` cycles in every such reset.
 * ``RESET_SEEN`` is set by every main-domain reset, including the one that
   follows a chip reset, and writing 1 clears it while ``MAIN_RESET`` is 0. It
-  shows a reset that was too short for ``MAIN_RESET`` to be read.
+  shows a reset that the host did not read while ``MAIN_RESET`` was 1.
 * ``WINDOW_OPEN`` is 1 while the sequencer has an open window.
 * A write to ``PLL_CONTROL`` with ``ENABLE`` at 0 clears ``ENABLE`` only if
   ``MAIN_RESET`` is 1 on the edge on which the write takes effect. Otherwise
   ``ENABLE`` keeps its value. ``TRIM`` is written in both cases, and a write
   with ``ENABLE`` at 1 always takes effect. The host reads ``PLL_CONTROL``
   back to see whether a disable was taken.
-* ``REVISION`` reads 0x0001, the first metal revision of these base layers.
+* ``REVISION`` gives the design revision. It reads 0x0002 in release 1.3 and
+  0x0001 in release 1.2. Release 1.1 does not decode 0x09, which reads 0
+  there.
 * ``WINDOWS_DONE`` counts windows that reached their last fold, with or
   without detections.
 * The counters saturate at 65,535 and clear on every main-domain reset.
 
 The shadows (``WINDOW_OPEN`` and the counters at 0x10 to 0x14) follow the main
-domain within 32 ``clk_ref`` cycles while it runs, and keep their last values
-while it is in reset. A shadow changes in one ``clk_ref`` cycle, so a read
-returns either its old or its new value, never a mix of the two.
+domain within 32 ``clk_ref`` cycles while it runs. During a main-domain reset
+they hold values from before the reset. A copy that is in flight when the
+reset asserts still completes, so the shadows can change once during the
+reset, to the values of that copy. All shadows are loaded from one copy in one
+``clk_ref`` cycle, so a read returns either the old or the new value, never a
+mix of two copies.
 
 ``MAIN_RESET`` passes through a two-flop synchronizer into ``clk_ref``. Its
 lag behind the main-domain reset is bounded as follows, in ``clk_ref`` edges.
@@ -278,10 +286,9 @@ then clears ``ENABLE``. The main-domain reset cannot release while
 in reset. A disable that meets the end of a reset caused by LOCK alone can
 find it running (Section 7).
 
-Release 1.1 differs in two ways. It does not list 0x09, which reads 0. A write
-of ``ENABLE`` = 0 takes effect whatever ``MAIN_RESET`` reads, so a disable
-while the main domain runs stops ``clk_main`` with the main domain out of
-reset.
+Release 1.1 has no interlock. A write of ``ENABLE`` = 0 takes effect there
+whatever ``MAIN_RESET`` reads, so a disable while the main domain runs stops
+``clk_main`` with the main domain out of reset.
 
 6 Resets at the ports
 =====================
@@ -305,8 +312,11 @@ high and PLL LOCK is high, as in the specification, Section 6.2, and
 ---------------------------
 
 A soft reset (``CONTROL.SOFT_RESET``) or a low PLL LOCK resets the main domain
-alone, in the sequence of the specification, Section 6.2. The ports then
-behave as below.
+alone, in the sequence of the specification, Section 6.2. LOCK is sampled by a
+two-flop synchronizer on ``clk_main``, so the shortest LOCK dip that the block
+handles is one ``clk_main`` period (8.138 ns). A dip of at least that length
+always gives a main-domain reset, and a shorter one may pass without one. The
+ports then behave as below.
 
 =========================== ======================================================================
 Port                        During a main-domain reset
@@ -433,7 +443,7 @@ below. Where the outcome is free, a testbench must accept either.
        low. The main domain leaves reset once ``rst_n`` is high and LOCK is
        high.
    * - A write to ``REVISION``
-     - Ignored. ``REVISION`` reads 0x0001 and no other register changes.
+     - Ignored. No register changes.
 
 8 Partition ports
 =================

@@ -240,17 +240,19 @@ leave before those of an earlier one.
 ---------------
 
 The tone buffer has two banks, one single-port SRAM each. Tones are written
-into the fill bank. A bank records the repetition index ``t`` and whether the
-repetition opens a window. The input counts ``t`` from 0 at a tone with
+into the fill bank. A bank records the repetition index ``t``, whether the
+repetition opens a window, and whether a repetition was dropped or discarded
+since the previous stored bank. The input counts ``t`` from 0 at a tone with
 ``tone_first`` and ``tone_window`` both high, and adds one at every other
 ``tone_first``. When the 384th tone is written the bank is full. When a bank is
 full and the other bank is free, the banks swap, the full bank is handed to the
 sequencer and the other bank becomes the fill bank. While both banks are full
 (one processing, one waiting) the input drops every tone, counts it in
-``DROP_TONES`` and waits for the next ``tone_first``. A ``tone_first`` before
-the 384th tone discards the partial repetition, counts a framing error and
-starts the repetition afresh. Tones before the first ``tone_first`` after a
-reset are ignored and not counted.
+``DROP_TONES`` and waits for the next ``tone_first``. A dropped repetition
+counts no framing error. A ``tone_first`` before the 384th tone of a stored
+repetition discards the partial repetition, counts a framing error and starts
+the repetition afresh. Tones before the first ``tone_first`` after a reset are
+ignored and not counted.
 
 A bank holds the 384 tones of one repetition at addresses 0 to 383, which
 leaves 128 of the SRAM's 512 words unused.
@@ -262,10 +264,12 @@ A window opens when a bank with ``t = 0`` that opens a window reaches the
 sequencer. The sequencer then takes the configuration (Section 7.3) and
 processes banks ``t = 0`` to ``R-1``. A bank whose ``t`` is not the expected
 next index, or a bank with ``t = 0`` that opens a window while a window is
-open, closes the open window without reports and counts it in
-``LOST_WINDOWS``. A bank that belongs to no open window is freed without
-processing. A window whose input lost a repetition (a dropped or discarded
-repetition) is closed in the same way when its next bank arrives.
+open, closes the open window without reports and counts it in ``LOST_WINDOWS``.
+A window whose input lost a repetition (a dropped or discarded repetition,
+marked with ``tone_window`` or not) is closed in the same way when its next
+bank arrives. A bank that closes a window is freed unless it opens a window. A
+bank that belongs to no open window is freed without processing, within 8
+cycles of reaching the sequencer.
 
 4.3 Lane schedule
 -----------------
@@ -341,12 +345,12 @@ first when both wait.
 4.6 Throughput
 --------------
 
-A repetition of both antennas takes 4,800 cycles plus pipeline fill. The
-figure ``repetition_cycles`` is the largest number of ``clk_main`` cycles, over
-a run's windows, from the last tone of a window's final repetition on
-``tone_*`` to that window's last report accepted on ``rpt_*``, with
-``rpt_ready`` high and a preamble on the last start subcarrier processed. The
-limit is 5,000.
+A repetition of both antennas takes 4,800 cycles plus pipeline fill. The figure
+``repetition_cycles`` is the largest number of ``clk_main`` cycles, over the
+windows of a run whose final repetition finds the sequencer idle, from the last
+tone of a window's final repetition on ``tone_*`` to that window's last report
+accepted on ``rpt_*``, with ``rpt_ready`` high and a preamble on the last start
+subcarrier processed. The limit is 5,000.
 
 The 200 cycles above 4,800 hold the fill and drain of the pipeline. Their plan
 is given below, counted from the edge that takes the last tone. The RTL may
@@ -373,10 +377,12 @@ capture (about 12 ``clk_main`` cycles) and returns through two ``clk_main``
 stages. It takes about 16 cycles, and 24 are planned because the two clocks
 are asynchronous.
 
-Processing a bank takes less than 5,000 cycles, so a repetition that starts
-at least 5,000 cycles after the previous one always finds a free bank. An
-NPRACH repetition lasts 5.6 ms, or 688,128 ``clk_main`` cycles, so the
-detector is busy for less than 1% of the time.
+Processing a bank takes less than 5,000 cycles and at least 4,800 cycles,
+counted from its hand-over to the sequencer. A repetition that starts at least
+5,000 cycles after the previous one therefore always finds a free bank. Whether
+a repetition that starts within that span finds a free bank is free. An NPRACH
+repetition lasts 5.6 ms, or 688,128 ``clk_main`` cycles, so the detector is
+busy for less than 1% of the time.
 
 5 Broadcast and result formats
 ==============================
@@ -432,10 +438,12 @@ The main domain is also reset while ``CONTROL.SOFT_RESET`` is 1 or PLL LOCK is
 low. The request is synchronized into ``clk_main``. One cycle after the
 synchronized request rises, ``rpt_valid`` is cleared through its D input and
 ``tone_*`` is ignored. Two cycles later the main-domain reset asserts. It
-releases two cycles after the request falls. ``clk_main`` must run meanwhile,
-so ``PLL_CONTROL.ENABLE`` can be cleared only while ``STATUS.MAIN_RESET`` is 1
-(Section 8). To stop the PLL, the host sets ``SOFT_RESET`` and reads
-``MAIN_RESET`` as 1 before it clears ``ENABLE``.
+releases two cycles after the request falls, but not before it has been
+asserted for 12 cycles (97.7 ns, three ``clk_ref`` periods). A request of any
+length, even a single cycle, therefore gives a reset of at least 12 cycles.
+``clk_main`` must run meanwhile, so ``PLL_CONTROL.ENABLE`` can be cleared only
+while ``STATUS.MAIN_RESET`` is 1 (Section 8). To stop the PLL, the host sets
+``SOFT_RESET`` and reads ``MAIN_RESET`` as 1 before it clears ``ENABLE``.
 
 A main-domain reset alone does the following.
 
@@ -445,8 +453,8 @@ A main-domain reset alone does the following.
 * The counters ``DROP_TONES``, ``FRAMING_ERRORS``, ``LOST_WINDOWS``,
   ``DROP_REPORTS`` and ``WINDOWS_DONE`` and the window number clear.
 * The register port and register file keep working. ``STATUS.MAIN_RESET`` reads
-  1, the status shadows keep their last values, and ``STATUS.RESET_SEEN`` is
-  set and stays set until the host writes 1 to it.
+  1, the status shadows hold values from before the reset, and
+  ``STATUS.RESET_SEEN`` is set and stays set until the host writes 1 to it.
 * After the reset the main domain takes the committed configuration.
 
 The partitions receive the main-domain reset from the top through one register
@@ -480,8 +488,7 @@ given in the Ingalls-NPD interface, Section 4.
 
 The registers are listed in the Ingalls-NPD interface, Section 5. The whole
 register file is in the ref domain, so every access is served there.
-``REVISION`` (0x09) is a constant 0x0001, the first metal revision of these
-base layers. Release 1.1 does not list 0x09, which reads 0 there.
+``REVISION`` (0x09) is a constant that gives the design revision.
 
 7.3 Configuration
 -----------------
@@ -548,9 +555,6 @@ After a reset caused by LOCK alone, a disable within those three edges stops
 ``clk_main`` with the main domain out of reset. The main domain then holds its
 state, and it is reset again by the low LOCK when the PLL restarts. The
 Ingalls-NPD interface, Section 7, lists these outcomes.
-
-Release 1.1 has no interlock. A write with ``ENABLE`` at 0 clears it whatever
-``MAIN_RESET`` reads.
 
 The PLL is 240 x 180 um and is placed in R0 with its signal pins facing north.
 A keep-out of 30 um surrounds it, so it occupies 300 x 240 um of the floorplan.
@@ -687,16 +691,16 @@ channel cross, so both pairs are reached in one cycle from edge 2. The
 counters lie in the north band beside their shadows, and only their
 increment strobes cross the channel.
 
-The tone input (``u_tone_in``) does not lie beside its pins, because no
-region of the floorplan holds it there. Its pins lie on the west edge at
-y = 153 to 300 um. In the released layout (run R27) its control logic lies
-in the south band west of the channel mouth, above the east end of
-``u_tbuf1`` (x = 1,230 to 1,480 um), with the ``tone_valid`` and
+The tone input (``u_tone_in``) does not lie beside its pins, because no region
+of the floorplan holds it there. Its pins lie on the west edge at y = 153 to
+300 um. In release run R27 (release 1.1, whose base layers release 1.2 keeps)
+its control logic lies in the south band west of the channel mouth, above the
+east end of ``u_tbuf1`` (x = 1,230 to 1,480 um), with the ``tone_valid`` and
 ``tone_first`` registers about 1.2 to 1.3 mm from their pins. The 32
-``tone_data`` registers and the ``tone_window`` register lie above and west
-of ``u_tbuf0``, 0.49 to 1.0 mm from their pins. The wires to them fit
-within the port budget, and the tone relations keep the margins below at
-the ``fe_clk`` pin (run R27).
+``tone_data`` registers and the ``tone_window`` register lie above and west of
+``u_tbuf0``, 0.49 to 1.0 mm from their pins. The wires to them fit within the
+port budget, and the tone relations keep the margins below at the ``fe_clk``
+pin (run R27).
 
 ======================================= ========= ========
 Relation at the ``fe_clk`` pin          Slack     Corner
@@ -705,10 +709,9 @@ Relation at the ``fe_clk`` pin          Slack     Corner
 ``tone_*`` hold                         0.274 ns  fast
 ======================================= ========= ========
 
-Moving the tone input registers beside their pins changes cells and needs
-a clock branch of its own near the west edge, so it is listed for the next
-base-layer release. The current release changes metal only and keeps them
-where they are.
+Moving the tone input registers beside their pins would need a clock branch of
+its own near the west edge. Release 1.3 keeps this floorplan and does not move
+them.
 
 9.3 Channels
 ------------
