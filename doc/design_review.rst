@@ -816,3 +816,113 @@ disables written 0 to 9 ``clk_ref`` cycles after the ``TRIM`` write are taken
 with the main domain in reset, those at 10 and 11 are taken with it out of
 reset (``STATUS`` 0x0004), and those at 12 to 15 are ignored. These runs are
 on RTL only.
+
+7 Repairs for release 1.3
+=========================
+
+Release 1.3 repairs two RTL faults of releases 1.1 and 1.2 and closes five
+gaps in the window and bank rules of the documents. The repaired sequencer,
+tone input, reset control and status copy were then reviewed by a reviewer
+who had no part in the repair, who worked the cases below through the RTL,
+partly by hand and partly in simulations of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - high
+     - With R = 2, a marked repetition A opens window 0. The next marked
+       repetition B is cut after 250 tones by a ``tone_first`` without
+       ``tone_window`` (C, t = 1). When A's processing ends, window 0 takes
+       C as its second repetition and reports from the sum of two occasions.
+       A marked repetition dropped with both banks full does the same. The
+       sequencer saw a lost repetition only as a gap in ``t``, and a lost
+       ``t = 0`` followed by ``t = 1`` leaves none.
+     - Each stored bank carries a mark that a repetition was dropped or
+       discarded since the previous stored bank, and a marked bank closes
+       the open window without reports. The bank is freed unless it opens
+       a window. The reference model follows the same rule.
+     - Bench cases ``lost_cut`` and ``lost_drop``, which fail on the design
+       before the repair (``LOST_WINDOWS`` 0 and ``WINDOWS_DONE`` 1, and
+       reports of seq 1).
+   * - W2
+     - medium
+     - A LOCK dip of one to three ``clk_main`` cycles reset the main domain
+       for as little as two cycles (16.3 ns), which no ``clk_ref`` edge
+       (32.552 ns) need sample. ``RESET_SEEN`` then stayed 0 while the
+       counters and the window number restarted, so the host could not tell
+       the reset from a quiet period.
+     - Every main-domain reset is held until reset stage 2 has been high
+       for 12 ``clk_main`` cycles, so ``MAIN_RESET`` reads 1 for at least
+       two ``clk_ref`` cycles and sets ``RESET_SEEN``. The chip reset's
+       release is not delayed.
+     - Bench case ``lock_dips``: 48 dips of one, two and three cycles at 16
+       phases each, every one of which must set ``RESET_SEEN``. On the
+       design before the repair, 21 of 48 left it clear.
+   * - W3
+     - low
+     - A reset of two cycles restarted the status copy's request while the
+       ref domain could still be loading the previous snapshot, so the
+       snapshot could change during the load.
+     - The copy's request is reset by the chip reset alone, so a copy in
+       flight completes with its snapshot and no new snapshot loads until
+       the ref domain has taken it.
+     - No test tells the repaired copy from the old one, because the
+       12-cycle hold of W2 already keeps the old copy clear of the load
+       (a simulation of 48 reset offsets showed no change of the snapshot
+       during a load with either).
+   * - W4
+     - low
+     - A disable written while ``MAIN_RESET`` reads 1 can take effect in the
+       last two ``clk_main`` cycles of a held reset after a short LOCK dip.
+       ``clk_main`` stops with the reset still asserted, and on the restart
+       the main domain leaves reset for up to four cycles before the low
+       LOCK of the restart resets it again. Before the repair a short dip
+       was never seen by ``MAIN_RESET``, so the case could not arise after
+       one.
+     - None in the RTL. This is case E1 of Section 6.1 at the other end of
+       the reset, and the host avoids both by setting ``SOFT_RESET`` before
+       it stops the PLL. Refusing a disable outside a soft reset would close
+       both, but it changes the interlock as release 1.2 defines it. The
+       Ingalls-NPD interface, Section 7, gives the outcome.
+     - Not tested. The bench case ``pll_disable_lock_loss`` steps a disable
+       across the end of a long loss of lock only.
+   * - W5
+     - low
+     - The interface promised a reset for every LOCK dip of one
+       ``clk_main`` period. A dip of exactly one period holds one clock
+       edge, and with the synchronizer's setup and hold time and unequal
+       rise and fall delays on the LOCK wire it can pass unsampled.
+     - The interface promises a reset for a dip of two periods (16.3 ns)
+       and leaves a shorter one free. Every reset that happens sets
+       ``RESET_SEEN``.
+     - The Ingalls-NPD interface, Section 6.2. Zero-delay simulation cannot
+       show the case.
+   * - W6
+     - low
+     - The documents left five rules to guesswork. The earliest time a
+       processed bank is freed, how soon a bank of no window is freed,
+       whether a ``tone_first`` that ends a dropped repetition counts a
+       framing error, whether a marked repetition counts as a window's
+       lost input, and over which windows ``repetition_cycles`` is taken.
+     - The Ingalls-NPD preamble detector specification, Sections 4.1, 4.2
+       and 4.6, and the Ingalls-NPD interface, Section 2, state them.
+     - Bench cases ``overflow``, ``framing``, ``lost_cut``, ``lost_drop``
+       and ``workload``.
+
+The reviewer's other cases held in simulation of the top: a dropped and a
+discarded marked repetition, a loss followed by a marked repetition, which
+opens the next window, a loss before a window's final bank, a loss after the
+final bank is stored, two losses in a row, stray tones after the 384th with
+both banks full, which mark nothing, a loss followed by a soft reset, a soft
+reset of one ``clk_ref`` cycle, resets at 48 offsets of the status copy and
+40 of the configuration copy, a chip reset at 14 points of the hold, and a
+``tone_first`` on the first edge after a release. Shift mode and the
+crossings were worked by hand. The hold counter lies in ``u_reset_ctl`` and
+stays out of the chains, and the change adds no clock-domain crossing.

@@ -313,10 +313,10 @@ high and PLL LOCK is high, as in the specification, Section 6.2, and
 
 A soft reset (``CONTROL.SOFT_RESET``) or a low PLL LOCK resets the main domain
 alone, in the sequence of the specification, Section 6.2. LOCK is sampled by a
-two-flop synchronizer on ``clk_main``, so the shortest LOCK dip that the block
-handles is one ``clk_main`` period (8.138 ns). A dip of at least that length
-always gives a main-domain reset, and a shorter one may pass without one. The
-ports then behave as below.
+two-flop synchronizer on ``clk_main``. A LOCK dip of two ``clk_main`` periods
+(16.3 ns) or longer always gives a main-domain reset, and a shorter one may or
+may not. Every main-domain reset sets ``RESET_SEEN``. The ports then behave as
+below.
 
 =========================== ======================================================================
 Port                        During a main-domain reset
@@ -423,7 +423,11 @@ below. Where the outcome is free, a testbench must accept either.
        at 1
      - Taken, with the main domain in reset. ``fe_clk`` and ``ctl_clk`` stop
        low and ``MAIN_RESET`` stays 1. After a write of ``ENABLE`` = 1 the
-       main domain leaves reset by itself once LOCK is high.
+       main domain leaves reset by itself once LOCK is high. If LOCK had
+       already risen and the write takes effect in the last two ``clk_main``
+       cycles of the reset, the main domain instead leaves reset on the
+       restart for up to four ``clk_main`` cycles, in which a tone can be
+       taken, until the low LOCK of the restart resets it again.
    * - A write of ``ENABLE`` = 0 within three ``clk_ref`` edges after the
        reset of a loss of lock releases, while ``MAIN_RESET`` still reads 1
      - Taken, with the main domain out of reset. ``clk_main`` stops and the
