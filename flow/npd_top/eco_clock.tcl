@@ -8,10 +8,16 @@
 # corner, so the slow offset decides an edit: an early item gets buffer
 # stages ahead of its root, and a late one has stages of its balance chain
 # taken out. The fast offset, scaled by the ratio of the two targets, is a
-# guard: no edit may push it out of the windows. The edits are tried in
+# guard: no edit may push it outside the guard band. The edits are tried in
 # this session and written to the plan.
+# A late window of 0.25 ns left three south groups and u_tbuf1 0.19 to
+# 0.23 ns late, which set the derated skew at 0.682 ns (run R33). The tone
+# buffer's SRAM clock reads 0.2 ns late at slow and on target at fast, so a
+# guard band of 0.05 ns would keep it late, and the fast corner's skew of
+# 0.25 ns leaves room for 0.15.
 set early_window [flow_setting ECO_CLOCK_EARLY 0.05]
-set late_window  [flow_setting ECO_CLOCK_LATE 0.25]
+set late_window  [flow_setting ECO_CLOCK_LATE 0.10]
+set fast_guard   [flow_setting ECO_CLOCK_FAST_GUARD 0.15]
 set corners {slow fast}
 
 proc nominal_arrival {pin corner} {
@@ -152,7 +158,7 @@ proc stage_chain {root} {
 # than the early window early at the slow corner takes stages while it
 # stays below half a stage past the target. One more than the late window
 # late loses stages while it stays more than half a stage late. Neither may
-# leave the scaled fast offset outside the windows.
+# leave the scaled fast offset outside the guard band.
 set settle [expr {$stage_delay / 2}]
 set clock_edits 0
 set clock_result {}
@@ -166,7 +172,7 @@ foreach item $clock_items {
     set buffer [insert_buffer -buffer_cell $stage_cell -load_pins [list $root] -location $location \
       -buffer_name eco_clock_trial_$clock_edits]
     set trial [offsets $sinks]
-    if {[lindex $trial 0] > $settle || [lindex $trial 1] > $late_window} {
+    if {[lindex $trial 0] > $settle || [lindex $trial 1] > $fast_guard} {
       set input_net  [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]
       set output_net [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
       disconnect_pin $output_net $root
@@ -195,7 +201,7 @@ foreach item $clock_items {
         connect_pin $input_net $load
       }
       set trial [offsets $sinks]
-      if {[lindex $trial 0] < -$early_window || [lindex $trial 1] < -$early_window} {
+      if {[lindex $trial 0] < -$early_window || [lindex $trial 1] < -$fast_guard} {
         foreach load $loads {
           disconnect_pin $input_net $load
           connect_pin $output_net $load
