@@ -2,6 +2,10 @@
 # eco.mk : metal-only ECO 1 of the top's register file
 # ============================================================================
 
+# Release 1.2's ECO, built from commit 2bd6763. The Makefile does not
+# include this file, because release 1.3 carries the change in rtl/ and the
+# patch no longer applies there.
+
 .PHONY: eco-source eco-synth eco eco-final eco-gds judge-eco
 
 ECO_NAME   := npd_top_eco1

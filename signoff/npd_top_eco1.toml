@@ -1,6 +1,8 @@
 # ============================================================================
 # npd_top_eco1.toml : sign-off of the top's register file ECO
 # ============================================================================
+# Release 1.2's ECO configuration, judged at commit 2bd6763, where make
+# builds the files it names.
 include = ["signoff/npd_top.limits.toml", "signoff/npd_top.common.toml"]
 name    = "npd_top-eco1"
 design  = "build/npd_top_eco1/src/designs/npd_top.json"
