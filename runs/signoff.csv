@@ -14,19 +14,19 @@ npd_corr,synth_cells,22606
 npd_corr,timed_endpoints,12113
 npd_corr,wire_length_um,891798
 npd_top,bench_repetition_cycles,4876
-npd_top,cell_area_um2,318033
+npd_top,cell_area_um2,318150
 npd_top,core_area_um2,7.60998e+06
 npd_top,die_area_um2,7.85621e+06
 npd_top,excepted_endpoints,3554
 npd_top,exceptions,21
-npd_top,hold_slack_ns,0.045713
+npd_top,hold_slack_ns,0.090266
 npd_top,max_delays_ns,48.138
 npd_top,period_ns,32.552
-npd_top,power_mw,117.181
-npd_top,setup_slack_ns,0.14419
+npd_top,power_mw,117.182
+npd_top,setup_slack_ns,0.141942
 npd_top,synth_cells,10851
 npd_top,timed_endpoints,14859
-npd_top,wire_length_um,1.54519e+06
+npd_top,wire_length_um,1.5453e+06
 npd_top-eco1,bench_repetition_cycles,4876
 npd_top-eco1,cell_area_um2,316495
 npd_top-eco1,core_area_um2,7.60998e+06

@@ -54,27 +54,59 @@ if {[file exists $level_dir/eco_clock.tcl]} {
 # drove a tone buffer data pin through the whole wire at 613 ps of slew,
 # against the SRAM's 595 ps. The cell is tried here and grows until the
 # target is met, with the other nets as extracted.
+# With ECO_HOLD_PORTS set, an output port's endpoint takes its cell at the
+# input of the port buffer, so that the register's other loads keep their
+# timing. The chip-level
+# constraints give each output bus its earliest change, and a capture
+# register behind one clock buffer at the chip needed 0.175 ns after
+# ctl_clk at the fast corner, where rpt_data left at 0.164 ns (run R35).
 set hold_target [flow_setting ECO_HOLD_TARGET 0.10]
+set hold_ports  [flow_setting ECO_HOLD_PORTS 0]
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set trials {}
+
+proc endpoint_slack {name} {
+  set port [get_ports -quiet $name]
+  if {$port ne ""} {
+    return [get_property $port slack_min]
+  }
+  return [get_property [get_pins $name] slack_min]
+}
+
 foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
                     -endpoint_path_count 1 -slack_max $hold_target -sort_by_slack] {
   set pin   [$path_end pin]
   set name  [get_full_name $pin]
   set slack [expr {[$path_end slack] * 1e9}]
-  if {[catch {get_nets -of_objects $pin} net] || $net eq ""} {
-    puts [format "Hold %-40s %7.3f ns, a port, left alone" $name $slack]
-    continue
+  set port  [get_ports -quiet $name]
+  if {$port ne ""} {
+    if {!$hold_ports || [get_property $port direction] ne "output"} {
+      puts [format "Hold %-40s %7.3f ns, a port, left alone" $name $slack]
+      continue
+    }
+    set port_net [get_nets [[[$block findBTerm $name] getNet] getName]]
+    set driver [lindex [get_pins -quiet -of_objects $port_net -filter "direction == output"] 0]
+    if {$driver eq "" || ![get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] is_buffer]} {
+      puts [format "Hold %-40s %7.3f ns, no port buffer, left alone" $name $slack]
+      continue
+    }
+    set load [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+  } else {
+    if {[catch {get_nets -of_objects $pin} net] || $net eq ""} {
+      puts [format "Hold %-40s %7.3f ns, no net, left alone" $name $slack]
+      continue
+    }
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      puts [format "Hold %-40s %7.3f ns, driven by a port, left alone" $name $slack]
+      continue
+    }
+    set load $pin
   }
-  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-  if {$driver eq ""} {
-    puts [format "Hold %-40s %7.3f ns, driven by a port, left alone" $name $slack]
-    continue
-  }
-  set location [pin_location $pin]
-  set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $pin] \
+  set location [pin_location $load]
+  set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $load] \
     -location $location -buffer_name eco_trial_[llength $trials]]
-  lappend trials [list $name $slack [get_full_name $buffer] $location]
+  lappend trials [list $name $slack [get_full_name $buffer] $location [get_full_name $load]]
 }
 
 # Every trial cell still under the target grows one size a round, so that
@@ -83,7 +115,7 @@ foreach master [lrange $delay_cells 1 end] {
   set short {}
   foreach trial $trials {
     lassign $trial name slack cell
-    if {[get_property [get_pins $name] slack_min] < $hold_target} {
+    if {[endpoint_slack $name] < $hold_target} {
       lappend short $cell
     }
   }
@@ -93,11 +125,11 @@ foreach master [lrange $delay_cells 1 end] {
 }
 
 foreach trial $trials {
-  lassign $trial name slack cell location
+  lassign $trial name slack cell location load
   set master [get_property [get_cells $cell] ref_name]
   puts [format "Hold %-40s %7.3f ns, %-22s %7.3f ns on trial" $name $slack $master \
-    [get_property [get_pins $name] slack_min]]
-  puts $plan [list eco_hold $name $master $location]
+    [endpoint_slack $name]]
+  puts $plan [list eco_hold $load $master $location]
 }
 set hold_repairs [llength $trials]
 

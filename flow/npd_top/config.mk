@@ -98,6 +98,9 @@ ROUTE_ADJUSTMENTS  = Metal2 0.45 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0
 # PLL pins 30 ps worse than the flow, and register clock slew to 140 ps at
 # the typical corner, against sign-off's 150 ps.
 ECO_HOLD_TARGET       = 0.10
+# Output ports are held to the same target through their port buffers, for
+# the chip-level constraints, which time each output bus by its earliest bit.
+ECO_HOLD_PORTS        = 1
 ECO_CLOCK_SLEW_TARGET = 0.140
 ECO_CLOCK_BUFFER      = sg13g2_buf_8
 
