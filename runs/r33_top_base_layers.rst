@@ -46,7 +46,14 @@ corner. The synthesized top holds 10,851 cells against release 1.1's
 10,694, for the interlock, ``REVISION``, the loss mark and the hold
 counter.
 
-Every own check passed but clock insertion:
+Every own check passed but clock insertion. The bad inputs' results of
+this run were not kept, since R34 ran them again on its own layout.
+
+::
+
+    FLAT TIMING PASS: setup WNS 0.162 ns, TNS 0.000 ns at slow, worst hold 0.054 ns (func and shift)
+
+The clock insertion check read:
 
 ::
 

@@ -62,6 +62,9 @@ R32   eco1       sign-off     +0.344    0         +0.097    0          0     316
 R33   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r33_top_base_layers.rst
 R33   npd_top    sign-off     +0.129    0         +0.040    0          0     318,019       r33_top_base_layers.rst
 R34   npd_top    sign-off     +0.144    0         +0.046    0          0     318,033       r34_top_clock_balance.rst
+R35   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r35_release_run.rst
+R35   npd_top    sign-off     +0.144    0         +0.046    0          0     318,033       r35_release_run.rst
+R36   npd_top    sign-off     +0.142    0         +0.090    0          0     318,150       r36_top_output_hold.rst
 ===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================
 
 Run R26 has no record of its own, and release run R25's record names it.
@@ -82,6 +85,9 @@ violations at 0, and wrote no database.
 R31 made the ECO stage and checked its routing on the ECO'd top, whose
 timing was left to the release run. R32 signed off all three.
 
-R33 and R34 build release 1.3, whose top has new base layers. R33 missed
+R33 to R36 build release 1.3, whose top has new base layers. R33 missed
 only the main clock's skew target among the own checks, and R34 made the
-ECO stage again with the late clock groups balanced.
+ECO stage again with the late clock groups balanced. Release run R35 signed
+that layout off and was stopped in its hand-off, whose chip-level check had
+failed on the same layout, and R36 made the ECO stage with the output ports
+held.
