@@ -514,82 +514,90 @@ R1     bench runs ``framing``, ``overflow``, ``soft_reset`` and ``lock_loss`` pa
 R2     bench run ``scale128`` passes (hypothesis 56, no saturation)
 R3     bench run ``fullscale`` passes, including the windows at DSHIFT 0
 R4     bench run ``antenna0`` passes, and the four-state reset run shows no unknown
-       control output (run R27)
+       control output (run R37)
 R5     bench runs with ``rpt_ready`` held high and random pass; the ``rpt_ready``
-       setup path from the ``ctl_clk`` pin has +1.000 ns of slack in flat timing
-       at the slow corner in ``func`` (run R27)
+       setup path from the ``ctl_clk`` pin has +0.476 ns of slack in flat timing
+       at the slow corner in ``func`` (run R37)
 R6     bench runs ``soft_reset``, ``lock_loss`` and ``commit`` pass
 R7     the scan flush passed through all nine chains of the routed top with the
-       four partitions (10,366 flops, run R27)
-R8     on the routed flat design insertion is 3.223 ns (late derate 1.05) and skew
-       0.384 ns at the slow corner, over 10,259 flop and 34 SRAM clock pins
-       (run R27)
+       four partitions (10,370 flops, run R37)
+R8     on the routed flat design insertion is 3.156 ns (late derate 1.05) and the
+       derated skew 0.578 ns at the slow corner (nominal spread 0.318 ns), over
+       10,267 flop and 34 SRAM clock pins (run R37)
 R9     synthesis gave 22,606 cells per partition, ``LANES`` stays 2, and the routed
-       partition fills 52.8% (run R27)
-R10    the top routes globally without overflow (runs R10 and R27), with the
+       partition fills 52.8% (run R37)
+R10    the top routes globally without overflow (runs R10 and R37), with the
        congestion map in run R10's record
-R11    ``LANES`` is 2 and the workload run measures 4,876 cycles (run R27)
-S1     on the routed flat design ``fe_clk`` lies 0.004 ns and ``ctl_clk`` 0.033 ns
+R11    ``LANES`` is 2 and the workload run measures 4,876 cycles (run R37)
+S1     on the routed flat design ``fe_clk`` lies 0.070 ns and ``ctl_clk`` 0.028 ns
        after the registers' mean arrival at the slow corner, and the port budgets
-       pass at sign-off (run R27)
+       pass at sign-off (run R37)
 S2     bench run ``silent`` passes
 S3     bench runs ``soft_reset`` and ``lock_loss`` pass, with a report in flight
 S4     bench run ``commit`` passes
 S5     bench runs ``soft_reset`` and ``lock_loss`` pass
 T1     the routed partition fills 52.8% at the 251-row outline that the die-area
        goal allows, and sign-off passes both goals, 1,359,227 and 7,856,206 um2
-       (run R27)
+       (run R37)
 T2     the SDC and the interface carry the 0.20 ns tolerance, both forwarded
-       clocks lie within 0.055 ns of the mean at every corner, and the check's
-       bad inputs fail (run R27)
+       clocks lie within 0.070 ns of the mean at every corner, and the check's
+       bad inputs fail (run R37)
 T3     the partition's hold is +0.068 ns alone and +0.068 ns inside the flat
-       design (run R27)
-T4     the top's static drop on VSS is 4.75 mV (0.40%) and on VDD 4.19 mV
-       (0.35%), both at the PLL's pins, with the feeds now crossing the keep-out
-       (run R27)
-T5     both ``u_pll/LOCK`` wires meet their bound with 7.126 and 7.110 ns of slack
-       at the slow corner, and the paths stand in run R27's record
+       design (run R37)
+T4     the top's static drop on VSS is 4.79 mV (0.40%) and on VDD 4.24 mV
+       (0.35%), both at the PLL's pins, with the feeds crossing the keep-out
+       (run R37)
+T5     both ``u_pll/LOCK`` wires meet their bound with 7.618 and 7.632 ns of slack
+       at the slow corner (run R37)
 T6     the partition's flow and sign-off agree within 7 ps of setup and 0 ps of
-       hold (runs R18 and R27); at the top the flow's final and sign-off both
-       read +0.344 ns of setup (run R27)
-T7     the partition holds 14 clusters (210 cells) and the top 11 (165 cells),
-       and both pass LVS and DRC (run R27)
+       hold (runs R18 and R37); at the top the flow's final reads +0.165 ns of
+       setup and sign-off +0.142 ns (run R37)
+T7     the partition holds 14 clusters (210 cells) and the top's own clusters
+       are listed in the integration notes, Section 7.1, and both levels pass
+       LVS and DRC (run R37)
 T8     bench run ``overflow`` passes at both levels on RTL and the final netlists
-       (run R27)
-T9     runs R14, R18, R21, R22, R25 and R27 are recorded; all but R14 compared
-       the lock, and R24 was stopped before its end
+       (run R37)
+T9     runs R14, R18, R21, R22, R25, R27, R29, R32, R35 and R37 are recorded;
+       all but R14 compared the lock, and R24 and R35 were stopped before
+       their end
 T10    CI passes with the placed partition's views in their own folder; the
-       hand-off of run R27 compared every file with the judged record
-T11    the scan flush passes on R27's netlists with equal counts (10,366 flops),
-       and its bad inputs fail
-T12    the floorplan check passes on both final databases of run R27, and its
+       hand-off of run R37 compared every file with the judged record
+T11    the scan flush passes on R37's netlists (10,370 flops), and its bad inputs
+       fail
+T12    the floorplan check passes on both final databases of run R37, and its
        keep-out bad inputs fail
-T13    clock insertion on run R27 counts 10,259 main and 258 ref flop clock pins,
+T13    clock insertion on run R37 counts 10,267 main and 258 ref flop clock pins,
        none unclocked
-T14    kept, with the figures in the design review; tone hold +0.274 ns from the
-       ``fe_clk`` pin at the fast corner (run R27)
-T15    flat skew 0.384 ns and flat setup +0.344 ns after the ECO's rebalance
-       (run R27)
-U1     the views of run R27 passed the one-sided check, and its three bad inputs
-       failed (run R27, 5,445 arcs)
+T14    kept, with the figures in the design review; tone hold +0.316 ns from the
+       ``fe_clk`` pin at the fast corner (run R37)
+T15    derated skew 0.578 ns and flat setup +0.169 ns after the ECO's rebalance
+       (runs R34 and R37)
+U1     the views of run R37 passed the one-sided check, and its three bad inputs
+       failed (run R37)
 U2     all six relations pass at the slow and fast corners, the worst being
-       report hold at the fast corner, +0.244 ns (run R27)
+       report hold at the fast corner, +0.221 ns (run R37)
 U3     bench runs ``chip_reset``, ``soft_reset`` and ``lock_loss`` pass on RTL and
-       the final netlists at both levels (run R27)
+       the final netlists at both levels (run R37)
 U4     the three latency checkers pass in ``tb/run.sh`` and each fails on its
        delay case (CI)
-U5     no delay cell on ``clk_main`` or ``clk_ref``; flat skew 0.384 ns slow and
-       0.137 ns fast (run R27)
-U6     the LOCK paths of run R27 are in its record
-U7     sign-off caught 29 of 30 and 16 of 20 at each level; the bound checkers
-       fail on the two survivor patches (CI); survivors listed in run R27's
-       record
-U8     the top placed timing-driven: setup -0.060 ns after placement repair
-       against -0.220 ns untimed (runs R23 and R27)
-U9     the keep-out item passes on the final top and its bad inputs fail (run R27)
+U5     no delay cell on ``clk_main`` or ``clk_ref``; derated skew 0.578 ns slow
+       and 0.247 ns fast (run R37)
+U6     the LOCK paths of run R27 are in its record, and their slack in run R37
+       is given in case T5
+U7     sign-off caught 29 of 30 at each level, and 17 of 20 (partition) and 16
+       of 20 (top) in control; the bound checkers fail on the two survivor
+       patches (CI); survivors listed in the integration notes, Section 10.2
+U8     the top places timing-driven, which took setup after placement repair
+       from -0.220 to -0.060 ns against an untimed placement (run R23); in run
+       R37 it reads -0.451 ns there and is met after the tree
+U9     the keep-out item passes on the final top and its bad inputs fail (run R37)
 U10    the longest top chain holds 1,266 flops, within the 1,300 that the
-       shift-time budget allows (run R27)
-U11    the routed top has no antenna violation (run R27)
+       shift-time budget allows (run R37)
+U11    the routed top has no antenna violation (run R37)
+W1     bench cases ``lost_cut`` and ``lost_drop`` pass on the top's RTL and final
+       netlist (run R37)
+W2     bench case ``lock_dips`` passes on the top's RTL and final netlist, every
+       one of 48 dips setting ``RESET_SEEN`` (run R37)
 ====== =========================================================================
 
 6 Corrections for release 1.2
@@ -618,8 +626,9 @@ section is its cover.
      - The specification describes the layout as built, with the tone
        relations' margins at the ``fe_clk`` pin (setup +2.260 ns at the slow
        corner, hold +0.274 ns at the fast corner, run R27). Moving the
-       registers to their pins changes cells and is listed for the next
-       base-layer release, since the current release changes metal only.
+       registers to their pins needs a clock branch of its own near the west
+       edge, which the floorplan does not have, so release 1.3 keeps them
+       where they are (+2.228 ns and +0.316 ns, run R37).
      - The Ingalls-NPD preamble detector specification, Section 9.2. The
        forwarded-clock relations of the flat timing check.
    * - V2
@@ -682,9 +691,10 @@ section is its cover.
        earliest a partition 1 lane flop). Sign-off's own 0.564 ns is
        ``clk_ref`` over its own sinks.
      - The clock insertion check judges the derated figure and prints the
-       nominal spread beside it. The miss is listed as pending. The tree's
-       balance needs a base-layer release, which the metal-only ECO does
-       not touch.
+       nominal spread beside it, and the specification, Section 12.2,
+       defines skew so. Release 1.3's ECO stage takes balance stages out of
+       every clock group more than 0.10 ns late, and the derated skew reads
+       0.578 ns (runs R34 and R37).
      - The clock insertion check and its bad input with a late branch.
    * - V7
      - low

@@ -34,11 +34,12 @@ at its south-west corner. The GDS refers to the cell ``pll_122m88`` but holds
 no layout for it, so the layout from the PLL's owners is merged into that cell
 at the chip.
 
-Release 1.2 is signed off by the release run R32 (the Ingalls-NPD release
-1.2 notes give the status), and its hand-off is written from the top after
-its metal-only ECO (Section 7.3). The base layers are those of release 1.1
-(release run R27), which R32 rebuilt with equal GDS, and the figures in
-these notes come from R27 unless another run is named.
+These notes describe release 1.3, signed off by the release run R37 (the
+Ingalls-NPD release 1.3 notes give the status). All layers of the top are
+built afresh from its RTL, and the hand-off is written from the top's own
+final database. The partition ``npd_corr`` is that of release 1.1, and R37
+rebuilds it with equal GDS. The figures in these notes come from R37 unless
+another run is named.
 
 2 Pins
 ======
@@ -130,9 +131,9 @@ its pins.
 ---------------
 
 VDD and VSS are horizontal TopMetal2 straps, 10 um wide, in pairs 5 um apart
-at a pitch of 75.6 um, across the whole die except over the PLL. One pair runs
-through the north strip of the keep-out, where the PLL's core supply feeds
-join it. The last 10 um of every strap at the east and the west edge are the
+at a pitch of 75.6 um, across the whole die except over the PLL and its
+keep-out. One pair lies 6 um north of the keep-out, where the PLL's core
+supply feeds join it. The last 10 um of every strap at the east and the west edge are the
 block's supply pins. The chip's ring must join every strap end on both edges,
 because sign-off measures the block's drop with each end held at the supply.
 
@@ -141,12 +142,12 @@ The current that the ring must deliver is given below.
 =============================================== ============ ========
 Figure                                          Value        Run
 =============================================== ============ ========
-power at the workload, typical corner           116.9 mW     R27
-current per rail, ``I = P / V`` at 1.2 V        97.4 mA      R27
+power at the workload, typical corner           117.2 mW     R37
+current per rail, ``I = P / V`` at 1.2 V        97.7 mA      R37
 =============================================== ============ ========
 
 The current is an estimate. It rests on the typical corner and on the SRAMs'
-Liberty models, counts each partition by its timing view and
+Liberty models, counts each partition at the power of its own run and
 includes the PLL's 3.6 mW (Section 8). The block's static drop limit of 3% per
 rail is counted from the strap ends (the Ingalls-NPD preamble detector
 specification, Section 10.1), so the drop of the chip's grid up to the ring
@@ -174,9 +175,9 @@ to the pins comes on top of it.
 ============================================ ================ ============= ========
 Figure                                       Value            Limit         Run
 ============================================ ================ ============= ========
-drop on the pair at 3.0 mA, own check        0.68 mV          12 mV         R27
-drop on each of ``avdd`` and ``avss``        0.29 mV          12 mV         R27
-current in each strap, own check             3.0 mA           90 mA         R27
+drop on the pair at 3.0 mA, own check        0.68 mV          12 mV         R37
+drop on each of ``avdd`` and ``avss``        0.29 mV          12 mV         R37
+current in each strap, own check             3.0 mA           90 mA         R37
 ============================================ ================ ============= ========
 
 The 90 mA is the technology LEF's DC current limit of a 6 um TopMetal1
@@ -201,26 +202,31 @@ Pin            Dir   Frequency    Use
 
 The main clock ``clk_main`` starts at the PLL output ``u_pll/CLK_OUT`` and is
 asynchronous to ``ref_clk``. Its tree (the Ingalls-NPD preamble detector
-specification, Section 12) gave the figures below on the routed flat design
-of run R27, over 10,259 flop and 34 SRAM clock pins. Insertion is taken
-with a 5% late derate and the rest without derate. The tree holds no delay
-cell.
+specification, Section 12) gives the figures below on the routed flat design
+of run R37, over 10,267 flop and 34 SRAM clock pins. Insertion is taken with
+a 5% late derate, and skew with the sign-off derates (0.95 early, 1.05 late)
+and the common path's pessimism removed, as Section 12.2 of the same
+specification defines them. The other figures are nominal. The tree holds no
+delay cell.
 
 ============================================ ============ ============ ============
 Figure                                       Slow         Fast         Limit
 ============================================ ============ ============ ============
-latest insertion from ``u_pll/CLK_OUT``      3.223 ns     1.381 ns     5.1 ns
-skew over flop and SRAM clock pins           0.384 ns     0.137 ns     0.6 ns
-mean arrival at the registers                2.849 ns     1.246 ns
-``fe_clk`` against the mean arrival, ns      0.004 late   0.055 early  0.20
-``ctl_clk`` against the mean arrival, ns     0.033 late   0.002 late   0.20
+latest insertion from ``u_pll/CLK_OUT``      3.156 ns     1.377 ns     5.1 ns
+skew over flop and SRAM clock pins, derated  0.578 ns     0.247 ns     0.6 ns
+nominal spread of the same pins              0.318 ns     0.133 ns
+mean arrival at the registers                2.840 ns     1.242 ns
+``fe_clk`` against the mean arrival, ns      0.070 late   0.020 early  0.20
+``ctl_clk`` against the mean arrival, ns     0.028 late   0.005 early  0.20
 ============================================ ============ ============ ============
 
-The latest clock pin at the slow corner is that of the tone buffer SRAM
-``u_tbuf1``, about 0.22 ns behind the mean. Sign-off's own clock figures
-(latency 3.293 ns and skew 0.564 ns at the top, run R27) are taken over the
-top's own 2,663 clock pins with the partitions as abstracts, and are not the
-figures of the specification's insertion and skew targets.
+At the slow corner the derated skew lies between the top's register
+``north_data[3]_reg``, the latest clock pin at 0.17 ns behind the mean, and
+a derotator flop in lane 0 of ``u_corr1``, the earliest at 0.15 ns ahead of
+it. Sign-off's own clock figures at the top (latency 3.280 ns and skew
+0.450 ns, run R37) are taken over the top's own 2,671 clock pins with the
+partitions as abstracts. The skew there is that of ``clk_ref``, and neither
+figure belongs to the specification's insertion and skew targets.
 
 The use of ``fe_clk`` and ``ctl_clk`` at the ports, and the tolerance of
 0.20 ns early or late against the registers' mean arrival, are given in the
@@ -308,9 +314,16 @@ clock crossings, PLL LOCK            asynchronous, bounded to 8.138 ns (func) or
 each domain, so the clock of each domain must run for its release to take
 effect. The PLL control leaves reset with ``ENABLE`` = 1 and ``TRIM`` = 8, so
 the PLL starts without a register write, and the main domain leaves reset once
-PLL LOCK is high. What each reset does at the ports is given in the
-Ingalls-NPD interface, Section 6, and the sequence of a main-domain reset in
-the Ingalls-NPD preamble detector specification, Section 6.2.
+PLL LOCK is high.
+
+The main domain is also reset alone while ``CONTROL.SOFT_RESET`` is 1 or PLL
+LOCK is low. Every main-domain reset lasts at least 12 ``clk_main`` cycles
+(97.7 ns), however short its cause, so ``STATUS.MAIN_RESET`` reads 1 during
+it and each one sets ``STATUS.RESET_SEEN``. A LOCK dip of two ``clk_main``
+periods (16.3 ns) or longer always resets the main domain, and a shorter one
+may or may not. What each reset does at the ports is given in the
+Ingalls-NPD interface, Sections 5 and 6, and the sequence of a main-domain
+reset in the Ingalls-NPD preamble detector specification, Section 6.2.
 
 The host brings the block up after a chip reset as below.
 
@@ -325,7 +338,9 @@ Step Action
 
 The main domain needs ``clk_main`` to enter reset cleanly. Before the host
 clears ``PLL_CONTROL.ENABLE`` or changes ``PLL_CONTROL.TRIM``, it sets
-``CONTROL.SOFT_RESET`` and waits until ``STATUS.MAIN_RESET`` is 1. To resume
+``CONTROL.SOFT_RESET`` and waits until ``STATUS.MAIN_RESET`` is 1. The block
+ignores a disable written while ``MAIN_RESET`` is 0, so the host reads
+``PLL_CONTROL`` back to see whether it was taken. To resume
 it writes ``PLL_CONTROL``, waits for ``PLL_LOCK``, clears ``SOFT_RESET``,
 waits until ``MAIN_RESET`` is 0 and clears ``RESET_SEEN``. A ``RESET_SEEN``
 found set at any other time shows that a loss of lock reset the main domain.
@@ -340,25 +355,25 @@ same document.
 The block has nine chains at the top. Chains 0 to 7 are in the main domain,
 and each passes through two chains of one partition and then through some of
 the top's flops. Chain 8 holds the ref-domain flops. The chains and their
-lengths from the scan flush of the release run R27 are given below.
+lengths from the scan flush of the release run R37 are given below.
 
 ====== ============= ========= ============================================== ==========
 Chain  Ports         Clock     Contents                                       Flops
 ====== ============= ========= ============================================== ==========
-0      ``[0]``       test_clk  ``u_corr0`` chains 0 and 1, top flops          1,265
+0      ``[0]``       test_clk  ``u_corr0`` chains 0 and 1, top flops          1,266
 1      ``[1]``       test_clk  ``u_corr0`` chains 2 and 3, top flops          1,263
 2      ``[2]``       test_clk  ``u_corr1`` chains 0 and 1, top flops          1,266
-3      ``[3]``       test_clk  ``u_corr1`` chains 2 and 3, top flops          1,263
+3      ``[3]``       test_clk  ``u_corr1`` chains 2 and 3, top flops          1,264
 4      ``[4]``       test_clk  ``u_corr2`` chains 0 and 1, top flops          1,266
-5      ``[5]``       test_clk  ``u_corr2`` chains 2 and 3, top flops          1,263
+5      ``[5]``       test_clk  ``u_corr2`` chains 2 and 3, top flops          1,264
 6      ``[6]``       test_clk  ``u_corr3`` chains 0 and 1, top flops          1,266
-7      ``[7]``       test_clk  ``u_corr3`` chains 2 and 3, top flops          1,263
+7      ``[7]``       test_clk  ``u_corr3`` chains 2 and 3, top flops          1,264
 8      ``[8]``       ref_clk   ref-domain flops                               251
 ====== ============= ========= ============================================== ==========
 
 The ports are ``scan_in`` and ``scan_out`` with the index given. The
-partition's chains hold 485, 485, 485 and 482 flops (R27). The flush found
-all 10,366 scan flops of the top and its four partitions in the chains. The
+partition's chains hold 485, 485, 485 and 482 flops. The flush found all
+10,370 scan flops of the top and its four partitions in the chains. The
 reset control (reset synchronizers and stages, the soft-reset bit and the LOCK
 synchronizers) and the spare flops are kept out of the chains.
 
@@ -378,7 +393,7 @@ Pin            Shift mode
 ============== ======================================================================
 
 The chain lengths follow from the nine port pairs. Chain 8 takes the 251
-ref-domain flops, since no chain crosses a domain, and the other 10,115 share
+ref-domain flops, since no chain crosses a domain, and the other 10,119 share
 chains 0 to 7, so the longest main-domain chain holds at least 1,265 flops.
 The limit of 1,300 flops on a top chain is the design's own choice above that
 floor, which leaves room for registers that a later change may add. It is
@@ -404,35 +419,36 @@ cluster's cells and their tie-offs are given in the Ingalls-NPD preamble
 detector specification, Section 9.5.
 
 The clusters of both levels are given below, from the placement of the
-release run R27.
+release run R37. The share is taken of the cell area at the time the
+clusters are placed, ahead of the clock tree and repair.
 
 =================== ========= ====== =========== ====================== ======
 Level               Clusters  Cells  Spare area  Share of cell area     Run
 =================== ========= ====== =========== ====================== ======
-``npd_corr``, each  14        210    3,277 um2   0.98% of 333,302 um2   R27
-``npd_top``, own    11        165    2,575 um2   1.04% of 247,183 um2   R27
+``npd_corr``, each  14        210    3,277 um2   0.98% of 333,302 um2   R37
+``npd_top``, own    11        165    2,575 um2   1.04% of 247,769 um2   R37
 =================== ========= ====== =========== ====================== ======
 
 The cluster sites in each partition are listed below, in the partition's own
 coordinates, and those of the top in the top's. Detailed placement legalizes
 the cells around each site, and each partition copy at the top follows its
 orientation (the Ingalls-NPD preamble detector specification, Section 9.2).
-The sites are those of the release run R27.
+The sites are those of the release run R37.
 
 ============= ============ ============ ============ ============
 Cluster       npd_corr x   npd_corr y   npd_top x    npd_top y
 ============= ============ ============ ============ ============
-``spare_0``   277.1        379.4        822.4        1,311.5
-``spare_1``   271.3        553.3        727.2        2,360.0
-``spare_2``   194.4        659.7        719.4        2,407.0
-``spare_3``   509.5        328.3        1,322.6      288.9
-``spare_4``   510.2        479.5        1,331.7      1,352.2
-``spare_5``   521.3        622.7        1,277.7      2,397.8
-``spare_6``   765.6        317.1        1,619.6      773.3
-``spare_7``   733.8        498.5        1,708.6      1,346.9
-``spare_8``   760.3        648.2        1,810.0      2,385.3
-``spare_9``   1,020.6      326.8        2,367.8      1,313.6
-``spare_10``  1,035.5      494.1        2,253.2      2,367.3
+``spare_0``   277.1        379.4        828.3        1,310.0
+``spare_1``   271.3        553.3        731.6        2,358.6
+``spare_2``   194.4        659.7        707.3        2,405.5
+``spare_3``   509.5        328.3        1,345.7      277.8
+``spare_4``   510.2        479.5        1,344.6      1,350.9
+``spare_5``   521.3        622.7        1,276.8      2,389.9
+``spare_6``   765.6        317.1        1,628.8      821.8
+``spare_7``   733.8        498.5        1,682.4      1,353.6
+``spare_8``   760.3        648.2        1,849.9      2,392.3
+``spare_9``   1,020.6      326.8        2,428.9      1,311.6
+``spare_10``  1,035.5      494.1        2,297.4      2,365.3
 ``spare_11``  1,033.3      635.2        --           --
 ``spare_12``  1,264.8      397.3        --           --
 ``spare_13``  1,265.0      593.7        --           --
@@ -444,7 +460,9 @@ Coordinates are in um.
 ------------------
 
 A metal-only change is made by the block's owners with the flow's
-metal-only ECO stage (``flow/common/metal_eco.tcl``), which reads a list of
+metal-only ECO stage (``flow/common/metal_eco.tcl``). Its make rules
+(``flow/eco.mk``) and scripts run at commit 2bd6763, where release 1.2 is
+built, and are outside release 1.3's build and CI. The stage reads a list of
 gates (``eco/NAME.tcl``) and takes the steps below.
 
 ==== ========================================================================================
@@ -482,38 +500,14 @@ the same routed database. An RTL change that goes with the ECO is kept as a
 patch that make applies to a copy, and the patched RTL synthesized again is
 the reference of the equivalence proof.
 
-7.3 ECO 1 of release 1.2
-------------------------
+7.3 Spare cells in use
+----------------------
 
-Release 1.2 adds the PLL disable interlock and the ``REVISION`` register to
-the top's register file (the Ingalls-NPD interface, Section 5) by the
-procedure of Section 7.2 (``make eco-gds``, list ``eco/npd_top_eco1.tcl``,
-patch ``eco/npd_top_eco1.patch``). The spare cells below were used, all
-of the top's own clusters.
-
-=============== ================================== ==============================
-Cluster         Cells used                         Function
-=============== ================================== ==============================
-``spare_3``     ``nand2_0``, ``nand2_1``,          interlock on ``pll_enable_reg``
-                ``inv_2``, ``mux2``, ``nor2_0``
-``spare_8``     ``nand2_0``, ``nand2_1``,          REVISION bit 0 into
-                ``nor2_0``, ``nor2_1``, ``inv_1``  ``reg_rdata[0]_reg``
-``spare_10``    ``nand2_0``, ``nand2_1``,          address decode of 0x09
-                ``nor2_0``, ``nor2_1``
-``spare_5``     ``nand2_0``, ``nor2_0``            address decode of 0x09
-=============== ================================== ==============================
-
-The stage routed 41 nets again: the 16 new gate outputs, the 14 nets that
-the gates read (the old data nets of the two registers among them), the
-seven tie nets, the net into ``fanout8826`` and three nets released for pin
-access (``clknet_leaf_17_north_group_1_clk``, ``net8945`` and ``_03648_``),
-whose Metal2 wires pass over a spare pin that the change uses or beside the
-read port's ``address[2]``. Every other routed net was held while the change
-was routed (release run R32). The cumulative antenna ratio of
-``fanout8826``'s input up to Metal4 fell from 199.7 to 121.5 against the
-limit of 200 (the flow's antenna report). Only signal and clock wires and
-vias from Metal1 to TopMetal1 changed, and the cells, fill, pins, outline
-and the TopMetal2 grid are those of release 1.1.
+Release 1.3 carries the PLL disable interlock and the ``REVISION`` register
+of release 1.2 in its RTL (the Ingalls-NPD interface, Section 5), so no spare
+cell is used. In the final databases of run R37, at both levels, every input
+of every spare is on its cluster's tie nets, but for the flops' clock pins,
+and every output is open.
 
 8 Power and IR drop
 ===================
@@ -524,17 +518,17 @@ given below.
 ============================================== =========== ========
 Part                                           Power (mW)  Run
 ============================================== =========== ========
-four partitions, 4 x 20.92                     83.7        R27
-of which the 16 grid SRAMs, 4 x 4.32           17.3        R27
-two tone buffer SRAMs                          0.27        R27
-PLL, from its timing view                      3.6         R27
-top's own cells                                29.4        R27
-total                                          116.9       R27
+four partitions, 4 x 20.87                     83.5        R37
+of which the 16 grid SRAMs, 4 x 4.29           17.2        R37
+two tone buffer SRAMs                          0.27        R37
+PLL, from its timing view                      3.6         R37
+top's own cells                                29.8        R37
+total                                          117.2       R37
 ============================================== =========== ========
 
-The top's sign-off reads 87.6 mW in its macros (the partitions, the tone
+The top's sign-off reads 87.3 mW in its macros (the partitions, the tone
 buffer SRAMs and the PLL), so the tone buffer's share is what remains after
-the partitions and the PLL. The SRAMs take 17.6 mW, or 15% of the total. The
+the partitions and the PLL. The SRAMs take 17.4 mW, or 15% of the total. The
 PLL's 3.6 mW is the figure of its view, equal to 3 mA at 1.2 V.
 
 The static IR drop at that power is given below for each rail and level. The
@@ -544,18 +538,17 @@ specification, Section 10.1).
 ========= ============================ ============================ ==========
 Rail      ``npd_corr``, limit 2.0%     ``npd_top``, limit 1.0%      Sum
 ========= ============================ ============================ ==========
-VDD       0.075% (0.90 mV), R27        0.35% (4.19 mV), R27         0.42%
-VSS       0.074% (0.89 mV), R27        0.40% (4.75 mV), R27         0.47%
-``avdd``                               0.024% (0.29 mV), R27
-``avss``                               0.024% (0.29 mV), R27
+VDD       0.075% (0.90 mV), R37        0.35% (4.24 mV), R37         0.43%
+VSS       0.074% (0.89 mV), R37        0.40% (4.79 mV), R37         0.47%
+``avdd``                               0.024% (0.29 mV), R37
+``avss``                               0.024% (0.29 mV), R37
 ========= ============================ ============================ ==========
 
-The top's worst drop on both core rails lies at the PLL's core supply pins,
-which the feeds widened to 8 um brought from 11.6 mV (VSS, run R13) to
-3.45 mV (the Ingalls-NPD design review, Section 3, case T4). Since release
-1.1 the grid is kept out of the PLL's keep-out, so the feeds run through the
-keep-out to the first TopMetal2 pair north of it, and the drop there rose to
-4.75 mV (run R27).
+The top's worst drop on both core rails lies at the PLL's core supply pins.
+The grid is kept out of the PLL's keep-out, so the PLL's core supply feeds
+cross the keep-out to the first TopMetal2 pair north of it, and each feed is
+8 um wide past the PLL's edge (the Ingalls-NPD design review, Section 3,
+case T4).
 
 The figures below rest on an abstract or a typical-only model and are
 estimates.
@@ -568,7 +561,7 @@ estimates.
   stated figures and not from the PLL's own design.
 * The top's sign-off reads the partitions through their abstract and Liberty
   views. Flat timing of both netlists with extraction confirms the figures
-  across the levels (run R27).
+  across the levels (run R37).
 
 9 Hand-off views
 ================
@@ -640,9 +633,9 @@ to 5% early for setup and 5% late for hold.
 The views therefore expect exactly the sign-off derate on the block's cell
 delays (late 1.05 and early 0.95) and none on its checks, because only the
 setup and hold arcs carry the 5%, while the output and clock tree arcs are
-nominal. At the slow corner, for example, the ``reg_ack`` arc gives 3.140 ns
-without a derate and 3.297 ns late and 2.983 ns early with it, against
-3.298 ns and 2.984 ns of flat timing.
+nominal. At the slow corner, for example, the ``reg_ack`` arc gives 3.001 ns
+without a derate and 3.151 ns late and 2.851 ns early with it, against
+3.152 ns and 2.851 ns of flat timing (run R37).
 
 9.2 Ports of the forwarded clocks
 ---------------------------------
@@ -666,23 +659,23 @@ Each figure is flat timing at the SDC's corner with the derates of Section
 counts from ``ctl_clk`` and every other port from ``fe_clk``, since both
 carry ``clk_main``. ``rst_n`` has no hold figure, since it has no hold check.
 The chip must meet each figure with its own launch and capture from that
-clock pin, and add its uncertainty. The figures of run R27 are given below,
+clock pin, and add its uncertainty. The figures of run R37 are given below,
 in ns, as setup / hold for an input and latest / earliest data for an
 output.
 
 ================== ========= ======= =============== =============== ===============
 Ports              Clock     Kind    Slow            Typical         Fast
 ================== ========= ======= =============== =============== ===============
-``tone_valid``     fe_clk    in      2.029 / -1.103  1.224 / -0.651  0.786 / -0.408
-``tone_first``     fe_clk    in      1.835 / -1.046  1.102 / -0.618  0.710 / -0.386
-``tone_window``    fe_clk    in      1.609 / -0.844  0.967 / -0.495  0.621 / -0.305
-``tone_data``      fe_clk    in      2.329 / -0.855  1.405 / -0.502  0.907 / -0.309
-``rpt_ready``      ctl_clk   in      2.589 / -0.971  1.598 / -0.600  1.053 / -0.391
-``rpt_valid``      ctl_clk   out     1.509 / 0.800   0.945 / 0.499   0.631 / 0.329
-``rpt_data``       ctl_clk   out     2.336 / 0.686   1.411 / 0.390   0.892 / 0.230
-``scan_in[7:0]``   fe_clk    in      2.740 / -0.975  1.830 / -0.541  1.315 / -0.325
-``scan_out[7:0]``  fe_clk    out     2.769 / 0.704   1.793 / 0.451   1.232 / 0.301
-``rst_n``          fe_clk    in      1.554 / -       0.906 / -       0.549 / -
+``tone_valid``     fe_clk    in      2.364 / -1.398  1.422 / -0.825  0.917 / -0.527
+``tone_first``     fe_clk    in      2.166 / -1.305  1.307 / -0.764  0.829 / -0.474
+``tone_window``    fe_clk    in      1.909 / -1.085  1.146 / -0.632  0.741 / -0.397
+``tone_data``      fe_clk    in      2.312 / -0.951  1.404 / -0.557  0.913 / -0.347
+``rpt_ready``      ctl_clk   in      3.117 / -0.921  1.926 / -0.561  1.267 / -0.366
+``rpt_valid``      ctl_clk   out     1.502 / 0.791   0.952 / 0.504   0.645 / 0.344
+``rpt_data``       ctl_clk   out     2.193 / 0.595   1.307 / 0.343   0.798 / 0.209
+``scan_in[7:0]``   fe_clk    in      2.579 / -1.068  1.660 / -0.605  1.158 / -0.374
+``scan_out[7:0]``  fe_clk    out     2.323 / 0.432   1.506 / 0.257   1.037 / 0.151
+``rst_n``          fe_clk    in      1.161 / -       0.677 / -       0.428 / -
 ================== ========= ======= =============== =============== ===============
 
 In shift mode these ports are timed to ``clk_test``, which enters at
@@ -705,25 +698,25 @@ the timing model's own check arcs, which leave the derates out, a view
 without one arc, and a functional SDC without the ``tone_data`` figures. All
 three must fail.
 
-The check's results on the views written from run R27 are given below. The
+The check's results on the views written from run R37 are given below. The
 pessimism is the least over every arc of the views named, in ns.
 
 =========================== ====== ===================== =======================================
 Views                       Arcs   Least pessimism       Where
 =========================== ====== ===================== =======================================
-``npd_top``, func, each     586    -0.0006 to -0.0007    a ``reg_rdata`` output, late
-``npd_top``, shift, each    586    -0.0008               a ``reg_rdata`` or ``rpt_data`` output,
-                                                         late
+``npd_top``, func, each     586    -0.0007               a ``reg_rdata`` output, late
+``npd_top``, shift, each    586    -0.0008               a ``rpt_data`` output, late
 ``npd_corr``, func, each    322    -0.0005 to -0.0006    a ``res_data`` output, late
 ``npd_corr``, shift, each   321    -0.0005 to -0.0006    a ``res_data`` output, late
 =========================== ====== ===================== =======================================
 
-The least pessimism lies on late output arcs, which the views give as
-nominal tables, and is far inside the check's 0.010 ns. The check's three bad
-inputs failed as they must: the view without OCV with 218 arcs kinder than
-flat timing (the worst by 0.161 ns, on ``rst_n`` setup), the view without
-one arc, and the functional SDC without the ``tone_data`` figures, which
-leaves 128 of the netlist's checks with neither an arc nor a figure.
+All 12 views pass with 5,445 arcs. The least pessimism lies on late output
+arcs, which the views give as nominal tables, and is far inside the check's
+0.010 ns. The check's three bad inputs failed as they must: the view without
+OCV with 218 arcs kinder than flat timing (the worst by 0.161 ns, on
+``rst_n`` setup), the view without one arc, and the functional SDC without
+the ``tone_data`` figures, which leaves 128 of the netlist's checks with
+neither an arc nor a figure.
 
 9.4 Chip-level constraints of the forwarded-clock ports
 -------------------------------------------------------
@@ -762,10 +755,10 @@ arc to ``fe_clk`` or ``ctl_clk`` from any input, so a generated clock would
 have no master. The chip's front end and controller clock their registers from
 these pins, and their own trees count in the arrival at the block's pins when
 the clocks are propagated. The two clocks are timed with their edges at the
-pins at the same time. In run R27 ``ctl_clk`` trails ``fe_clk`` by 0.029 ns
-(slow) to 0.058 ns (fast) (the Ingalls-NPD interface, Section 1), which the
-chip must add to its uncertainty on any path between its front end and its
-controller.
+pins at the same time. In run R37 ``ctl_clk`` leads ``fe_clk`` by 0.042 ns
+at the slow corner and trails it by 0.015 ns at the fast corner (the
+Ingalls-NPD interface, Section 1). The chip must add this offset to its
+uncertainty on any path between its front end and its controller.
 
 The timer does not derate an input or output delay, so the windows hold
 whatever derate the chip sets, while the view's other arcs still need the
@@ -776,8 +769,8 @@ the clocks that the file defines. A chip that sets its own uncertainty on
 The windows have the limits below.
 
 * Each window is the worst of its bus. Against flat timing of each bit they
-  are pessimistic by up to 0.97 ns at the slow corner (``rpt_data``, latest
-  data), 0.72 ns for ``tone_data`` setup and at most 0.12 ns for a single
+  are pessimistic by up to 0.93 ns at the slow corner (``rpt_data``, latest
+  data), 0.60 ns for ``tone_data`` setup and at most 0.14 ns for a single
   port.
 * They count the forwarded clock's late arrival at its pin against the
   registers' early clock, so they give no credit for the clock path that both
@@ -785,8 +778,8 @@ The windows have the limits below.
   that reason (table below).
 * The input windows, as the views' check arcs, are taken with a sharp edge at
   the pin. With sign-off's driver (``sg13g2_buf_2``) on the pins, the setup
-  figures of the slow corner grow by 0.025 to 0.048 ns and the hold figures
-  fall by 0.022 to 0.042 ns, so the chip must add its driver's share to its
+  figures of the slow corner grow by 0.025 to 0.039 ns and the hold figures
+  fall by 0.021 to 0.034 ns, so the chip must add its driver's share to its
   setup uncertainty at these pins.
 * ``rst_n`` and the scan ports are not in the file, and their functional
   figures are given only in ``forwarded_timing``.
@@ -797,21 +790,21 @@ The windows have the limits below.
 The slack of each relation at the slow corner, counted from the windows with
 the interface's budgets (3.3 ns for the tones, 4.4 ns for the reports and
 ``rpt_ready``) and sign-off's uncertainty, is given below in ns against the
-flat timing of the same relations in run R27.
+flat timing of the same relations in run R37.
 
 =================================================== ============ ============
 Relation                                            Windows      Flat timing
 =================================================== ============ ============
-``tone_*`` setup, from ``fe_clk``                   2.264        2.260
-``tone_*`` hold, from ``fe_clk``                    0.794        0.841
-``rpt_valid``, ``rpt_data`` setup, to ``ctl_clk``   1.157        1.300
-``rpt_valid``, ``rpt_data`` hold, to ``ctl_clk``    0.636        0.779
-``rpt_ready`` setup, from ``ctl_clk``               0.904        1.000
-``rpt_ready`` hold, from ``ctl_clk``                0.921        1.107
+``tone_*`` setup, from ``fe_clk``                   2.229        2.228
+``tone_*`` hold, from ``fe_clk``                    0.901        0.949
+``rpt_valid``, ``rpt_data`` setup, to ``ctl_clk``   1.300        1.438
+``rpt_valid``, ``rpt_data`` hold, to ``ctl_clk``    0.545        0.683
+``rpt_ready`` setup, from ``ctl_clk``               0.376        0.476
+``rpt_ready`` hold, from ``ctl_clk``                0.871        1.043
 =================================================== ============ ============
 
-The tone setup from the windows is 0.004 ns kinder than flat timing, because
-flat timing carries sign-off's driver (0.029 ns on the worst bit) and gives
+The tone setup from the windows is 0.001 ns kinder than flat timing, because
+flat timing carries sign-off's driver (0.026 ns on the worst bit) and gives
 0.025 ns of credit for the shared clock path, which the windows lack. Every
 other relation is more pessimistic from the windows.
 
@@ -828,22 +821,31 @@ and extractions by more than 0.002 ns. Its bad inputs are a slow SDC whose
 windows and a 6 ns chip wire to ``tone_valid`` at the slow corner. All three
 must fail.
 
-The check's results on the views of run R27 are given below, in ns. The
+The check's results on the views of run R37 are given below, in ns. The
 slacks are those of the check's own registers, not of a chip.
 
 ======== =========== ================== =================== ============ ============
 Corner   Relations   Least setup slack  Least hold slack    Least        Largest
                                                             pessimism    pessimism
 ======== =========== ================== =================== ============ ============
-slow     340         4.632              0.337               -0.0004      0.972
-typical  340         5.864              0.155               -0.0004      0.597
-fast     340         6.553              0.055               -0.0005      0.376
+slow     340         4.115              0.246               -0.0004      0.933
+typical  340         5.542              0.108               -0.0003      0.547
+fast     340         6.342              0.034               -0.0004      0.307
 ======== =========== ================== =================== ============ ============
 
-The least pessimism is the rounding of the figures to 1 ps. The three bad
-inputs failed as they must: the kinder ``tone_data`` setup on 5 relations,
-the SDC without ``rpt_data`` with 192 relations unconstrained, and the late
-``tone_valid`` with a setup slack of -1.017 ns.
+The check passes at all three corners, with 1,020 relations timed. The
+least hold slack of each corner lies on the falling edge of ``rpt_data``. At
+the fast corner the window of the earliest ``rpt_data`` is 0.209 ns after the
+``ctl_clk`` edge, equal to flat timing of ``rpt_data[32]``. The check's
+controller registers, clocked from ``ctl_clk`` through one ``sg13g2_buf_4``,
+need 0.175 ns with the hold uncertainty, so each of the 48 bits holds with
+0.034 ns to spare. No window is kinder than flat timing, and the least
+pessimism is the rounding of the figures to 1 ps.
+
+The three bad inputs, run on the same views, failed as they must: the kinder
+``tone_data`` setup on 3 relations, the SDC without ``rpt_data`` with 192
+relations unconstrained, and the late ``tone_valid`` with a setup slack of
+-1.346 ns.
 
 10 Known limits
 ===============
@@ -856,27 +858,32 @@ The thinnest margins are listed below.
 ============================================== ================== ================ ========
 Figure                                         Value              Limit            Run
 ============================================== ================== ================ ========
-flat hold inside a partition, fast corner      +0.068 ns          0                R27
-partition hold alone, fast corner              +0.068 ns          0                R27
-top hold, fast corner                          +0.097 ns          0                R27
-PLL control pins, hold slack over 0.8 ns       0.170 ns           0                R27
-report hold at the ``ctl_clk`` pin, fast       +0.244 ns          0                R27
-top setup, slow corner                         +0.344 ns          0                R27
-top static drop, VSS                           0.40%              1.0%             R27
-flat skew of ``clk_main``, slow                0.384 ns           0.6 ns           R27
-longest top chain                              1,266 flops        1,300            R27
+report hold in the chip-constraint check, fast +0.034 ns          0                R37
+flat hold, fast corner                         +0.068 ns          0                R37
+partition hold alone, fast corner              +0.068 ns          0                R37
+top hold, fast corner                          +0.090 ns          0                R37
+top setup, slow corner                         +0.142 ns          0                R37
+PLL control pins, hold slack over 0.8 ns       0.173 ns           0                R37
+report hold at the ``ctl_clk`` pin, fast       +0.221 ns          0                R37
+flat skew of ``clk_main``, slow, derated       0.578 ns           0.6 ns           R37
+top static drop, VSS                           0.40%              1.0%             R37
+longest top chain                              1,266 flops        1,300            R37
 ============================================== ================== ================ ========
 
-The flat hold margin is on a grid SRAM's ``A_DIN[24]`` and equals the
-partition's alone.
+The first row is the hold slack of the check's own controller registers in
+Section 9.4. The flat hold margin is on a grid SRAM's ``A_DIN[24]`` inside a
+partition and equals the partition's alone. The top's hold margin lies on the
+output hold of ``rpt_data[32]``, which sign-off times against the report
+budget of Section 4.
 
 10.2 Surviving mutants
 ----------------------
 
-Sign-off caught 29 of 30 mutants and 16 of 20 in control logic at each level
-in run R27. Its survivors are listed below. Those that change no port are
-caught by checkers bound inside the design, which run in ``tb/run.sh`` and
-CI but may not stand in the sign-off bench.
+In run R37 sign-off caught 29 of 30 mutants at each level, and 17 of 20 in
+control logic in the partition and 16 of 20 in the top. The survivors are
+listed below. Those that change no port are caught by checkers bound inside
+the design, which run in ``tb/run.sh`` and CI but may not stand in the
+sign-off bench.
 
 .. list-table::
    :header-rows: 1
@@ -903,10 +910,6 @@ CI but may not stand in the sign-off bench.
      - Its valid runs for 480 consecutive steps, and ``closing`` clears on the
        last.
      - none
-   * - ``npd_corr`` 92: bit 1 of ``doppler_count`` inverted in its increment
-     - The counter steps 0, 3, 2, 1, 4 instead of 0 to 4 and is only compared
-       with 4, while the Doppler phase advances on its own.
-     - none
 
 The reasons for the survivors that nothing catches rest on reading the RTL,
 not on a proof. ``LOST_WINDOWS`` saturation is not tested, since 65,536 lost
@@ -919,6 +922,10 @@ The top's functional Liberty views carry no arcs for the ports of
 ``clk_main``. The tone and report ports are timed at the chip by the
 chip-level SDC of Section 9.4, whose windows are each the worst of their bus.
 ``rst_n`` and the scan ports are given only as the figures of Section 9.2.
+The controller's report registers must hold against the earliest
+``rpt_data`` of Section 9.2. At the fast corner this leaves little margin to
+registers clocked through a buffer of their own from ``ctl_clk`` (Section
+9.4).
 
 The output arcs are right only when the chip derates the block's cells as
 Section 9.1 requires. The views' pins hold no ``VDD`` and ``VSS``, which the

@@ -56,9 +56,9 @@ and widen each window by that 0.20 ns, so that it holds at the pins of
 change at the ``fe_clk`` edge itself, and a report is valid 3.738 ns after the
 ``ctl_clk`` edge, as the table states.
 
-The forwarded clocks of release run R27 (release 1.1) are given below for each
-corner, in ns from ``u_pll/CLK_OUT``, without derate. The mean is taken over
-every ``clk_main`` clock pin of the flat design (10,259 flops and 34 SRAM clock
+The forwarded clocks of release run R37 are given below for each corner, in
+ns from ``u_pll/CLK_OUT``, without derate. The mean is taken over every
+``clk_main`` clock pin of the flat design (10,267 flops and 34 SRAM clock
 pins), with the partitions' registers included. Sign-off times the top with the
 partitions as abstracts and takes its mean over the top's own registers, so its
 offsets for the same ports can differ from these.
@@ -67,26 +67,26 @@ offsets for the same ports can differ from these.
 Corner      ``fe_clk`` ``ctl_clk`` Register mean ``fe_clk`` from  ``ctl_clk`` from
                                                  the mean         the mean
 =========== ========== =========== ============= ================ =================
-slow        2.853      2.882       2.849         +0.004           +0.033
-typical     1.770      1.821       1.818         -0.048           +0.003
-fast        1.191      1.249       1.246         -0.055           +0.002
+slow        2.910      2.868       2.840         +0.070           +0.028
+typical     1.809      1.808       1.812         -0.003           -0.004
+fast        1.222      1.237       1.242         -0.020           -0.005
 =========== ========== =========== ============= ================ =================
 
 With a 5% late derate on the tree the offsets move by at most 3 ps. The port
 timing below is also met at the pins themselves, timed from ``fe_clk`` and
 ``ctl_clk`` on the flat design with 5% derates and 0.245 ns setup and 0.050 ns
-hold uncertainty. The slack of each relation in release run R27 is given
+hold uncertainty. The slack of each relation in release run R37 is given
 below in ns.
 
 =================================================== ======= =======
 Relation at the pins                                Slow    Fast
 =================================================== ======= =======
-``tone_*`` setup, from ``fe_clk``                   2.260   3.687
-``tone_*`` hold, from ``fe_clk``                    0.841   0.274
-``rpt_valid``, ``rpt_data`` setup, to ``ctl_clk``   1.300   2.665
-``rpt_valid``, ``rpt_data`` hold, to ``ctl_clk``    0.779   0.244
-``rpt_ready`` setup, from ``ctl_clk``               1.000   2.490
-``rpt_ready`` hold, from ``ctl_clk``                1.107   0.417
+``tone_*`` setup, from ``fe_clk``                   2.228   3.679
+``tone_*`` hold, from ``fe_clk``                    0.949   0.316
+``rpt_valid``, ``rpt_data`` setup, to ``ctl_clk``   1.438   2.757
+``rpt_valid``, ``rpt_data`` hold, to ``ctl_clk``    0.683   0.221
+``rpt_ready`` setup, from ``ctl_clk``               0.476   2.276
+``rpt_ready`` hold, from ``ctl_clk``                1.043   0.387
 =================================================== ======= =======
 
 The port timing at the pins is given below in ns, counted from the rising

@@ -693,25 +693,23 @@ increment strobes cross the channel.
 
 The tone input (``u_tone_in``) does not lie beside its pins, because no region
 of the floorplan holds it there. Its pins lie on the west edge at y = 153 to
-300 um. In release run R27 (release 1.1, whose base layers release 1.2 keeps)
-its control logic lies in the south band west of the channel mouth, above the
-east end of ``u_tbuf1`` (x = 1,230 to 1,480 um), with the ``tone_valid`` and
-``tone_first`` registers about 1.2 to 1.3 mm from their pins. The 32
-``tone_data`` registers and the ``tone_window`` register lie above and west of
-``u_tbuf0``, 0.49 to 1.0 mm from their pins. The wires to them fit within the
-port budget, and the tone relations keep the margins below at the ``fe_clk``
-pin (run R27).
+300 um. In release run R37 its control logic lies in the south band west of
+the channel mouth, above ``u_tbuf1``, with the ``tone_valid``,
+``tone_first`` and ``tone_window`` registers 1.1 to 1.5 mm from their pins
+(x = 1,130 to 1,473 um). The 32 ``tone_data`` registers lie above and west of
+``u_tbuf0``, 0.49 to 1.0 mm from their pins. The wires to them fit within
+the port budget, and the tone relations keep the margins below at the
+``fe_clk`` pin (run R37).
 
 ======================================= ========= ========
 Relation at the ``fe_clk`` pin          Slack     Corner
 ======================================= ========= ========
-``tone_*`` setup                        2.260 ns  slow
-``tone_*`` hold                         0.274 ns  fast
+``tone_*`` setup                        2.228 ns  slow
+``tone_*`` hold                         0.316 ns  fast
 ======================================= ========= ========
 
 Moving the tone input registers beside their pins would need a clock branch of
-its own near the west edge. Release 1.3 keeps this floorplan and does not move
-them.
+its own near the west edge, which this floorplan does not have.
 
 9.3 Channels
 ------------
@@ -948,9 +946,13 @@ The branches are built for the 20 fF pin load of the block's constraints.
 
 Insertion is the latest arrival at any register or SRAM clock pin of the
 routed flat design at the slow corner, measured from ``u_pll/CLK_OUT`` with
-the 5% late derate. Skew is the spread of the nominal arrivals over the same
-pins at the slow corner. Both figures come from the project's own script on
-the flat design. The insertion budget is given below.
+the 5% late derate. Skew is taken over the same pins at the slow corner with
+the sign-off derates (0.95 early, 1.05 late) and the common path's pessimism
+removed, that is the largest late arrival at one pin less the earliest early
+arrival at another, below the point where their paths part. The nominal
+spread of the arrivals is given beside it. Both figures come from the
+project's own script on the flat design. The insertion budget is given
+below.
 
 ========================================================== ========
 Segment                                                    Budget
@@ -962,7 +964,8 @@ total                                                      4.2 ns
 left against the limit of 5.1 ns                           0.9 ns
 ========================================================== ========
 
-The skew of 0.6 ns is shared as below.
+The nominal spread is planned within the shares below, and the derated
+skew, which adds the OCV of the unshared tree, must stay within 0.6 ns.
 
 ========================================================== ========
 Spread                                                     Budget
@@ -970,7 +973,7 @@ Spread                                                     Budget
 registers and SRAMs inside one partition                   0.30 ns
 the four partition ``clk`` pins                            0.15 ns
 the top's own sinks against the partitions' sinks          0.15 ns
-flat, over every register and SRAM clock pin               0.60 ns
+flat and derated, over every register and SRAM clock pin   0.60 ns
 ========================================================== ========
 
 The H arms and the partition trees (3.0 ns) are not shared between

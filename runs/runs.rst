@@ -65,6 +65,8 @@ R34   npd_top    sign-off     +0.144    0         +0.046    0          0     318
 R35   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r35_release_run.rst
 R35   npd_top    sign-off     +0.144    0         +0.046    0          0     318,033       r35_release_run.rst
 R36   npd_top    sign-off     +0.142    0         +0.090    0          0     318,150       r36_top_output_hold.rst
+R37   npd_corr   sign-off     +0.118    0         +0.068    0          0     361,976       r37_release_run.rst
+R37   npd_top    sign-off     +0.142    0         +0.090    0          0     318,150       r37_release_run.rst
 ===== ========== ============ ========= ========= ========= ========== ===== ============= ==========================
 
 Run R26 has no record of its own, and release run R25's record names it.
@@ -90,4 +92,4 @@ only the main clock's skew target among the own checks, and R34 made the
 ECO stage again with the late clock groups balanced. Release run R35 signed
 that layout off and was stopped in its hand-off, whose chip-level check had
 failed on the same layout, and R36 made the ECO stage with the output ports
-held.
+held. Release run R37 signed release 1.3 off.
